@@ -1,0 +1,28 @@
+// Wrapper around one 128-word by 64-bit single-port SRAM macro, checked against two requesters in one cycle.
+module mlse_sram_128x64 (
+  input  logic clk,
+  input  logic ce,
+  input  logic we,
+  input  logic [6:0] addr,
+  input  logic [63:0] wdata,
+  input  logic conflict,
+  output logic [63:0] rdata
+);
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+  // The user's arbiter raises conflict when more than one requester asks for this macro in the same cycle.
+  // The assertion has no action block and is written in an always_ff block, so that every reader accepts it.
+  // An unknown conflict before reset is not judged.
+  always_ff @(posedge clk) begin
+    a_no_conflict: assert (conflict !== 1'b1);
+  end
+
+endmodule
