@@ -1,0 +1,182 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before any design
+work, by reviewers who had no part in it. They worked concrete cases through
+the plan step by step, recomputed its budgets and simulated the schedule's
+step arithmetic. R1 to R12 are serious. A second reading of the plan added S1
+and S2. Each row gives the failing case, the fix now in the specification, and
+the test or run that covers it. A cover marked *planned* does not exist yet.
+
+What held: the six-macro rotation and both read slots give at most one access
+per macro in every step; each lane delivers one decision a step in order; the
+reorder slots never collide; the modulo compare holds (2 x 255 = 510 < 512);
+the 32-bit accumulators cannot overflow (R0 is at most 2^21 a period); R0 = 0
+forces R1 = 0.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the input idle during reset no step runs, so step-gated registers
+       with a synchronous reset never see an edge and stay unknown, or keep
+       their old values after a core reset alone.
+     - serious
+     - Every clock-gate enable is step OR the local reset; the minimum
+       ``rst_n`` length covers the synchronizer, the reset registers and one
+       gated edge.
+     - Bench runs ``core_reset`` and ``both_resets`` (random start state);
+       four-state check *planned*.
+   * - R2
+     - A read in step t with no step in the next cycle: the macro output is
+       unknown after a cycle without an access, and a step-gated capture loads
+       it later.
+     - serious
+     - SRAM clocks run free; read data is captured in the cycle after the read
+       by a register enabled from the registered read strobe.
+     - Bench runs ``stalls`` and ``sparse``, bit-exact.
+   * - R3
+     - A register access with no traffic, or with ``dec_ready`` low, never
+       gets a step, so ``reg_ack`` hangs.
+     - serious
+     - Solver, table initialization and register port use any cycle the
+       datapath leaves free, stall cycles included.
+     - Bench run ``registers``.
+   * - R4
+     - Sparse input: a second step is decided on a word that the first step
+       takes, and a top band stepped a cycle early samples wrong decisions.
+     - serious
+     - Step decided from the FIFO count less the steps in flight; each band
+       and each tile has its own step register, all equal in time.
+     - Bench runs ``sparse`` and ``stalls``.
+   * - R5
+     - The target tables have no reset, so generations 0 to 2 decode with
+       unknown or stale constants after power-up or a core reset.
+     - serious
+     - After every core reset the table initialization writes the ``A_INIT``
+       target into all words before ``sym_ready`` rises.
+     - Bench runs ``swap`` (first traffic after reset) and ``core_reset``.
+   * - R6
+     - ``scan_en`` and ``test_mode`` registered at the tile edge turn a capture
+       cycle into a shift.
+     - serious
+     - Both reach the tiles buffered, never registered.
+     - Scan shift and capture simulation *planned*.
+   * - R7
+     - Records of all lanes arrive in eight consecutive steps and meet solver
+       and port accesses on the single-port record memories; constants loads
+       overlap on the bus alike.
+     - serious
+     - Each tile holds its record until its collection slot; loads use the
+       lane's own 8-step slot.
+     - Schedule check in the model (``make schedule``); assertion in every
+       macro wrapper.
+   * - R8
+     - Swapping constants at the window's first step changes them under the
+       outgoing window's last symbols still in the pipeline.
+     - serious
+     - A window-start marker travels with the data; each stage swaps when it
+       reaches it.
+     - Bench run ``swap``, bit-exact across every swap.
+   * - R9
+     - The top tree balanced to the tile clock pins makes tile registers lag
+       the top's, and about 1,300 inputs into the tiles miss hold.
+     - serious
+     - Tile clock pins tapped ahead of the top's registers by the tile's
+       insertion delay.
+     - Flat timing at the fast corner *planned*.
+   * - R10
+     - Every SRAM input needs 50 ps of hold; five buffers per input exceed the
+       top's cell budget.
+     - serious
+     - SRAM clock pins on their own early branch.
+     - Hold at the fast corner at sign-off *planned*.
+   * - R11
+     - The six symbol buffers alone use most of the top's share of IR drop.
+     - serious
+     - 0.5% tile and 2.5% top; power feeds and straps over the symbol-buffer
+       cluster.
+     - ``ir`` at both levels *planned*.
+   * - R12
+     - The kit's macro models OR a write into the old word, or are empty, so
+       word 1,536 corrupts word 0 at symbol 12,288.
+     - serious
+     - Own models of all four macros: a write replaces the word, read data is
+       unknown after a cycle without an access.
+     - Bench run ``swap`` past symbol 12,288 and the reorder wrap; unit test
+       of the models.
+   * - R13
+     - The table word lacks a_r and a_i for the post-filter.
+     - minor
+     - a_r in table I's spare bits, a_i in table Q's.
+     - Bench run ``swap``.
+   * - R14
+     - The writer returns to a macro 1,280 steps after leaving it, which
+       bounds D from above.
+     - minor
+     - D = 384, inside the range that the schedule check passes.
+     - Schedule check in the model.
+   * - R15
+     - A window's first symbol sees the previous symbol and tentative decision
+       of an unrelated earlier symbol.
+     - minor
+     - Both cleared at every window start, state metrics too.
+     - Model and bench define and check the same rule.
+   * - R16
+     - ``set_false_path -hold`` on the crossing in shift mode leaves the scan
+       hop between the clocks without a hold check.
+     - minor
+     - Crossing exceptions only in func; one tester clock in shift; lockup
+       latches at clock changes.
+     - Shift-mode hold at sign-off *planned*.
+   * - R17
+     - Handshake outputs from reset flops stay high into the reset, so a
+       transfer completes into logic in reset.
+     - minor
+     - Superseded by S1.
+     - Bench run ``core_reset`` and ``reg_reset``.
+   * - R18
+     - 24,000 cells with 3,600 scan flops do not fit 70 x 70 um at 58%.
+     - minor
+     - Tile sized from the trial synthesis.
+     - Placed utilization script.
+   * - R19
+     - The top's own units may exceed 12,000 cells.
+     - minor
+     - Counted at the trial synthesis, not padded or cut.
+     - Trial synthesis record in ``runs/``.
+   * - R20
+     - ENGINES = 3 needs 1.5 symbol-buffer writes a step.
+     - minor
+     - A limit of this plan; 3 reopens it.
+     - Trial synthesis record in ``runs/``.
+   * - S1
+     - Only this block is reset while its neighbours run. ``rst_n`` may arrive
+       625 ps into the cycle and ``sym_ready`` needs 810 ps outside, so an
+       asynchronously gated ``sym_ready`` cannot drop in that cycle, and an
+       assertion on the sender's sampling edge splits the sender's view of
+       ready. ``dec_valid`` and ``reg_ack`` alike.
+     - serious
+     - Assertion is synchronized too. The handshake outputs drop from flops
+       first and the rest of the domain one cycle later; the minimum reset
+       lengths include these cycles.
+     - Bench runs ``core_reset`` and ``reg_reset`` (outputs low within 3
+       cycles, no transfer after); output port timing at sign-off.
+   * - S2
+     - ``A_INIT`` under the core reset is cleared by the very reset that
+       should apply it, and a write after the reset races the table
+       initialization.
+     - serious
+     - ``A_INIT`` lives in the ``reg_clk`` domain under ``reg_rst_n`` only; the
+       core copies it by a handshake before the table initialization, and a
+       write applies at the next core reset.
+     - Bench runs ``swap`` and ``registers``.

@@ -1,0 +1,158 @@
+MLSE detector slice: interface
+==============================
+
+This document gives what is seen at the ports and registers of ``mlse_top``
+and of the tile ``mlse_tile``, fully enough to verify the block from. The
+function and the schedule are in ``doc/plan.rst``.
+
+Top-level ports
+---------------
+
+================ ===== ===== ======= ===================================================
+port             dir   width clock   meaning
+================ ===== ===== ======= ===================================================
+``clk``          in    1             core clock, 800 MHz
+``rst_n``        in    1     async   core reset, active low, at least 8 ``clk`` cycles
+``reg_clk``      in    1             register port clock, 200 MHz
+``reg_rst_n``    in    1     async   register port reset, active low, at least 4 ``reg_clk`` cycles
+``sym_valid``    in    1     clk     input word valid
+``sym_ready``    out   1     clk     input word accepted when both are high at a rising edge
+``sym_data``     in    112   clk     symbol k: I in bits 14k+6..14k, Q in bits 14k+13..14k+7
+``dec_valid``    out   1     clk     output word valid
+``dec_ready``    in    1     clk     output word taken when both are high at a rising edge
+``dec_data``     out   32    clk     symbol k: I decision in bits 4k+1..4k, Q in bits 4k+3..4k+2
+``reg_req``      in    1     reg_clk request, held until ``reg_ack`` rises
+``reg_write``    in    1     reg_clk 1 for a write, held with ``reg_req``
+``reg_addr``     in    12    reg_clk register word address, held with ``reg_req``
+``reg_wdata``    in    32    reg_clk write data, held with ``reg_req``
+``reg_ack``      out   1     reg_clk acknowledge
+``reg_rdata``    out   32    reg_clk read data, valid while ``reg_ack`` is high
+``scan_en``      in    1             scan shift enable, 0 in functional mode
+``test_mode``    in    1             test mode, 0 in functional mode
+``scan_in``      in    16    clk     scan chain inputs
+``scan_out``     out   16    clk     scan chain outputs
+================ ===== ===== ======= ===================================================
+
+Both links are valid/ready: ``sym_valid`` and ``dec_valid`` may rise
+without waiting for ready, and must then stay high with their data unchanged
+until the transfer. ``sym_ready`` and ``dec_valid`` come straight from flops.
+Word n of the input stream is the n-th transfer after ``sym_ready`` first
+rises after a core reset. Output word v holds the decisions of symbols 8v to
+8v+7 of that stream, in order.
+
+``sym_ready`` stays low from a core reset until the table initialization has
+finished, and whenever the input FIFO is full. Decisions of input word n leave
+only once input word n + 915 or so has been taken: with no input there is no
+output.
+
+Register port
+~~~~~~~~~~~~~
+
+A transfer is four-phase: the requester raises ``reg_req`` with ``reg_write``,
+``reg_addr`` and ``reg_wdata``; the port raises ``reg_ack`` (with
+``reg_rdata`` for a read) when the access is done; the requester drops
+``reg_req``; the port drops ``reg_ack``. The requester raises ``reg_req``
+again only after ``reg_ack`` has fallen. An access to ``A_INIT`` or ``ID``
+takes a few ``reg_clk`` cycles; any other access crosses into the core and
+takes about 10 ``reg_clk`` cycles with the core clock running, stall cycles
+included. An access completes with no traffic and with ``dec_ready`` held
+low.
+
+Registers
+---------
+
+Word addresses on ``reg_addr``. Reads of unlisted addresses return zero;
+writes to read-only or unlisted addresses are acknowledged and ignored.
+
+================= ==== ======================================================
+address           type content
+================= ==== ======================================================
+0x000 ``ID``      RO   0x4D4C5345
+0x001 ``A_INIT``  RW   bits 11..0 A_r, bits 27..16 A_i of the target for
+                       generations 0 to 2; reset 0 by ``reg_rst_n`` only
+0x002 ``TARGET``  RO   bits 11..0 A_r, bits 27..16 A_i of the last target that
+                       the solver computed (0 after a core reset)
+0x003 ``STATUS``  RO   bit 0 table initialization done; bits 31..16 number
+                       of targets computed since the core reset (wraps)
+0x004 ``R0``      RO   R0 of the last period solved
+0x005 ``R1R``     RO   R1R of the last period solved
+0x006 ``R1I``     RO   R1I of the last period solved
+0x400 to 0x5FF    RO   table I: word w (0 to 63), bits 32k+31..32k at
+                       0x400 + 8w + k
+0x600 to 0x7FF    RO   table Q, laid out alike
+0x800 to 0x8FF    RO   autocorrelation memory 0: address w (0 to 127), S0I at
+                       0x800 + 2w, S0Q at 0x800 + 2w + 1
+0x900 to 0x9FF    RO   autocorrelation memory 1: S1R at 0x900 + 2w, S1I at
+                       0x900 + 2w + 1
+================= ==== ======================================================
+
+Colliding requests
+~~~~~~~~~~~~~~~~~~
+
+Each macro takes one access a cycle. The datapath takes its fixed steps, and
+the table initialization, the solver and the register port take the remaining
+cycles in that order of priority.
+
+=========================================== =================================================
+case                                        outcome
+=========================================== =================================================
+port read of a table word while the solver  each 32-bit read returns the word as it is in
+writes that word                            the cycle the read is served: before or after the
+                                            solver's write, so the order is free; the 8 reads
+                                            of one 256-bit word can straddle a write
+port read of a record while the collector   as above: the old or the new record, order free
+writes it
+port read of a table word during the table  the read is served after the initialization, so
+initialization                              it returns the initialized word
+port write of ``A_INIT`` in mid-traffic     takes effect at the next core reset only; the
+                                            running generations and the solver are unchanged
+port write of ``A_INIT`` while the core     the core's copy is frozen while its request is
+copies it after a reset                     up: it gets either the old or the new value
+                                            whole, never a mix; order free
+core reset during a core-side access        the access is abandoned and served again after
+                                            the reset; a read then returns the post-reset
+                                            value (tables after initialization)
+register-port reset during an access        ``reg_ack`` falls within 3 ``reg_clk`` cycles;
+                                            an access already inside the core completes
+                                            there, and a write to ``A_INIT`` in progress
+                                            is lost (``A_INIT`` is cleared)
+core and register resets together           both sides restart; ``A_INIT`` is 0 and the
+                                            tables are initialized with it
+=========================================== =================================================
+
+Tile ports
+----------
+
+``mlse_tile`` has ENGINES engine pairs (2). Every data input is registered
+inside the tile near its pin, and every output comes from a flop. All data
+ports are on ``clk`` and change only at steps, except ``acc_take`` and
+``acc_valid``, which are one-step pulses.
+
+================ ===== ===== =====================================================
+port             dir   width meaning
+================ ===== ===== =====================================================
+``clk``          in    1     core clock
+``rst``          in    1     core reset, active high, synchronous, from a top flop
+``step``         in    1     step enable, from a top flop
+``sym_a``        in    14    pair A stream: I in bits 6..0, Q in bits 13..7
+``start_a``      in    1     pair A window start, with the window's first symbol
+``sym_b``        in    14    pair B stream
+``start_b``      in    1     pair B window start
+``cst_i``        in    64    constants bus, table I word, one beat a step
+``cst_q``        in    64    constants bus, table Q word
+``cst_load_a``   in    1     beat for pair A's shadow registers
+``cst_load_b``   in    1     beat for pair B's shadow registers
+``acc_take``     in    1     one-step request for the last finished record
+``dec``          out   4     decision of one symbol a step: I in 1..0, Q in 3..2
+``acc_valid``    out   1     record beat valid
+``acc_data``     out   32    record beat: S0I, S0Q, S1R, S1I in four steps
+``scan_en``      in    1     scan enable, buffered, never registered
+``test_mode``    in    1     test mode, buffered, never registered
+``scan_in``      in    4     scan chain inputs
+``scan_out``     out   4     scan chain outputs
+================ ===== ===== =====================================================
+
+Constants beats for one pair come in four consecutive steps, beat 0 first
+(bits 63..0 of the 256-bit word). A pair's shadow registers take a beat at
+each step with its ``cst_load`` high, in order, and the count restarts after
+four. With ENGINES = 2 pair A is engines 0 and pair B engines 1.

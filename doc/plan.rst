@@ -1,0 +1,500 @@
+MLSE detector slice: specification
+==================================
+
+The block is the adaptive-target post-filter and MLSE detector for one
+polarization of a 1.6T coherent DSP. It takes 8 equalized, carrier-recovered
+symbols a cycle on the symbol link and returns 8 decisions a cycle on the
+decision link, at 800 MHz on ASAP7. We build it as eight identical hardened
+tiles (``mlse_tile``) under one top level (``mlse_top``) that holds all twelve
+SRAMs. The chip carries 36 copies, 18 per polarization, for 230.4 GBd on the
+line.
+
+This document is the specification. Ports, registers and the outcome of
+colliding requests are in ``doc/interface.rst``. The reference model in
+``model/`` implements this document bit for bit, and the testbench compares
+the RTL against it.
+
+Function
+--------
+
+Symbols and decisions
+~~~~~~~~~~~~~~~~~~~~~
+
+A symbol is a complex sample with 7-bit two's complement I and Q (range -64
+to 63). Each dimension carries PAM4 with levels -48, -16, +16 and +48, which
+we number 0 to 3. The slicer thresholds are -32, 0 and +32, and a sample on a
+threshold goes to the upper level:
+
+=============== ======= ===== ===========
+sample r        level   index decision
+=============== ======= ===== ===========
+r < -32         -48     0     ``00``
+-32 <= r < 0    -16     1     ``01``
+0 <= r < 32     +16     2     ``11``
+r >= 32         +48     3     ``10``
+=============== ======= ===== ===========
+
+The decision of a dimension is the Gray code of the detected level (last
+column). The detector decides each dimension separately, so every symbol gets
+a 2-bit I decision and a 2-bit Q decision.
+
+Windows
+~~~~~~~
+
+The symbol stream is cut into sub-blocks of 64 symbols. Sub-block *j* decides
+symbols 64j to 64j+63. It is detected in a window of 128 symbols, 64j-32 to
+64j+95: 32 warm-up symbols, the 64 decided ones and 32 trace-back symbols.
+Within a window we number symbols by their window index *i* from 0 to 127.
+Symbols before the first input word are zeros.
+
+Each window is detected by one engine pair: an I engine and a Q engine. A
+window never depends on anything before its first symbol. At window index 0
+the post-filter's previous symbol, the tentative decisions and all state
+metrics are taken as zero, as stated below.
+
+Target
+~~~~~~
+
+The target is a complex coefficient a = a_r + j a_i, each part a 12-bit two's
+complement number with 10 fraction bits. We write A_r and A_i for the integer
+codes (a_r = A_r / 1024, range -2048 to 2047).
+
+Each window uses the target of its generation. The generation of sub-block *j*
+is its update period, floor(j / 64) (an update period is 4,096 symbols). The
+target of generation G is:
+
+- for G = 0, 1 and 2, the value of register ``A_INIT`` that the core copied at
+  its last reset;
+- for G >= 3, the value that the solver computed from the statistics of period
+  G - 3.
+
+Constants
+~~~~~~~~~
+
+For a target (A_r, A_i) the constant generator forms 20 constants for each
+dimension, in quarter-symbol units (two fraction bits), as 12-bit two's
+complement numbers. With L(k) the level of index k and rnd() rounding to the
+nearest integer with ties away from zero:
+
+- expected value E[p][c] = 4 L(c) + rnd(A_r L(p) / 256), for the previous
+  level p and the current level c, in both dimensions;
+- cross term of the I engine X_I[q] = rnd(-A_i L(q) / 256);
+- cross term of the Q engine X_Q[q] = rnd(A_i L(q) / 256),
+
+where q is the tentative level of the other dimension's previous symbol. The
+largest magnitude is 4 x 48 + 2048 x 48 / 256 = 576, well inside 12 bits.
+
+A 256-bit target-table word holds the constants of one dimension:
+
+=========== =============================================
+bits        content
+=========== =============================================
+12k+11..12k E[p][c] with k = 4p + c (k = 0 to 15)
+12k+11..12k X[q] with k = 16 + q (k = 16 to 19)
+251..240    A_r (table I) or A_i (table Q)
+255..252    zero
+=========== =============================================
+
+Post-filter
+~~~~~~~~~~~
+
+The post-filter of a pair forms y = r_k + a r_(k-1) in quarter-symbol units.
+With r_k the current symbol and rp its predecessor in the window (rp = 0 at
+window index 0):
+
+- Y_I = 1024 r_I + A_r rp_I - A_i rp_Q, y_I = floor(Y_I / 256)
+- Y_Q = 1024 r_Q + A_r rp_Q + A_i rp_I, y_Q = floor(Y_Q / 256)
+
+floor() is an arithmetic shift right by 8. y fits in 12 bits (magnitude at most 1,280).
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+For each engine and each branch from previous level p to current level c:
+
+- the cross term is X[q], where q is the slicer index of rp of the other
+  dimension (for the I engine, q = index(rp_Q)); at window index 0 the cross
+  term is zero;
+- d = y - E[p][c] - cross term, a 14-bit signed number;
+- u = floor(abs(d) / 8);
+- bm[p][c] = 255 if u >= 32, else floor(u * u / 4).
+
+A branch metric is 10 bits wide and never exceeds 255. One level spacing (32
+symbol units) gives 64.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+State metrics sm[0..3] are 10-bit unsigned numbers that wrap modulo 1,024 and
+are never normalized. We write a <m b (a is smaller than b modulo) when bit 9
+of (a - b) mod 1024 is set. At each window index i:
+
+- the old metrics are sm_old[p] = 0 for every p if i = 0, else the registered
+  metrics;
+- candidate t[p][c] = (sm_old[p] + bm[p][c]) mod 1024;
+- sm_new[c] is the candidate of the smallest p for which no other candidate
+  of c is smaller modulo, and sel[c] is that p. In hardware, p = 0 against
+  1 and 2 against 3, the higher index winning only when strictly smaller,
+  then the two winners alike.
+
+With branch metrics at most 255 and every state reachable from every state,
+the metrics of one step spread by at most 255, and two candidates of one state
+differ by at most 510. The modulo compare resolves differences below 512, so it
+always agrees with a compare of the unwrapped sums, and the tournament gives the
+lowest index among the true minima.
+
+Survivors and decisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each state keeps a register-exchange survivor path of the 32 most recent level
+indices, for window indices i-31 to i. At window index i:
+
+- path_new[c] = path_old[sel[c]] without its oldest entry, followed by c;
+- best is the state with the smallest sm_new, by the same tournament;
+- the output decision for window index i - 31 is the oldest entry of
+  path_new[best].
+
+Only the outputs for window indices 32 to 95 (the sub-block's own symbols,
+produced at window indices 63 to 126) leave the engine. Entries older than the
+window are shifted out by index 31, so survivors need no clearing.
+
+Statistics
+~~~~~~~~~~
+
+For each decided symbol (window indices 32 to 95) the pair forms the slicer
+errors e_I = r_I - L(index(r_I)) and e_Q alike (range -16 to 15), and, with ep
+the errors of the window's previous symbol (index i - 1, so index 31 for the
+first), accumulates in 32-bit two's complement:
+
+- S0I = sum of e_I * e_I
+- S0Q = sum of e_Q * e_Q
+- S1R = sum of e_I * ep_I + e_Q * ep_Q
+- S1I = sum of e_Q * ep_I - e_I * ep_Q
+
+A sub-block's record is (S0I, S0Q, S1R, S1I).
+
+Solver
+~~~~~~
+
+When the 64 records of period P are in, the solver sums them:
+R0 = sum of (S0I + S0Q), R1R = sum of S1R, R1I = sum of S1I, each in 32 bits
+(R0 is at most 2^21, so no sum overflows). It then computes
+
+- A_r = Q(-R1R, R0) and A_i = Q(-R1I, R0), where Q(N, R0) = 0 for R0 = 0, and
+  otherwise N * 1024 / R0 rounded to the nearest integer with ties away from
+  zero, then saturated to -2,048 .. 2,047.
+
+A shared restoring divider computes floor(2048 abs(N) / R0), stopping early at
+2^13 (saturation); the rounded magnitude is that quotient plus one, halved.
+R0 = 0 always comes with R1 = 0, since the errors are then all zero.
+
+The target of period P serves generation G = P + 3.
+
+Architecture
+------------
+
+Step
+~~~~
+
+The whole datapath runs in lockstep on one enable, the *step*. The top allows a
+step when the input FIFO holds a word that no step in flight has taken and the
+output FIFO has room for every word that the steps in flight can push. The
+decision is registered once, then again in each band of the top and at the
+tile edges, so that every datapath register of the top and the tiles sees the
+same step in the same cycle. A cycle without a step changes no datapath state;
+clock gates hold those registers. Every clock gate's enable is the step OR the
+local synchronous reset, so a reset acts while no step runs.
+
+We number steps n = 0, 1, 2, ... from the first step after a core reset. Step n
+takes input word n. All schedule figures below are in steps, so stalls on
+either link never disturb the schedule. With no input there is no step and no
+output: the decisions of the last words stay inside until more words arrive.
+
+The schedule repeats every 3,072 steps (the symbol buffers cycle every 1,536
+words and the reorder buffers every 1,024 steps), apart from the start-up
+after a reset, when the first super-blocks, records and loads do not exist yet.
+
+Symbol writer
+~~~~~~~~~~~~~
+
+Input word n (8 symbols, symbol k in bits 14k+13..14k) is written at step n + 1
+to symbol buffer (n div 256) mod 6, address n mod 256, with bits 127..112 zero.
+The writer fills one macro for 256 steps and then moves to the next.
+
+Lanes and streams
+~~~~~~~~~~~~~~~~~
+
+A super-block *s* is 64 words (512 symbols, sub-blocks 8s to 8s+7). Lane
+g = s mod 8, served by tile g, detects super-block s. It reads the super-block
+as one stream of 72 words: 4 warm-up words of s-1, the 64 words of s and 4
+trace-back words of s+1. Stream position t (0 to 575) is the symbol
+512s - 32 + t. We define
+
+- D = 384, the schedule offset;
+- T_s = 64s + D + g, the step at which stream position 0 is loaded into the
+  lane's output register; position t is loaded at step T_s + t.
+
+Sub-block 8s + i (i = 0 to 7) has its window at stream positions 64i to
+64i+127, so window index 0 is loaded at W = T_s + 64i. Pair A (engines 0)
+takes even i, pair B (engines 1) odd i, each for 128 steps, 64 steps apart.
+Each pair is therefore busy in every step.
+
+Reads:
+
+- The lane reads stream word k (positions 8k to 8k+7, global word 64s - 4 + k)
+  from its symbol buffer at step T_s + 8k - L with the read lead L = 3, for
+  k = 0 to 63. Stream words that would lie before word 0 (the warm-up words of
+  s = 0) are not read: the lane supplies zeros.
+- Stream words 64 to 71 (global words 64s+60 to 64s+67) are read by the
+  lane's second read, at step T_s + 8k - 6. At those steps the lane's normal
+  read already serves super-block s+8, which starts at T_(s+8) = T_s + 512.
+
+Every read step of lane g falls on phase (D + g - 3) mod 8 (normal) or
+(D + g + 2) mod 8 (second read). The second read of lane g shares its step
+with the normal read of lane (g + 5) mod 8, which is then in the middle of
+super-block s+5, four or more super-blocks away, so in another macro.
+
+Each read's data is captured in the cycle after the read, by a register
+enabled from the registered read strobe and not by the step, because the
+macro's output is lost after a cycle without an access. The lane loads the
+captured word into its serializer in time for position 8k.
+
+Streams to the tile:
+
+- ``sym_a`` carries the normal stream in every step, ``start_a`` marks
+  positions 0, 128, 256 and 384 of each super-block (pair A's window starts).
+- ``sym_b`` carries the normal stream, except at positions 512 to 575 of a
+  super-block (positions 0 to 63 of the next one on the lane), where it
+  carries the second-read stream. ``start_b`` marks positions 64, 192, 320
+  and 448.
+
+Lane g's first super-block is s = g, from T_g = 65g + D.
+
+Tile
+~~~~
+
+A tile holds ENGINES engine pairs (planned and set to 2, see sizing). Each
+pair has an I and a Q engine, each with its half of the post-filter, a
+branch-metric unit, a 4-state add-compare-select and a 32-deep survivor memory,
+and shares the statistics accumulators. The constants arrive in shadow
+registers. A window-start marker travels with the window's first symbol down
+the pipeline, and each stage (post-filter, branch metrics, compare-select)
+copies its part of the shadow constants to its active copy, and clears its own
+state where the function says so, when the marker reaches it. So the last
+symbols of the outgoing window keep their constants, and an engine holds no
+state about generations.
+
+Tile latencies, in steps, counted from the step that loads the lane's output
+register with a position:
+
+============================ ======= =====================================
+event                        steps   note
+============================ ======= =====================================
+tile input register          1       every data input is registered near its pin
+decision on ``dec``          8       decision of window index i-31 after index i
+statistics accumulators      4       the record is final 4 steps after index 95
+============================ ======= =====================================
+
+So the decision of symbol 512s + m (m = 0 to 511) is loaded into the tile's
+``dec`` register at step T_s + m + 71. A tile returns one decision a step in
+symbol order: its pairs take turns every 64 steps.
+
+The top collects a record by a one-step pulse on ``acc_take``, loaded into the
+top's register at step C. The tile registers it at C+1 and drives the four
+beats S0I, S0Q, S1R, S1I on ``acc_data`` with ``acc_valid`` from its output
+register, loaded at steps C+2 to C+5. It sends the record of the pair whose
+window ended last.
+
+Records and statistics store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record of the window that starts at W on lane g is final after step W+99
+and stays in the accumulators until step W+163. The top collects it with
+``acc_take`` at C = W + 100 + 7g, so at phase (8g + 36) mod 64, captures beat
+b at step C+3+b, and writes it at step C+7 = W + 107 + 7g to both
+autocorrelation memories: memory 0 takes (S0I, S0Q), memory 1 (S1R, S1I), at
+address {P mod 2, j mod 64} for sub-block j of period P. Records arrive one
+every 8 steps.
+
+Solver timing: the last record of period P is written at step 512P + 1443, and
+the first record of period P+2 overwrites address {P mod 2, 0} at step
+512P + 1515. The solver starts after step 512P + 1443 and reads the 64 records
+in address order, in any cycle that the record writes leave free. It reads at
+least one record every 8 steps, so it stays ahead of the overwrites of period
+P+2.
+
+Target tables and constants bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Table I and table Q hold one word per engine and set, at address
+{set, g, pair} (set = generation mod 2, g the tile, pair 0 for A and 1 for B).
+For the window that starts at W on lane g, the top reads the pair's word from
+both tables at step R = W - 64 + 7g, so at phase 8g mod 64, in lane g's own
+8-step slot. It sends the two words on the constants bus in four beats (bits
+64b+63..64b of each word on ``cst_i`` and ``cst_q``, with ``cst_load_a`` or
+``cst_load_b`` of tile g) loaded into the bus register at steps R+2 to R+5.
+The shadow registers are complete by step R+6, at least 9 steps before the
+window's first symbol reaches the tile.
+
+Generation G = P + 3 is written into set (P + 1) mod 2. The last load of
+generation P + 1, from that set, is at step 512P + 1784, and the first load of
+generation P + 3 at step 512P + 1856. The solver writes its 16 words into both
+tables (one address a cycle, both tables together) in cycles after step
+512P + 1784 and before step 512P + 1856, leaving the load cycles alone. The
+loads between read the other set.
+
+After every core reset, before ``sym_ready`` rises, the table initialization
+writes the constants of the copied ``A_INIT`` into all 64 words of both tables
+(64 cycles). Generations 0 to 2 use them.
+
+Decision collector, reorder and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers each tile's decision once (step T_s + m + 72) and shifts it
+into the lane's 64-bit pack register (step T_s + m + 73), 16 decisions to a
+word, decision m mod 16 = k in bits 4k+3..4k. Word k of super-block s
+(decisions 16k to 16k+15) is complete after step T_s + 16k + 88 and is written
+at step T_s + 16k + 89 to reorder buffer s mod 2, address
+32 ((s div 2) mod 8) + k.
+
+The output side reads word k of super-block s at step
+64s + K + (s mod 2) + 2k with K = 914. Buffer 0 is written on odd steps and read
+on even ones, buffer 1 the other way round, and each read follows its write by
+at least one step (the bound is met exactly by word 31 of lanes 6 and 7). Each
+read is captured in the cycle after it and pushed into the output FIFO as two
+32-bit words, the lower half first. One super-block in two is read one step
+later, which the output FIFO absorbs.
+
+Decisions of input word n therefore leave after about n + 915 steps. The first
+output word leaves after step 914.
+
+Macro access check
+~~~~~~~~~~~~~~~~~~
+
+The schedule above gives each macro at most one datapath access a step. The
+model checks this for all twelve macros over two full rotations (3,072 steps,
+48 super-blocks) after start-up, and every macro wrapper in the RTL asserts
+at most one access a cycle. The solver, the table initialization and the
+register port use only cycles that the datapath leaves free on the macro
+concerned (stall cycles included), with the priority datapath, table
+initialization, solver, register port.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase request/acknowledge interface on
+``reg_clk``, 200 MHz and asynchronous to ``clk``. Register ``A_INIT`` lives in
+the ``reg_clk`` domain and is cleared only by ``reg_rst_n``. Every other
+register and every memory behind the port is in the core, which the port
+reaches by a four-phase handshake with two-flop synchronizers in both
+directions; address, write flag and data are held while the request is up,
+and the read data while the acknowledge is up.
+
+After a core reset the core asks the ``reg_clk`` domain for a copy of
+``A_INIT`` by the same kind of handshake: the register domain freezes a copy
+while the request is up, and the core takes it once it sees the acknowledge.
+So a write of ``A_INIT`` applies at the next core reset and never in
+mid-traffic. The table initialization follows the copy. If the register domain
+is in reset, the core waits for it.
+
+Clocks, resets and modes
+------------------------
+
+========== =========== ====================== ========
+clock      port        func                   shift
+========== =========== ====================== ========
+core       ``clk``     1.25 ns                10 ns
+register   ``reg_clk`` 5.0 ns, asynchronous   10 ns
+========== =========== ====================== ========
+
+Resets
+~~~~~~
+
+``rst_n`` (core) and ``reg_rst_n`` (register port) are active low. Both
+assertion and release pass a two-flop synchronizer in their own domain, so no
+flop sees an asynchronous edge and every flop can be a scan flop (the kit's
+scan flops have no asynchronous reset). The synchronized reset first clears
+the handshake outputs (``sym_ready``, ``dec_valid``, ``reg_ack``), which come
+from flops, and reaches the rest of the domain one cycle later. So a transfer
+can complete only in the cycles before the outputs drop, into logic that is not
+in reset yet; its data is then discarded by the reset. In ``test_mode`` the
+synchronizers are bypassed.
+
+A core reset alone:
+
+- clears the step control, both FIFOs, every schedule counter, the pipelines'
+  control state, the statistics store's state and the solver;
+- returns ``sym_ready`` and ``dec_valid`` low within 3 cycles of ``rst_n``
+  falling (two synchronizer stages and the output flop);
+- after release, copies ``A_INIT``, initializes the tables and then raises
+  ``sym_ready``; the next input word is word 0 of a new stream, and symbols
+  before it are zeros again;
+- abandons every decision still inside; a register access in progress is
+  served after the reset.
+
+A register-port reset alone:
+
+- clears ``A_INIT`` to zero and the port's state, and drops ``reg_ack``
+  within 3 ``reg_clk`` cycles;
+- leaves the core running. A core-side access in progress completes inside
+  the core, and the port starts no new request until the core's acknowledge
+  has fallen.
+
+Minimum lengths:
+
+- ``rst_n`` low for at least 8 ``clk`` cycles: two synchronizer stages, the
+  output flop, the core reset register, the band and tile reset registers, and
+  one gated edge, with a cycle of margin.
+- ``reg_rst_n`` low for at least 4 ``reg_clk`` cycles: two synchronizer
+  stages, the output flop and one edge of the port's logic.
+
+Modes
+~~~~~
+
+- ``func``: ``scan_en`` = 0, ``test_mode`` = 0.
+- ``shift``: ``scan_en`` = 1, ``test_mode`` = 1, both clocks from the tester
+  at 100 MHz in phase, timed as one clock.
+
+``test_mode`` bypasses the reset synchronizers and opens every clock gate's
+test enable. Both reach the tiles buffered, never registered, so a capture
+cycle reaches every flop. In func the crossings carry ``set_max_delay`` and
+``set_false_path -hold``; in shift there are no crossing exceptions, and a
+lockup latch sits at each clock change in a chain.
+
+Sizing
+------
+
+ENGINES (engine pairs per tile) sets the throughput to 4 x ENGINES symbols a
+step and the link widths. It is 2: 112-bit input, 32-bit output, 36 instances
+on the chip. ENGINES = 1 keeps the schedule with four lanes of two tiles;
+ENGINES = 3 needs 1.5 symbol-buffer writes a step, which the single-port
+rotation cannot take. The trial synthesis counts are in ``runs/``.
+
+Floorplan
+---------
+
+- Top: a rectangle twice as wide as tall. West band: input flops at the west
+  edge, the six symbol buffers, the writer and the lane serializers facing the
+  tiles. Centre: the tiles in two rows of four, all in R0, plain channels of at
+  most 12 um. East band: decision collectors, the two reorder buffers and the
+  output FIFO at the east edge. South band: register port and its
+  synchronizers, solver, the two target tables, the two autocorrelation
+  memories, constants bus drivers, clock and test pins.
+- Tile pins by interface: symbol streams and constants on the west edge,
+  decisions and records on the east edge, clock, reset, step and test on the
+  south edge. Tiles route on M1 to M5 and show their power pins on M5. The
+  top routes on M1 to M7 and crosses the tiles on M6 and M7; M8 and M9 carry
+  the power mesh.
+- The SRAM pins all lie on one edge (M4); that edge faces the logic that uses
+  them, with room for hold buffers.
+- The sizes follow from the trial synthesis in ``runs/`` and are given in the
+  integration notes.
+
+Clocking
+--------
+
+One core tree from the south-centre pin. The tiles' clock pins are tapped
+ahead of the top's registers by the tile's own insertion delay, taken from its
+timing view, so that tile and top registers are balanced. The SRAM clock pins
+are on their own early branch, ahead of the registers that drive their inputs
+by enough to cover the macros' input hold at the fast corner.
