@@ -1,0 +1,74 @@
+# MLSE detector slice
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+include mk/unit.mk
+include mk/flow.mk
+
+.DEFAULT_GOAL := test
+
+# MODEL AND VECTORS
+.PHONY: model-test schedule schedule-clash vectors-check
+model-test:
+	$(PYTHON) -m unittest discover -s tests/unit/model
+
+schedule:
+	$(PYTHON) model/schedule.py
+
+# A schedule with a deliberate clash must fail.
+schedule-clash:
+	@if $(PYTHON) model/schedule.py --clash > build/schedule_clash.log 2>&1; then \
+		echo "schedule check passed a clashing schedule"; exit 1; fi
+	@grep -m1 clash build/schedule_clash.log
+
+vectors-check:
+	$(PYTHON) tests/cases/gen_cases.py --check
+
+# TRIAL SYNTHESIS
+# The tile at ENGINES 1, 2 and 3, to set ENGINES from the cell counts.
+TRIAL := $(FLOW_BUILD)/trial
+.PHONY: trial
+$(TRIAL)/tile_engines%.v: $(TILE)/rtl.f $(TILE_RTL) constraints/mlse_tile.sdc $(SYNTH_SCRIPT)
+	export ENGINES=$*; $(call synthesize,mlse_tile,$(TILE)/rtl.f,constraints/mlse_tile.sdc,$@,)
+
+trial: $(foreach n,1 2 3,$(TRIAL)/tile_engines$(n).v)
+	@grep -H 'cells,' $^ /dev/null $(addsuffix .log,$^) | sed 's/^.*tile_engines/ENGINES /'
+
+# SIGN-OFF COMMAND
+.PHONY: function early early-tile early-top
+function:
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants
+
+early: early-tile early-top
+
+early-tile: $(TILE)/placed.def
+	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE)/placed.def
+
+early-top: $(TOP)/synth.v
+	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP)/synth.v
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, and the last line counts them.
+TEST_STEPS = model-test schedule schedule-clash vectors-check unit function tile-place tile-equiv \
+	early-tile early-top tile-check
+
+.PHONY: test
+test:
+	@mkdir -p build
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+		echo "=== $$step"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,91 @@
+{
+ "top": "mlse_tile",
+ "files": [
+  "rtl/common/mlse_clock_gate.sv",
+  "rtl/common/mlse_reset_sync.sv",
+  "rtl/common/mlse_sram_128x64.sv",
+  "rtl/common/mlse_sram_256x128.sv",
+  "rtl/common/mlse_sram_256x64.sv",
+  "rtl/common/mlse_sram_64x256.sv",
+  "rtl/common/mlse_sync.sv",
+  "rtl/tile/mlse_acs.sv",
+  "rtl/tile/mlse_adder.sv",
+  "rtl/tile/mlse_branch_metric.sv",
+  "rtl/tile/mlse_constants.sv",
+  "rtl/tile/mlse_engine.sv",
+  "rtl/tile/mlse_modulo_less.sv",
+  "rtl/tile/mlse_pair.sv",
+  "rtl/tile/mlse_postfilter.sv",
+  "rtl/tile/mlse_statistics.sv",
+  "rtl/tile/mlse_survivor.sv",
+  "rtl/tile/mlse_tile.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  }
+ ],
+ "reset": {
+  "port": "rst",
+  "active": "high",
+  "sync": true
+ },
+ "bench": {
+  "top": "mlse_tb",
+  "files": [
+   "rtl/top/mlse_const_gen.sv",
+   "rtl/top/mlse_cst_bus.sv",
+   "rtl/top/mlse_divider.sv",
+   "rtl/top/mlse_reg_port.sv",
+   "rtl/top/mlse_solver.sv",
+   "rtl/top/mlse_south.sv",
+   "rtl/top/mlse_south_access.sv",
+   "rtl/top/mlse_south_sched.sv",
+   "rtl/top/mlse_stats_capture.sv",
+   "rtl/top/mlse_stats_ctrl.sv",
+   "rtl/top/mlse_table_ctrl.sv",
+   "rtl/top/mlse_table_init.sv",
+   "rtl/top/mlse_top.sv",
+   "rtl/top/mlse_top_boot.sv",
+   "rtl/top/mlse_top_collect.sv",
+   "rtl/top/mlse_top_input.sv",
+   "rtl/top/mlse_top_lane.sv",
+   "rtl/top/mlse_top_output.sv",
+   "rtl/top/mlse_top_reorder.sv",
+   "rtl/top/mlse_top_second.sv",
+   "rtl/top/mlse_top_step.sv",
+   "rtl/top/mlse_top_symbuf.sv",
+   "tb/mlse_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_tile0",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/mlse_model.py",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {
+  "config": "mk/flow.mk",
+  "sdc": [
+   "constraints/mlse_tile.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_decisions_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

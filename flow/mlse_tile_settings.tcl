@@ -1,0 +1,26 @@
+# FLOORPLAN
+set utilization 0.58      ;# of the cells after scan swap, taps aside
+set aspect_ratio 1.0
+set core_space 1.08
+set site asap7sc7p5t
+
+# PINS
+set pins_west {sym_a* start_a sym_b* start_b cst_i* cst_q* cst_load_a cst_load_b}
+set pins_east {dec* acc_take acc_valid acc_data*}
+set pins_south {clk rst step scan_en test_mode scan_in* scan_out*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M5
+
+# POWER
+set supply_pin_layer M5
+set tap_distance 25
+
+# SCAN
+set scan_share_min 0.99   ;# flops that are scan flops
+
+# PLACEMENT
+set place_density 0.65

@@ -1,0 +1,38 @@
+# FLOORPLAN
+set aspect_ratio 0.5      ;# die height over width
+set core_space 2.16
+set site asap7sc7p5t
+set tile_channel 10.8     ;# between tiles, both ways
+set tile_channel_max 12
+set macro_halo 2.16       ;# keep-out around every macro
+set memory_gap 4.32       ;# between stacked memories
+set west_margin 10.8      ;# input flops between the west pins and the symbol buffers
+set west_channel 21.6     ;# logic between the two columns of symbol buffers
+set west_logic 32.4       ;# writer and serializers between the symbol buffers and the tiles
+set east_logic 21.6       ;# decision collectors between the tiles and the reorder buffers
+set east_margin 10.8      ;# output FIFO between the reorder buffers and the east pins
+set south_logic 27.0      ;# solver and port logic between facing memories
+set south_margin 5.4 
+set north_margin 5.4
+set memory_count 12
+
+# PINS
+set pins_west {sym_valid sym_ready sym_data*}
+set pins_east {dec_valid dec_ready dec_data*}
+set pins_south {clk rst_n reg_* scan_en test_mode scan_in* scan_out*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# POWER
+set supply_top_layer M9
+set tap_distance 25
+
+# SCAN
+set scan_share_min 0.99   ;# flops that are scan flops
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,22 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
+read_db $::env(IN)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE_CELLS)
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# DESIGN REPAIR
+# scan_en is held by case analysis in both modes, so its net is buffered only when asked.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUT)
+write_def $::env(OUT_DEF)

@@ -1,0 +1,192 @@
+# LAYOUT FLOW
+FLOW_BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS := 4
+FLOW_VTS ?= LVT RVT SLVT
+FLOW_PYTHON ?= python3
+
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+vt_tag = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(1))))
+kit_libs = $(foreach vt,$(FLOW_VTS),\
+    $(foreach group,AO OA SIMPLE,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+KIT_CELL_LEFS := $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
+
+MEMORIES := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_128x64
+MEMORY_LEFS := $(foreach name,$(MEMORIES),$(PLATFORM_DIR)/lef/$(name).lef)
+MEMORY_LIBS := $(foreach name,$(MEMORIES),$(KIT_LIB_DIR)/$(name).lib)
+
+COMMON_RTL := $(wildcard rtl/common/*.sv)
+TILE_RTL := $(COMMON_RTL) $(wildcard rtl/tile/*.sv)
+TOP_RTL := $(COMMON_RTL) $(wildcard rtl/top/*.sv)
+
+TILE := $(FLOW_BUILD)/mlse_tile
+TOP := $(FLOW_BUILD)/mlse_top
+TILE_VIEWS := $(TILE)/mlse_tile.lef $(foreach corner,SS TT FF,$(TILE)/mlse_tile_$(corner).lib)
+
+export FLOW_DIR := $(CURDIR)/flow
+export PLATFORM_DIR
+export FLOW_THREADS
+export CELL_LEFS := $(KIT_CELL_LEFS)
+export DONT_USE_CELLS := $(KIT_DONT_USE)
+
+# INPUT SUMS
+# Each stage depends on a sum of its inputs' content and settings, which is rewritten only when
+# it changes, so a stage reruns only when what it reads has changed, not when a file was touched.
+# $(call input_sum,FILES,WORDS)
+define input_sum
+	@mkdir -p $(@D)
+	@{ md5sum $(1) | sed 's/ .*\// /'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call timed,STAGE,COMMAND): runs the command, keeps its log and adds its run time to times.txt.
+define timed
+	@mkdir -p $(@D)/logs
+	@start=$$(date +%s); \
+	( $(2) ) > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(@D)/times.txt
+endef
+
+FLOW_SCRIPTS := flow/kit.tcl flow/procs.tcl
+
+# Every tool run of the flow is held to four threads.
+$(TILE)/%: THREADS := $(FLOW_THREADS)
+$(TOP)/%: THREADS := $(FLOW_THREADS)
+
+# $(call file_list,FILES): the synthesis file list, rewritten only when it changes.
+define file_list
+	@mkdir -p $(@D)
+	@printf '%s\n' $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# TILE
+$(TILE)/rtl.f: FORCE
+	$(call file_list,$(TILE_RTL))
+
+$(TILE)/synth.sum: $(TILE)/rtl.f $(TILE_RTL) constraints/mlse_tile.sdc $(SYNTH_SCRIPT) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(SYNTH_LIBS))
+
+$(TILE)/synth.v: $(TILE)/synth.sum
+	$(call timed,synth,$(call synthesize,mlse_tile,$(TILE)/rtl.f,constraints/mlse_tile.sdc,$@,))
+
+$(TILE)/floorplan.sum: $(TILE)/synth.v constraints/mlse_tile.sdc flow/floorplan_tile.tcl flow/mlse_tile_settings.tcl $(FLOW_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(FLOW_VTS))
+
+$(TILE)/floorplan.odb: $(TILE)/floorplan.sum
+	$(call timed,floorplan,NETLIST=$(TILE)/synth.v SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	    LIB_FILES="$(call kit_libs,SS)" OUT=$@ $(PNR_RUN) flow/floorplan_tile.tcl)
+
+$(TILE)/scan.sum: $(TILE)/floorplan.odb flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),)
+
+$(TILE)/scan.odb: $(TILE)/scan.sum
+	$(call timed,scan,IN=$(TILE)/floorplan.odb BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" OUT=$@ \
+	    $(PNR_RUN) flow/scan_swap.tcl)
+
+$(TILE)/place.sum: $(TILE)/scan.odb constraints/mlse_tile.sdc flow/place.tcl flow/mlse_tile_settings.tcl $(FLOW_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(TILE)/placed.odb $(TILE)/placed.def &: $(TILE)/place.sum
+	$(call timed,place,DESIGN=mlse_tile IN=$(TILE)/scan.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	    LIB_FILES="$(call kit_libs,SS)" OUT=$(TILE)/placed.odb OUT_DEF=$(TILE)/placed.def $(PNR_RUN) flow/place.tcl)
+
+$(TILE)/timing.rpt: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/timing.tcl
+	$(call timed,timing,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	    LIB_FILES="$(call kit_libs,SS)" $(PNR_RUN) flow/timing.tcl)
+	@cp $(@D)/logs/timing.log $@
+
+# Each corner's view is written in a session of its own, so no corner's delays leak into another's.
+$(TILE)/mlse_tile_%.lib: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/views.tcl
+	$(call timed,view_$*,IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	    LIB_FILES="$(call kit_libs,$*)" CORNER=$* OUT=$@ $(PNR_RUN) flow/views.tcl)
+
+$(TILE)/mlse_tile.lef: $(TILE)/placed.odb flow/abstract.tcl
+	$(call timed,abstract,IN=$(TILE)/placed.odb BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" OUT=$@ \
+	    $(PNR_RUN) flow/abstract.tcl)
+
+# TOP
+# The tile is a black box in synthesis and a block in layout, seen through its placed views.
+# The tile's RTL stays out of the top's list, so the tile is a cell of its placed SS view.
+$(TOP)/rtl.f: FORCE
+	$(call file_list,$(TOP_RTL))
+
+$(TOP)/synth.sum: $(TOP)/rtl.f $(TOP_RTL) constraints/mlse_top.sdc $(SYNTH_SCRIPT) $(TILE)/mlse_tile_SS.lib FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(SYNTH_LIBS))
+
+$(TOP)/synth.v: SYNTH_LIBS += $(TILE)/mlse_tile_SS.lib
+$(TOP)/synth.v: $(TOP)/synth.sum
+	$(call timed,synth,$(call synthesize,mlse_top,$(TOP)/rtl.f,constraints/mlse_top.sdc,$@,))
+
+TOP_LAYOUT_VARS = BLOCK_LEFS="$(MEMORY_LEFS) $(TILE)/mlse_tile.lef" \
+    LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE)/mlse_tile_SS.lib"
+
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE_VIEWS) constraints/mlse_top.sdc flow/floorplan_top.tcl flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(FLOW_VTS))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sum
+	$(call timed,floorplan,NETLIST=$(TOP)/synth.v SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) OUT=$@ \
+	    $(PNR_RUN) flow/floorplan_top.tcl)
+
+$(TOP)/scan.sum: $(TOP)/floorplan.odb flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),)
+
+$(TOP)/scan.odb: $(TOP)/scan.sum
+	$(call timed,scan,IN=$(TOP)/floorplan.odb $(TOP_LAYOUT_VARS) OUT=$@ $(PNR_RUN) flow/scan_swap.tcl)
+
+$(TOP)/place.sum: $(TOP)/scan.odb constraints/mlse_top.sdc flow/place.tcl flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.sum
+	$(call timed,place,DESIGN=mlse_top IN=$(TOP)/scan.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
+	    OUT=$(TOP)/placed.odb OUT_DEF=$(TOP)/placed.def $(PNR_RUN) flow/place.tcl)
+
+$(TOP)/timing.rpt: $(TOP)/placed.odb constraints/mlse_top.sdc flow/timing.tcl
+	$(call timed,timing,DESIGN=mlse_top IN=$(TOP)/placed.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
+	    $(PNR_RUN) flow/timing.tcl)
+	@cp $(@D)/logs/timing.log $@
+
+# LAYOUT CHECKS
+CHECK_LEFS_mlse_tile = $(KIT_CELL_LEFS)
+CHECK_LEFS_mlse_top = $(KIT_CELL_LEFS) $(MEMORY_LEFS) $(TILE)/mlse_tile.lef
+check_layout = $(FLOW_PYTHON) flow/check_layout.py --settings flow/$(1)_settings.tcl $(addprefix --lef ,$(CHECK_LEFS_$(1)))
+
+# The check must also be seen to fail: a copy of the placed DEF with one pin moved to a wrong
+# edge is checked too, and that run must fail.
+$(FLOW_BUILD)/%/layout_check.txt: $(FLOW_BUILD)/%/placed.def flow/check_layout.py flow/%_settings.tcl
+	$(call check_layout,$*) $< > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(FLOW_BUILD)/%/broken/layout_check.txt: $(FLOW_BUILD)/%/placed.def flow/check_layout.py flow/misplace_pin.py flow/%_settings.tcl
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/misplace_pin.py $< $(@D)/placed.def
+	@if $(call check_layout,$*) $(@D)/placed.def > $@.new; then \
+	    cat $@.new; echo "layout check passed a DEF with a misplaced pin"; exit 1; fi
+	@mv $@.new $@
+	@grep FAIL $@
+
+# TARGETS
+.PHONY: FORCE tile-synth tile-floorplan tile-scan tile-place tile-timing tile-views tile-check \
+    top-synth top-floorplan top-scan top-place top-timing top-check flow-tile flow-top
+FORCE:
+
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-scan: $(TILE)/scan.odb
+tile-place: $(TILE)/placed.def
+tile-timing: $(TILE)/timing.rpt
+tile-views: $(TILE_VIEWS)
+tile-check: $(TILE)/layout_check.txt $(TILE)/broken/layout_check.txt
+flow-tile: tile-timing tile-views tile-check
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-scan: $(TOP)/scan.odb
+top-place: $(TOP)/placed.def
+top-timing: $(TOP)/timing.rpt
+top-check: $(TOP)/layout_check.txt $(TOP)/broken/layout_check.txt
+flow-top: top-timing top-check
