@@ -47,7 +47,22 @@ module mlse_divider (
   logic        fits;
 
   assign shifted = first ? {3'b000, partial[31:0]} : {partial, 1'b0};
-  assign difference = {1'b0, shifted} - {2'b00, lag0, 2'b00};
+  // The subtraction runs on a lookahead adder as shifted + ~divisor + 1; the carry-in rides on an extra
+  // low bit that is 1 in both operands.
+  logic [35:0] divisor;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [36:0] difference_sum;   // bit 0 is the carry-in's own bit
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign divisor = {2'b00, lag0, 2'b00};
+
+  mlse_adder #(.WIDTH(37)) u_subtract (
+    .first  ({1'b0, shifted, 1'b1}),
+    .second ({~divisor, 1'b1}),
+    .sum    (difference_sum)
+  );
+
+  assign difference = difference_sum[36:1];
   assign fits = !difference[35];
 
   always_ff @(posedge clk) begin

@@ -123,9 +123,39 @@ module mlse_solver (
     end
   end
 
+  // The 32-bit sums use lookahead adders: a plain chain misses the period at SS.
+  logic [31:0] lag0_pair_next;
+  logic [31:0] sum_r0_next;
+  logic [31:0] sum_r1r_next;
+  logic [31:0] sum_r1i_next;
+
+  mlse_adder #(.WIDTH(32)) u_add_pair (
+    .first  (record[31:0]),
+    .second (record[63:32]),
+    .sum    (lag0_pair_next)
+  );
+
+  mlse_adder #(.WIDTH(32)) u_add_r0 (
+    .first  (sum_r0),
+    .second (lag0_pair),
+    .sum    (sum_r0_next)
+  );
+
+  mlse_adder #(.WIDTH(32)) u_add_r1r (
+    .first  (sum_r1r),
+    .second (record[95:64]),
+    .sum    (sum_r1r_next)
+  );
+
+  mlse_adder #(.WIDTH(32)) u_add_r1i (
+    .first  (sum_r1i),
+    .second (record[127:96]),
+    .sum    (sum_r1i_next)
+  );
+
   always_ff @(posedge clk) begin
     if (read_ready) begin
-      lag0_pair <= record[31:0] + record[63:32];
+      lag0_pair <= lag0_pair_next;
     end
   end
 
@@ -135,7 +165,7 @@ module mlse_solver (
       sum_r0 <= '0;
     end else if (pair_valid) begin
       summed <= summed + 7'd1;
-      sum_r0 <= sum_r0 + lag0_pair;
+      sum_r0 <= sum_r0_next;
     end
   end
 
@@ -144,8 +174,8 @@ module mlse_solver (
       sum_r1r <= '0;
       sum_r1i <= '0;
     end else if (read_ready) begin
-      sum_r1r <= sum_r1r + record[95:64];
-      sum_r1i <= sum_r1i + record[127:96];
+      sum_r1r <= sum_r1r_next;
+      sum_r1i <= sum_r1i_next;
     end
   end
 

@@ -77,6 +77,20 @@ module mlse_south_access (
   assign record_word = addr[8] ? record[127:64] : record[63:0];
   assign record_value = addr[0] ? record_word[63:32] : record_word[31:0];
 
+  // GUARD AFTER RESET
+  // An acknowledge raised just before a core reset can still reach the register domain through its
+  // synchronizer after the reset. The engine waits 16 cycles before it serves a request, so rdata
+  // stays as it was while the register domain may still take it.
+  logic [3:0] guard;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      guard <= '1;
+    end else if (guard != '0) begin
+      guard <= guard - 4'd1;
+    end
+  end
+
   // SEQUENCE
   // A request that falls before it is served is dropped: every core access is a read without side
   // effects, and a new request cannot follow within the time the register domain needs to see the
@@ -88,7 +102,7 @@ module mlse_south_access (
     end else begin
       case (state)
         IDLE: begin
-          if (request) begin
+          if (request && guard == '0) begin
             if (write || !(is_table || is_stats)) begin
               ack <= 1'b1;
               state <= DONE;
@@ -148,7 +162,7 @@ module mlse_south_access (
   // READ DATA
   // Not reset: after a core reset the register domain may still be sampling it.
   always_ff @(posedge clk) begin
-    if (state == IDLE && request) begin
+    if (state == IDLE && request && guard == '0 && !is_table && !is_stats) begin
       rdata <= is_register ? register_value : '0;
     end else if (state == TABLE_WAIT && table_ready) begin
       rdata <= table_value;
