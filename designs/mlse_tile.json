@@ -1,6 +1,7 @@
 {
  "top": "mlse_tile",
  "files": [
+  "rtl/common/mlse_adder.sv",
   "rtl/common/mlse_clock_gate.sv",
   "rtl/common/mlse_reset_sync.sv",
   "rtl/common/mlse_sram_128x64.sv",
@@ -9,7 +10,6 @@
   "rtl/common/mlse_sram_64x256.sv",
   "rtl/common/mlse_sync.sv",
   "rtl/tile/mlse_acs.sv",
-  "rtl/tile/mlse_adder.sv",
   "rtl/tile/mlse_branch_metric.sv",
   "rtl/tile/mlse_constants.sv",
   "rtl/tile/mlse_engine.sv",

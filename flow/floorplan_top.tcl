@@ -77,14 +77,19 @@ foreach memory $reorder_buffers index {0 1} {
     place_macro -macro_name [$memory getName] -location [list $reorder_x $y] -orientation R0
 }
 
-# Each pair of south memories faces the logic between them.
+# The two tables face the solver and bus logic between them. The two record memories, which take the
+# same address and write data, stand one above the other east of the tables and face west, toward
+# the collection logic in the gap.
 set south_y [expr {$core_bottom + $south_margin}]
 set x $array_left
-foreach {memory width} [list [lindex $target_tables 0] $table_width [lindex $target_tables 1] $table_width \
-                             [lindex $statistics_memories 0] $statistics_width [lindex $statistics_memories 1] $statistics_width] \
-        orientation {MY R0 MY R0} {
+foreach memory $target_tables orientation {MY R0} {
     place_macro -macro_name [$memory getName] -location [list $x $south_y] -orientation $orientation
-    set x [expr {$x + $width + ($orientation eq "MY" ? $south_logic : 2 * $south_logic)}]
+    set x [expr {$x + $table_width + $south_logic}]
+}
+set x [expr {$x + $south_logic}]
+foreach memory $statistics_memories index {0 1} {
+    set y [expr {$south_y + $index * ($statistics_height + $memory_gap)}]
+    place_macro -macro_name [$memory getName] -location [list $x $y] -orientation R0
 }
 
 # KEEP-OUTS

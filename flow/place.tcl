@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
 read_db $::env(IN)
-read_sdc $::env(SDC)
+check_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE_CELLS)
@@ -17,6 +18,10 @@ repair_design -case_ports
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
+check_macros
+check_supplies
+check_endpoints
 
 write_db $::env(OUT)
 write_def $::env(OUT_DEF)
+write_verilog [file rootname $::env(OUT)].v

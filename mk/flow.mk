@@ -50,7 +50,7 @@ define timed
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(@D)/times.txt
 endef
 
-FLOW_SCRIPTS := flow/kit.tcl flow/procs.tcl
+FLOW_SCRIPTS := flow/kit.tcl flow/procs.tcl flow/checks.tcl
 
 # Every tool run of the flow is held to four threads.
 $(TILE)/%: THREADS := $(FLOW_THREADS)
@@ -71,7 +71,7 @@ $(TILE)/synth.sum: $(TILE)/rtl.f $(TILE_RTL) constraints/mlse_tile.sdc $(SYNTH_S
 	$(call input_sum,$(filter-out FORCE,$^),$(SYNTH_LIBS))
 
 $(TILE)/synth.v: $(TILE)/synth.sum
-	$(call timed,synth,$(call synthesize,mlse_tile,$(TILE)/rtl.f,constraints/mlse_tile.sdc,$@,))
+	$(call timed,synth,$(call synthesize,mlse_tile,$(TILE)/rtl.f,constraints/mlse_tile.sdc,$@,$(TILE)/stages))
 
 $(TILE)/floorplan.sum: $(TILE)/synth.v constraints/mlse_tile.sdc flow/floorplan_tile.tcl flow/mlse_tile_settings.tcl $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(FLOW_VTS))
@@ -190,3 +190,26 @@ top-place: $(TOP)/placed.def
 top-timing: $(TOP)/timing.rpt
 top-check: $(TOP)/layout_check.txt $(TOP)/broken/layout_check.txt
 flow-top: top-timing top-check
+
+# FLOW CHECKS ON A BAD INPUT
+# The placement stage's checks must stop on a constraint that names a missing pin.
+$(TILE)/broken/checks.txt: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/checks.tcl flow/check_placed.tcl
+	@mkdir -p $(@D)
+	@{ cat constraints/mlse_tile.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } > $(@D)/bad.sdc
+	@if IN=$(TILE)/placed.odb SDC=$(@D)/bad.sdc BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" \
+	    $(PNR_RUN) flow/check_placed.tcl > $@.log 2>&1; then \
+	    tail -5 $@.log; echo "flow checks passed a constraint that matches nothing"; exit 1; fi
+	@grep -m1 'match nothing' $@.log | tee $@
+
+.PHONY: tile-checks-fail
+tile-checks-fail: $(TILE)/broken/checks.txt
+
+# EQUIVALENCE
+# The synthesized tile against its RTL, with the test inputs held at their functional values; the
+# synthesis stages guide the proof. The placed netlist follows once its scan inputs are stitched.
+$(TILE)/equiv.txt: $(TILE)/synth.v
+	$(call equivalence,$(TILE)/equiv,mlse_tile,$(TILE)/rtl.f,$(TILE)/synth.v,$(TILE)/stages,clk,scan_en=0 test_mode=0,) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@tail -1 $@.log | tee $@
+
+.PHONY: tile-equiv
+tile-equiv: $(TILE)/equiv.txt
