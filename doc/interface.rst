@@ -74,7 +74,7 @@ address           type content
                        the solver computed (0 after a core reset)
 0x003 ``STATUS``  RO   bit 0 table initialization done; bits 31..16 number
                        of targets computed since the core reset (wraps)
-0x004 ``R0``      RO   R0 of the last period solved
+0x004 ``R0``      RO   R0 of the last period solved (0 after a core reset)
 0x005 ``R1R``     RO   R1R of the last period solved
 0x006 ``R1I``     RO   R1I of the last period solved
 0x400 to 0x5FF    RO   table I: word w (0 to 63), bits 32k+31..32k at
@@ -109,9 +109,10 @@ port write of ``A_INIT`` in mid-traffic     takes effect at the next core reset 
 port write of ``A_INIT`` while the core     the core's copy is frozen while its request is
 copies it after a reset                     up: it gets either the old or the new value
                                             whole, never a mix; order free
-core reset during a core-side access        the access is abandoned and served again after
-                                            the reset; a read then returns the post-reset
-                                            value (tables after initialization)
+core reset during a core-side access        if the core had answered before the reset, the
+                                            read may complete with that answer; otherwise it
+                                            is served again after the reset and returns the
+                                            post-reset value (tables after initialization)
 register-port reset during an access        ``reg_ack`` falls within 3 ``reg_clk`` cycles;
                                             an access already inside the core completes
                                             there, and a write to ``A_INIT`` in progress
@@ -125,8 +126,8 @@ Tile ports
 
 ``mlse_tile`` has ENGINES engine pairs (2). Every data input is registered
 inside the tile near its pin, and every output comes from a flop. All data
-ports are on ``clk`` and change only at steps, except ``acc_take`` and
-``acc_valid``, which are one-step pulses.
+ports are on ``clk`` and change only at steps. ``acc_take`` is a one-step
+pulse, and ``acc_valid`` is high for the four beats of a record.
 
 ================ ===== ===== =====================================================
 port             dir   width meaning

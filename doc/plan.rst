@@ -210,6 +210,9 @@ takes input word n. All schedule figures below are in steps, so stalls on
 either link never disturb the schedule. With no input there is no step and no
 output: the decisions of the last words stay inside until more words arrive.
 
+The input FIFO holds 4 words and the output FIFO 12, the least that gives
+one step every cycle under sustained traffic.
+
 The schedule repeats every 3,072 steps (the symbol buffers cycle every 1,536
 words and the reorder buffers every 1,024 steps), apart from the start-up
 after a reset, when the first super-blocks, records and loads do not exist yet.
@@ -253,6 +256,10 @@ Every read step of lane g falls on phase (D + g - 3) mod 8 (normal) or
 (D + g + 2) mod 8 (second read). The second read of lane g shares its step
 with the normal read of lane (g + 5) mod 8, which is then in the middle of
 super-block s+5, four or more super-blocks away, so in another macro.
+
+Successive super-blocks start 65 steps apart, except from lane 7 to lane 0
+(57 steps), so the second reads of lanes 7 and 0 overlap by 7 steps The top
+keeps one second-read serializer for the even lanes and one for the odd.
 
 Each read's data is captured in the cycle after the read, by a register
 enabled from the registered read strobe and not by the step, because the
@@ -327,14 +334,16 @@ Target tables and constants bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Table I and table Q hold one word per engine and set, at address
-{set, g, pair} (set = generation mod 2, g the tile, pair 0 for A and 1 for B).
+16 set + 2g + pair (set = generation mod 2, g the tile, pair 0 for A and 1 for
+B). Words 32 to 63 are initialized like the others and never loaded.
 For the window that starts at W on lane g, the top reads the pair's word from
 both tables at step R = W - 64 + 7g, so at phase 8g mod 64, in lane g's own
 8-step slot. It sends the two words on the constants bus in four beats (bits
 64b+63..64b of each word on ``cst_i`` and ``cst_q``, with ``cst_load_a`` or
 ``cst_load_b`` of tile g) loaded into the bus register at steps R+2 to R+5.
-The shadow registers are complete by step R+6, at least 9 steps before the
-window's first symbol reaches the tile.
+The tile registers each beat at its pins and the shadow registers are
+complete after step R+6, at least 9 steps before the window's first symbol
+reaches the tile's input register.
 
 Generation G = P + 3 is written into set (P + 1) mod 2. The last load of
 generation P + 1, from that set, is at step 512P + 1784, and the first load of
@@ -370,6 +379,12 @@ output word leaves after step 914.
 
 Macro access check
 ~~~~~~~~~~~~~~~~~~
+
+A figure such as "read at step R" gives the step in which the macro's port
+registers take the request, so the macro samples it at the following clock
+edge. The RTL may register all requests of one macro a fixed number of steps
+earlier, which keeps every spacing below. The symbol buffers do so by one
+step, to leave room for the capture and the lane's hold register under stalls.
 
 The schedule above gives each macro at most one datapath access a step. The
 model checks this for all twelve macros over two full rotations (3,072 steps,
