@@ -213,3 +213,18 @@ $(TILE)/equiv.txt: $(TILE)/synth.v
 
 .PHONY: tile-equiv
 tile-equiv: $(TILE)/equiv.txt
+
+# PICTURES
+# doc/pictures holds the committed copies, made by this target.
+$(TILE)/placed.png: $(TILE)/placed.def flow/picture.tcl
+	IN=$< OUT=$(abspath $@) WIDTH=600 BLOCK_LEFS= LIB_FILES= $(OPENROAD_RUN) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(TOP)/placed.png: $(TOP)/placed.def flow/picture.tcl
+	IN=$< OUT=$(abspath $@) WIDTH=1200 BLOCK_LEFS="$(MEMORY_LEFS) $(TILE)/mlse_tile.lef" LIB_FILES= \
+	    $(OPENROAD_RUN) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: pictures
+pictures: $(TILE)/placed.png $(TOP)/placed.png
+	mkdir -p doc/pictures
+	cp $(TILE)/placed.png doc/pictures/mlse_tile_placed.png
+	cp $(TOP)/placed.png doc/pictures/mlse_top_placed.png

@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at SS (0.63 V, 100 C) with
+5% derates and the clock uncertainty, in ps; before the clock tree, clocks are
+ideal. Areas are standard-cell areas in um2 (macros and taps aside) unless
+noted. A dash is a figure the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - `trial synthesis <trial-synthesis.rst>`_
+     - d8c121e
+     - tile, ENGINES 1 / 2 / 3
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,128 / 26,021 / 39,011
+     - 1,979 / 3,900 / 5,811
+   * - `tile placement <placement-tile.rst>`_
+     - e3c3ab5
+     - tile
+     - placement
+     - +91.7
+     - 0
+     - -6.7
+     - \-
+     - \-
+     - 27,149 (and 1,123 taps)
+     - 4,394 (59.2% of 7,423)
+   * - `top placement <placement-top.rst>`_, first
+     - d8c121e
+     - top
+     - placement
+     - -43.5
+     - -56.1
+     - -6.4
+     - \-
+     - \-
+     - 22,595 synthesized
+     - \-
+   * - `top placement <placement-top.rst>`_, solver adds
+     - 20e4ac9 less the divider change
+     - top
+     - placement
+     - -28.1
+     - -44.9
+     - -6.4
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `top placement <placement-top.rst>`_
+     - 20e4ac9
+     - top
+     - placement
+     - +150.0
+     - 0
+     - -6.4
+     - \-
+     - \-
+     - 31,930 (and 16,764 taps)
+     - \-
