@@ -87,7 +87,8 @@
    "+test=both_resets",
    "+test=registers",
    "+test=fullscale",
-   "+test=zero_error"
+   "+test=zero_error",
+   "+test=target"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1185,6 +1185,12 @@ module mlse_tb;
     reg_expect(ADDR_TARGET, '0, "TARGET after periods of zero error");
   endtask
 
+  task automatic test_target();
+    cycle_limit = 8000;
+    prepare_case("target", '0);
+    run_case(case_inputs, LINK_ALWAYS, LINK_ALWAYS);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1199,6 +1205,7 @@ module mlse_tb;
       "registers": seed = 8;
       "fullscale": seed = 9;
       "zero_error": seed = 10;
+      "target": seed = 12;
       default: seed = 11;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -1225,6 +1232,7 @@ module mlse_tb;
       "registers": test_registers();
       "fullscale": test_fullscale();
       "zero_error": test_zero_error();
+      "target": test_target();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);

@@ -84,8 +84,15 @@ def short():
     return to_words(symbols), (-256, 128), "noisy PAM4 for the reset and stall runs"
 
 
+def target():
+    # White noise under a target of 1 + 0.25D: the decisions rest on every expected value.
+    rng = random.Random(6006)
+    symbols = noisy_symbols(rng, 2000 * 8, 7.0, lambda index: 0.0)
+    return to_words(symbols), (256, 96), "white noise sigma 7 under a target of (256, 96)"
+
+
 CASES = (("workload", workload), ("swap", swap), ("fullscale", fullscale),
-         ("zero_error", zero_error), ("short", short))
+         ("zero_error", zero_error), ("short", short), ("target", target))
 
 
 # FILES
