@@ -502,8 +502,25 @@ Floorplan
   the power mesh.
 - The SRAM pins all lie on one edge (M4); that edge faces the logic that uses
   them, with room for hold buffers.
-- The sizes follow from the trial synthesis in ``runs/`` and are given in the
-  integration notes.
+
+Sizes
+~~~~~
+
+The tile synthesizes to 26,021 cells (3,900 um2), and 4,305 um2 once every
+flop is a scan flop. At 58% utilization that needs 7,423 um2 of core, a square
+of 86.2 um, so with a 1.08 um margin the tile is 88.07 x 88.56 um (320 rows
+of 0.27 um).
+
+The top's height is set by the centre column: a south band of 79.2 um (5.4 um
+margin, the 46.8 um target tables, 27 um of logic above them), the tile array
+of 2 x 88.56 + 10.8 = 187.9 um and a 5.4 um margin, 272.5 um of core. Twice
+as wide, with 2.16 um margins, gives a die of 553.72 x 277.02 um (0.153 mm2).
+The width this leaves is more than the bands need side by side: west band
+98.2 um (10.8 um input flops, two columns of 16.72 um symbol buffers with
+21.6 um of logic between, 32.4 um of writer and serializers), tile array
+4 x 88.07 + 3 x 10.8 = 384.7 um, east band 49.1 um; the remaining 17 um is
+spread into the east band. The west band's height, three 84 um symbol
+buffers with 4.32 um gaps (260.6 um), fits under the core height.
 
 Clocking
 --------
