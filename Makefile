@@ -46,8 +46,8 @@ function:
 
 early: early-tile early-top
 
-early-tile: $(TILE)/placed.def
-	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE)/placed.def
+early-tile: $(TILE)/stitched.def
+	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE)/stitched.def
 
 early-top: $(TOP)/synth.v
 	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP)/synth.v

@@ -85,6 +85,14 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_ports reg_rst_n]
 }
 
+# SCAN PORTS IN FUNC
+# scan_en is held at 0 in func, so every scan flop takes its D input and the value on its SI pin
+# never reaches a register: nothing from scan_in is captured, and scan_out is read only in shift.
+if {$mode eq "func"} {
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+}
+
 # CROSSINGS BETWEEN clk AND reg_clk
 # In func the clocks are asynchronous. Request and acknowledge pass two-flop synchronizers, and
 # address, data and read data are held for the whole handshake, so every path between the two

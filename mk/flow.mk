@@ -94,18 +94,26 @@ $(TILE)/placed.odb $(TILE)/placed.def &: $(TILE)/place.sum
 	$(call timed,place,DESIGN=mlse_tile IN=$(TILE)/scan.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,SS)" OUT=$(TILE)/placed.odb OUT_DEF=$(TILE)/placed.def $(PNR_RUN) flow/place.tcl)
 
-$(TILE)/timing.rpt: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/timing.tcl
-	$(call timed,timing,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+# Scan chains are stitched by location after placement, and every later stage reads the stitched database.
+$(TILE)/stitch.sum: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/scan_stitch.tcl flow/mlse_tile_settings.tcl $(FLOW_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(TILE)/stitched.odb $(TILE)/stitched.def $(TILE)/stitched.v $(TILE)/stitched.chains &: $(TILE)/stitch.sum
+	$(call timed,stitch,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" \
+	    OUT=$(TILE)/stitched.odb OUT_DEF=$(TILE)/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
+
+$(TILE)/timing.rpt: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/timing.tcl
+	$(call timed,timing,DESIGN=mlse_tile IN=$(TILE)/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,SS)" $(PNR_RUN) flow/timing.tcl)
 	@cp $(@D)/logs/timing.log $@
 
 # Each corner's view is written in a session of its own, so no corner's delays leak into another's.
-$(TILE)/mlse_tile_%.lib: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/views.tcl
-	$(call timed,view_$*,IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+$(TILE)/mlse_tile_%.lib: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/views.tcl
+	$(call timed,view_$*,IN=$(TILE)/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,$*)" CORNER=$* OUT=$@ $(PNR_RUN) flow/views.tcl)
 
-$(TILE)/mlse_tile.lef: $(TILE)/placed.odb flow/abstract.tcl
-	$(call timed,abstract,IN=$(TILE)/placed.odb BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" OUT=$@ \
+$(TILE)/mlse_tile.lef: $(TILE)/stitched.odb flow/abstract.tcl
+	$(call timed,abstract,IN=$(TILE)/stitched.odb BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" OUT=$@ \
 	    $(PNR_RUN) flow/abstract.tcl)
 
 # TOP
@@ -144,8 +152,16 @@ $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.sum
 	$(call timed,place,DESIGN=mlse_top IN=$(TOP)/scan.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
 	    OUT=$(TOP)/placed.odb OUT_DEF=$(TOP)/placed.def $(PNR_RUN) flow/place.tcl)
 
-$(TOP)/timing.rpt: $(TOP)/placed.odb constraints/mlse_top.sdc flow/timing.tcl
-	$(call timed,timing,DESIGN=mlse_top IN=$(TOP)/placed.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
+# The top's chains run on through the tiles' chains, and a lockup latch sits at each change of clock.
+$(TOP)/stitch.sum: $(TOP)/placed.odb constraints/mlse_top.sdc flow/scan_stitch.tcl flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(TOP)/stitched.odb $(TOP)/stitched.def $(TOP)/stitched.v $(TOP)/stitched.chains &: $(TOP)/stitch.sum
+	$(call timed,stitch,DESIGN=mlse_top IN=$(TOP)/placed.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
+	    OUT=$(TOP)/stitched.odb OUT_DEF=$(TOP)/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
+
+$(TOP)/timing.rpt: $(TOP)/stitched.odb constraints/mlse_top.sdc flow/timing.tcl
+	$(call timed,timing,DESIGN=mlse_top IN=$(TOP)/stitched.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
 	    $(PNR_RUN) flow/timing.tcl)
 	@cp $(@D)/logs/timing.log $@
 
@@ -154,17 +170,17 @@ CHECK_LEFS_mlse_tile = $(KIT_CELL_LEFS)
 CHECK_LEFS_mlse_top = $(KIT_CELL_LEFS) $(MEMORY_LEFS) $(TILE)/mlse_tile.lef
 check_layout = $(FLOW_PYTHON) flow/check_layout.py --settings flow/$(1)_settings.tcl $(addprefix --lef ,$(CHECK_LEFS_$(1)))
 
-# The check must also be seen to fail: a copy of the placed DEF with one pin moved to a wrong
+# The check must also be seen to fail: a copy of the stitched DEF with one pin moved to a wrong
 # edge is checked too, and that run must fail.
-$(FLOW_BUILD)/%/layout_check.txt: $(FLOW_BUILD)/%/placed.def flow/check_layout.py flow/%_settings.tcl
+$(FLOW_BUILD)/%/layout_check.txt: $(FLOW_BUILD)/%/stitched.def flow/check_layout.py flow/%_settings.tcl
 	$(call check_layout,$*) $< > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
-$(FLOW_BUILD)/%/broken/layout_check.txt: $(FLOW_BUILD)/%/placed.def flow/check_layout.py flow/misplace_pin.py flow/%_settings.tcl
+$(FLOW_BUILD)/%/broken/layout_check.txt: $(FLOW_BUILD)/%/stitched.def flow/check_layout.py flow/misplace_pin.py flow/%_settings.tcl
 	@mkdir -p $(@D)
-	$(FLOW_PYTHON) flow/misplace_pin.py $< $(@D)/placed.def
-	@if $(call check_layout,$*) $(@D)/placed.def > $@.new; then \
+	$(FLOW_PYTHON) flow/misplace_pin.py $< $(@D)/stitched.def
+	@if $(call check_layout,$*) $(@D)/stitched.def > $@.new; then \
 	    cat $@.new; echo "layout check passed a DEF with a misplaced pin"; exit 1; fi
 	@mv $@.new $@
 	@grep FAIL $@
@@ -205,10 +221,14 @@ $(TILE)/broken/checks.txt: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/che
 tile-checks-fail: $(TILE)/broken/checks.txt
 
 # EQUIVALENCE
-# The synthesized tile against its RTL, with the test inputs held at their functional values; the
-# synthesis stages guide the proof. The placed netlist follows once its scan inputs are stitched.
-$(TILE)/equiv.txt: $(TILE)/synth.v
-	$(call equivalence,$(TILE)/equiv,mlse_tile,$(TILE)/rtl.f,$(TILE)/synth.v,$(TILE)/stages,clk,scan_en=0 test_mode=0,) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+# The stitched tile against its RTL, with the test inputs held at their functional values; the
+# synthesis stages guide the proof. The RTL ties the scan outputs, so they are taken off the
+# reference and off a copy of the netlist.
+$(TILE)/equiv.txt: $(TILE)/stitched.v $(TILE)/synth.v
+	sed -e '/^module mlse_tile /,/;/{/^ *scan_out,$$/d}' -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;/ wire \1scan_out;/' \
+	    $< > $(TILE)/stitched_func.v
+	@if grep -q 'scan_out,\|output.*scan_out' $(TILE)/stitched_func.v; then echo "scan_out is still a port"; exit 1; fi
+	$(call equivalence,$(TILE)/equiv,mlse_tile,$(TILE)/rtl.f,$(TILE)/stitched_func.v,$(TILE)/stages,clk,scan_en=0 test_mode=0,scan_out) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@tail -1 $@.log | tee $@
 
 .PHONY: tile-equiv
@@ -228,3 +248,60 @@ pictures: $(TILE)/placed.png $(TOP)/placed.png
 	mkdir -p doc/pictures
 	cp $(TILE)/placed.png doc/pictures/mlse_tile_placed.png
 	cp $(TOP)/placed.png doc/pictures/mlse_top_placed.png
+
+# SCAN
+.PHONY: tile-stitch top-stitch scan-sim-tile scan-sim-top scan-sim-fail
+tile-stitch: $(TILE)/stitched.odb
+top-stitch: $(TOP)/stitched.odb
+
+# Shift simulation of the stitched netlists with the kit's cell models: a random pattern through
+# every chain, one capture cycle, then a second pattern. The top runs with the stitched tiles and
+# the SRAM models. It must also fail when one chain is expected a flop longer than it is.
+SCAN_SIM := $(FLOW_BUILD)/scan_sim
+SCAN_CELLS := $(SCAN_SIM)/cells.v
+SCAN_BENCH := tests/scan/scan_check.sv
+SCAN_TILE_NETLISTS := $(TILE)/stitched.v
+SCAN_TOP_NETLISTS := $(TOP)/stitched.v $(TILE)/stitched.v $(wildcard tb/models/fakeram*.sv)
+$(SCAN_SIM)/%: THREADS := $(FLOW_THREADS)
+
+# $(call scan_sim,LEVEL,NETLISTS,CHAIN_LENGTHS)
+scan_sim = $(SIM_RUN) -nospecify --top scan_$(1)_tb $(SCAN_CELLS) $(2) $(SCAN_BENCH) tests/scan/scan_$(1)_tb.sv +chains=$(3)
+
+$(SCAN_CELLS): tests/scan/cell_models.py
+	$(FLOW_PYTHON) tests/scan/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+$(SCAN_SIM)/tile.lengths: $(TILE)/stitched.chains tests/scan/expected.py
+	$(FLOW_PYTHON) tests/scan/expected.py $< -o $@
+
+$(SCAN_SIM)/top.lengths: $(TOP)/stitched.chains $(TILE)/stitched.chains tests/scan/expected.py
+	$(FLOW_PYTHON) tests/scan/expected.py $< --block $(TILE)/stitched.chains -o $@
+
+$(SCAN_SIM)/broken/tile.lengths: $(TILE)/stitched.chains tests/scan/expected.py
+	$(FLOW_PYTHON) tests/scan/expected.py $< --lengthen 1 -o $@
+
+$(SCAN_SIM)/broken/top.lengths: $(TOP)/stitched.chains $(TILE)/stitched.chains tests/scan/expected.py
+	$(FLOW_PYTHON) tests/scan/expected.py $< --block $(TILE)/stitched.chains --lengthen 1 -o $@
+
+$(SCAN_SIM)/tile.txt: $(SCAN_SIM)/tile.lengths $(SCAN_CELLS) $(SCAN_TILE_NETLISTS) $(SCAN_BENCH) tests/scan/scan_tile_tb.sv
+	$(call scan_sim,tile,$(SCAN_TILE_NETLISTS),$<) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep -q 'scan shift passed' $@.log || { tail -20 $@.log; exit 1; }
+	@grep '^chain\|passed' $@.log | tee $@
+
+$(SCAN_SIM)/top.txt: $(SCAN_SIM)/top.lengths $(SCAN_CELLS) $(SCAN_TOP_NETLISTS) $(SCAN_BENCH) tests/scan/scan_top_tb.sv
+	$(call scan_sim,top,$(SCAN_TOP_NETLISTS),$<) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep -q 'scan shift passed' $@.log || { tail -20 $@.log; exit 1; }
+	@grep '^chain\|passed' $@.log | tee $@
+
+$(SCAN_SIM)/broken/tile.txt: $(SCAN_SIM)/broken/tile.lengths $(SCAN_CELLS) $(SCAN_TILE_NETLISTS) $(SCAN_BENCH) tests/scan/scan_tile_tb.sv
+	@if $(call scan_sim,tile,$(SCAN_TILE_NETLISTS),$<) > $@.log 2>&1; then \
+	    tail -20 $@.log; echo "scan simulation passed a chain of the wrong length"; exit 1; fi
+	@grep -m1 'scan mismatches' $@.log | tee $@
+
+$(SCAN_SIM)/broken/top.txt: $(SCAN_SIM)/broken/top.lengths $(SCAN_CELLS) $(SCAN_TOP_NETLISTS) $(SCAN_BENCH) tests/scan/scan_top_tb.sv
+	@if $(call scan_sim,top,$(SCAN_TOP_NETLISTS),$<) > $@.log 2>&1; then \
+	    tail -20 $@.log; echo "scan simulation passed a chain of the wrong length"; exit 1; fi
+	@grep -m1 'scan mismatches' $@.log | tee $@
+
+scan-sim-tile: $(SCAN_SIM)/tile.txt
+scan-sim-top: $(SCAN_SIM)/top.txt
+scan-sim-fail: $(SCAN_SIM)/broken/tile.txt $(SCAN_SIM)/broken/top.txt

@@ -40,3 +40,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0_0"]
+reason = "lockup latch where scan chain 0 passes from reg_clk flops to clk flops"

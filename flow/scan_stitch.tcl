@@ -1,0 +1,332 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/procs.tcl
+read_db $::env(IN)
+
+set block [ord::get_db_block]
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+# The input port that a clock net comes from, through buffers and clock gates.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "clock net [$net getName] has no source"
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "clock net [$net getName] is driven by [$inst getName], which is no buffer or clock gate"
+        }
+        set net [$input getNet]
+    }
+    error "clock net [$net getName] is buffered more than 32 deep"
+}
+
+# The driver of a net, or NULL.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Removes a tie cell that drives nothing any more, with its net.
+proc drop_unloaded_tie {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        return
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+    }
+}
+
+# Moves an input pin from its constant to a chain net.
+proc connect_chain {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        drop_unloaded_tie $old
+    }
+    $iterm connect $net
+}
+
+# The output net of a cell pin, made if the pin is open.
+proc output_net {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The centre of a pin in database units.
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    list $x $y
+}
+
+# Orders elements along bands of rows, every other band right to left. A band of height
+# sqrt(3 W H / N) for N cells spread over W by H balances the runs across a band against the
+# steps within it, which single rows would multiply.
+proc serpentine {elements row_height} {
+    set xs [lmap element $elements {lindex [[dict get $element inst] getLocation] 0}]
+    set ys [lmap element $elements {lindex [[dict get $element inst] getLocation] 1}]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set rows [expr {max(1, round(sqrt(3.0 * $width * $height / [llength $elements]) / $row_height))}]
+    set keyed {}
+    foreach element $elements {
+        lassign [[dict get $element inst] getLocation] x y
+        set band [expr {$y / ($rows * $row_height)}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $element]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap item $keyed {lindex $item 2}]
+}
+
+# CHAIN ELEMENTS
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SI] eq "NULL"} {
+        continue
+    }
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+        error "[$inst getName] is stitched already"
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    lappend flops [dict create inst $inst input $scan_input clock_net $clock_net \
+        clock [clock_root $clock_net] \
+        output [output_net [$inst findITerm QN] "[$inst getName]_scan"] output_pin [$inst findITerm QN] flops 1 label [$inst getName]]
+}
+
+# A synchronizer's second stage is taken out of the placement order and put right behind its first.
+set first_stages [dict create]
+foreach element $flops {
+    if {[string match *stage1_q* [dict get $element label]]} {
+        dict set first_stages [string map {stage1_q stage2_q} [dict get $element label]] [dict get $element label]
+    }
+}
+set second_stages [dict create]
+set placed_flops {}
+foreach element $flops {
+    if {[dict exists $first_stages [dict get $element label]]} {
+        dict set second_stages [dict get $first_stages [dict get $element label]] $element
+    } else {
+        lappend placed_flops $element
+    }
+}
+if {[dict size $second_stages] != [dict size $first_stages]} {
+    error "[dict size $first_stages] synchronizer first stages but [dict size $second_stages] second stages"
+}
+
+set chain_count [llength [ports_matching {scan_in*}]]
+set block_chains {}
+foreach inst [lsort -dictionary -index 0 [lmap inst [$block getInsts] {list [$inst getName] $inst}]] {
+    set inst [lindex $inst 1]
+    if {![[$inst getMaster] isBlock] || [$inst findITerm scan_in\[0\]] eq "NULL"} {
+        continue
+    }
+    set clock_net [[$inst findITerm clk] getNet]
+    for {set index 0} {[$inst findITerm scan_in\[$index\]] ne "NULL"} {incr index} {
+        lappend block_chains [dict create inst $inst input [$inst findITerm scan_in\[$index\]] \
+            clock_net $clock_net clock [clock_root $clock_net] \
+            output [output_net [$inst findITerm scan_out\[$index\]] "[$inst getName]_scan_out_$index"] \
+            output_pin [$inst findITerm scan_out\[$index\]] \
+            flops 0 label "[$inst getName]:$index"]
+    }
+}
+if {[llength $block_chains] % $chain_count} {
+    error "[llength $block_chains] block chains do not share out over $chain_count chains"
+}
+set blocks_per_chain [expr {[llength $block_chains] / $chain_count}]
+
+# ORDER
+# Flops are grouped by clock, the smallest group first, so that few chains change clock and the
+# chains reach the blocks in the main clock. A synchronizer's two stages form one unit, so the first
+# stage feeds its own second stage and nothing else, and no chain ends between them.
+set groups {}
+foreach clock [lsort -unique [lmap element $placed_flops {dict get $element clock}]] {
+    set group [lmap element $placed_flops {expr {[dict get $element clock] eq $clock ? $element : [continue]}}]
+    lappend groups [list [llength $group] $group]
+}
+set units {}
+foreach group [lsort -integer -index 0 $groups] {
+    foreach element [serpentine [lindex $group 1] $row_height] {
+        if {[dict exists $second_stages [dict get $element label]]} {
+            lappend units [list $element [dict get $second_stages [dict get $element label]]]
+        } else {
+            lappend units [list $element]
+        }
+    }
+}
+
+# Manhattan distance between two points in database units.
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# STITCH
+# Each chain takes an equal share of the flops, entered from the end nearer its input pin unless
+# that would add a clock change, and then its block chains. A lockup latch, open while the
+# launching clock is low, sits wherever the clock changes along a chain.
+set report [open [file rootname $::env(OUT)].chains w]
+puts $report "# chain flops lockups wire_um blocks"
+set dbu [$block getDbUnitsPerMicron]
+set flop_count [llength $flops]
+set start 0
+set unit_index 0
+set lockups {}
+set ordered {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set chain_units {}
+    while {$start < ($chain + 1) * $flop_count / $chain_count && $unit_index < [llength $units]} {
+        lappend chain_units [lindex $units $unit_index]
+        incr start [llength [lindex $units $unit_index]]
+        incr unit_index
+    }
+    set input_port [$block findBTerm scan_in\[$chain\]]
+    set port_xy [lrange [$input_port getFirstPinLocation] 1 2]
+    set elements [concat {*}$chain_units]
+    set clocks [lsort -unique [lmap element $elements {dict get $element clock}]]
+    if {[llength $clocks] == 1 && [llength $elements] > 1 &&
+            [distance $port_xy [pin_xy [dict get [lindex $elements end] input]]] <
+            [distance $port_xy [pin_xy [dict get [lindex $elements 0] input]]]} {
+        set elements [concat {*}[lreverse $chain_units]]
+    }
+    lappend ordered {*}$elements
+    set blocks [lrange $block_chains [expr {$chain * $blocks_per_chain}] [expr {($chain + 1) * $blocks_per_chain - 1}]]
+    set net [$input_port getNet]
+    set previous {}
+    set chain_lockups 0
+    set wire [distance $port_xy [pin_xy [dict get [lindex [concat $elements $blocks] 0] input]]]
+    foreach element [concat $elements $blocks] {
+        if {$previous ne "" && [dict get $previous clock] ne [dict get $element clock]} {
+            set name scan_lockup_${chain}_$chain_lockups
+            set latch [odb::dbInst_create $block $lockup_master $name]
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect [dict get $previous clock_net]
+            set net [odb::dbNet_create $block ${name}_q]
+            [$latch findITerm Q] connect $net
+            lassign [[dict get $previous inst] getLocation] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            lappend lockups "$name ([dict get $previous clock] to [dict get $element clock])"
+            incr chain_lockups
+        }
+        connect_chain [dict get $element input] $net
+        if {$previous ne ""} {
+            incr wire [distance [pin_xy [dict get $previous output_pin]] [pin_xy [dict get $element input]]]
+        }
+        set net [dict get $element output]
+        set previous $element
+    }
+
+    # The port keeps its buffer, which now takes the chain instead of a constant. A port tied
+    # straight to a constant moves to a net of its own with a new buffer.
+    set output_port [$block findBTerm scan_out\[$chain\]]
+    set port_net [$output_port getNet]
+    set driver [net_driver $port_net]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        set tie_net $port_net
+        set port_net [odb::dbNet_create $block scan_out_${chain}_port]
+        $output_port connect $port_net
+        drop_unloaded_tie $tie_net
+        set driver NULL
+    }
+    if {$driver eq "NULL"} {
+        set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+        [$buffer findITerm Y] connect $port_net
+        lassign [[dict get $previous inst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set driver [$buffer findITerm A]
+    } elseif {[[$driver getInst] findITerm A] ne "NULL"} {
+        set driver [[$driver getInst] findITerm A]
+    } else {
+        error "scan_out\[$chain\] is driven by [[$driver getInst] getName], which is no buffer or tie"
+    }
+    connect_chain $driver $net
+    puts $report "$chain [llength $elements] $chain_lockups [expr {$wire / $dbu}] [lmap element $blocks {dict get $element label}]"
+}
+close $report
+global_connect
+
+# CHECK
+set open 0
+foreach element $ordered {
+    if {[[dict get $element input] getNet] eq "NULL"} {
+        incr open
+    }
+}
+if {$open || [llength $ordered] != $flop_count} {
+    error "$open scan inputs left open, [expr {$flop_count - [llength $ordered]}] flops left out"
+}
+
+# A first stage may reach its second stage through inverters and buffers, but nothing else.
+foreach element $ordered {
+    set label [dict get $element label]
+    if {![string match *stage1_q* $label]} {
+        continue
+    }
+    set nets [list [dict get $element output]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [$inst getName] eq [string map {stage1_q stage2_q} $label]} {
+                continue
+            }
+            if {![regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+                error "synchronizer stage $label feeds [$inst getName]"
+            }
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "scan stitch: $flop_count flops and [llength $block_chains] block chains in $chain_count chains"
+puts "lockup latches: [llength $lockups] [join $lockups {, }]"
+
+# REPAIR
+# Some chain nets run from a pin on one edge to a flop far inside, so the new nets are buffered as
+# the placement stage buffers all others.
+source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -case_ports
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUT)
+write_def $::env(OUT_DEF)
+write_verilog [file rootname $::env(OUT)].v
