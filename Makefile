@@ -49,13 +49,13 @@ early: early-tile early-top
 early-tile: $(TILE)/stitched.def
 	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE)/stitched.def
 
-early-top: $(TOP)/synth.v
-	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP)/synth.v
+early-top: $(TOP)/stitched.def $(TILE_VIEWS)
+	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP)/stitched.def
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
 TEST_STEPS = model-test schedule schedule-clash vectors-check unit function tile-place tile-equiv \
-	early-tile early-top tile-check
+	early-tile early-top tile-check tile-checks-fail scan-sim-tile scan-sim-top scan-sim-fail
 
 .PHONY: test
 test:

@@ -61,8 +61,7 @@ set budgets {
     clk     output {sym_ready}                              810
     clk     input  {dec_ready}                              560
     clk     output {dec_valid dec_data*}                    560
-    clk     input  {rst_n scan_en test_mode scan_in*}       625
-    clk     output {scan_out*}                              625
+    clk     input  {rst_n scan_en test_mode}               625
     reg_clk input  {reg_req reg_write reg_addr* reg_wdata*} 2000
     reg_clk output {reg_ack reg_rdata*}                     2000
     reg_clk input  {reg_rst_n}                              2500
@@ -85,12 +84,22 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_ports reg_rst_n]
 }
 
-# SCAN PORTS IN FUNC
-# scan_en is held at 0 in func, so every scan flop takes its D input and the value on its SI pin
-# never reaches a register: nothing from scan_in is captured, and scan_out is read only in shift.
-if {$mode eq "func"} {
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
+# SCAN PORTS
+# In shift the scan ports are timed on the tester clock like every port. In func scan_en is held at
+# 0, so every scan flop takes its D input and no value on an SI pin reaches a register, and the
+# scan outputs carry no defined value. The scan ports then count as static, bounded to one core
+# period from or to the pin with no hold check. Chain 0 starts on reg_clk flops, so this bound also
+# covers the only clock change at a scan port.
+if {$mode eq "shift"} {
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {0.5 * $period(clk)}] [get_ports scan_in*]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+    set_output_delay {*}[at_mean_arrival clk] -max [expr {0.5 * $period(clk)}] [get_ports scan_out*]
+    set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
+} else {
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_max_delay -ignore_clock_latency $core_period -to [get_ports scan_out*]
+    set_false_path -hold -to [get_ports scan_out*]
 }
 
 # CROSSINGS BETWEEN clk AND reg_clk

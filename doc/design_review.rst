@@ -70,7 +70,7 @@ Findings
        cycle into a shift.
      - serious
      - Both reach the tiles buffered, never registered.
-     - Scan shift and capture simulation *planned*.
+     - Scan shift and capture simulation (``make scan-sim-tile scan-sim-top``).
    * - R7
      - Records of all lanes arrive in eight consecutive steps and meet solver
        and port accesses on the single-port record memories; constants loads
@@ -137,7 +137,8 @@ Findings
      - minor
      - Crossing exceptions only in func; one tester clock in shift; lockup
        latches at clock changes.
-     - Shift-mode hold at sign-off *planned*.
+     - Lockup latch in the stitched top (scan simulation); shift-mode hold
+       at sign-off *planned*.
    * - R17
      - Handshake outputs from reset flops stay high into the reset, so a
        transfer completes into logic in reset.

@@ -125,7 +125,7 @@ $(TOP)/rtl.f: FORCE
 $(TOP)/synth.sum: $(TOP)/rtl.f $(TOP_RTL) constraints/mlse_top.sdc $(SYNTH_SCRIPT) $(TILE)/mlse_tile_SS.lib FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(SYNTH_LIBS))
 
-$(TOP)/synth.v: SYNTH_LIBS += $(TILE)/mlse_tile_SS.lib
+$(TOP)/synth.v: private SYNTH_LIBS += $(TILE)/mlse_tile_SS.lib
 $(TOP)/synth.v: $(TOP)/synth.sum
 	$(call timed,synth,$(call synthesize,mlse_top,$(TOP)/rtl.f,constraints/mlse_top.sdc,$@,))
 
