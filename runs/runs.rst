@@ -75,3 +75,25 @@ noted. A dash is a figure the stage does not give.
      - \-
      - 31,930 (and 16,764 taps)
      - \-
+   * - `scan stitching <scan-stitch.rst>`_
+     - b20a93c
+     - tile
+     - stitched placement
+     - +83.0
+     - 0
+     - -8.0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `scan stitching <scan-stitch.rst>`_, scan ports bounded
+     - faf5b4b
+     - top
+     - stitched placement
+     - +39.4
+     - 0
+     - -6.4
+     - \-
+     - \-
+     - \-
+     - \-
