@@ -377,6 +377,33 @@ later, which the output FIFO absorbs.
 Decisions of input word n therefore leave after about n + 915 steps. The first
 output word leaves after step 914.
 
+Choice of the schedule figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- D: a lane may start reading super-block s only once the writer has left
+  every macro that the first reads touch, and must finish its second reads
+  before the writer comes back to them, 1,280 steps after leaving. The
+  schedule check passes for D from 228 to 819 with the leads below. We take
+  D = 384 = 6 x 64, over 150 steps from either end, which puts every lane's
+  window starts on phase g of 64 and its reorder writes on phase g + 9 of 16.
+- L = 3: one step for the macro read, one for the capture, one for the lane's
+  hold register ahead of the serializer load. The second read leads by 6, so
+  that it falls on phase (D + g + 2) mod 8, the step of lane g + 5's normal
+  read, which is always in another macro.
+- Tile latencies: input register 1, post-filter 2, branch metrics 2 (distance,
+  then square and saturation), compare-select 1, survivors and best state 1,
+  output register 1, so the decision of index i - 31 is in ``dec`` 8 steps after
+  index i enters the lane register. The statistics need the input register,
+  the errors and products, and the accumulate: 4 steps.
+- Collection at C = W + 100 + 7g: the record is final after W + 99 and the
+  accumulators are next loaded at W + 164, so every lane's slot 8g + 36 of 64
+  falls in that window, with the last beat at W + 154 at the latest.
+- Loads at R = W - 64 + 7g: lane g's slot 8g of 64 is the only one of its
+  slots in the 64 steps before the window, and R + 6 <= W - 9.
+- K = 914: word 31 of super-block s is written at T_s + 585 = 64s + 969 + g
+  and read at 64s + K + (s mod 2) + 62, so K >= 908 + g - (s mod 2), which
+  lanes 6 and 7 make 914.
+
 Macro access check
 ~~~~~~~~~~~~~~~~~~
 
