@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include mk/unit.mk
 include mk/flow.mk
+include mk/checks.mk
 
 .DEFAULT_GOAL := test
 

@@ -83,6 +83,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--slvt-max", type=float, help="largest share of SLVT cells, as a fraction")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
@@ -129,6 +130,15 @@ def main():
         ratio = (uy - ly) / (ux - lx)
         target = float(settings["aspect_ratio"])
         check("aspect", abs(ratio - target) <= 0.1 * target, f"height over width {ratio:.2f}, target {target:g}")
+
+    # THRESHOLD VOLTAGE
+    # Taps, fill and decaps are left out of the count, so the share is that of the cells that switch.
+    if args.slvt_max is not None:
+        switching = [c for c in cells.values() if not c["master"].startswith(("TAPCELL", "FILLER", "DECAP"))]
+        fast = [c for c in switching if c["master"].endswith("_SL")]
+        share = len(fast) / len(switching) if switching else 1.0
+        check("slvt_share", bool(switching) and share <= args.slvt_max,
+              f"{len(fast)} of {len(switching)} cells are SLVT ({100 * share:.1f}%), limit {100 * args.slvt_max:g}%")
 
     # PINS
     sides = {side: settings.get(f"pins_{side}", []) for side in ("west", "east", "south", "north")}

@@ -1,0 +1,159 @@
+# OWN SIGN-OFF CHECKS
+# CHECK_STAGE=placed (or stitched) times the flow's databases with estimated wires and ideal clocks.
+# CHECK_STAGE=final times the netlists and extracted parasitics that the sign-off command writes,
+# with propagated clocks. Every check also runs on a spoiled input, where it must fail.
+CHECK_STAGE ?= placed
+CHECKS ?= $(FLOW_BUILD)/checks/$(CHECK_STAGE)
+SIGNOFF_BUILD ?= $(FLOW_BUILD)/signoff
+$(CHECKS)/%: THREADS := $(FLOW_THREADS)
+
+ifeq ($(CHECK_STAGE),final)
+FLAT_NETLIST_mlse_top ?= $(SIGNOFF_BUILD)/mlse_top/layout/final.v
+FLAT_NETLIST_mlse_tile ?= $(SIGNOFF_BUILD)/mlse_tile/layout/final.v
+FLAT_SPEF_mlse_top_SS ?= $(SIGNOFF_BUILD)/mlse_top/parasitics/SS.spef
+FLAT_SPEF_mlse_top_FF ?= $(SIGNOFF_BUILD)/mlse_top/parasitics/FF.spef
+FLAT_SPEF_mlse_tile_SS ?= $(SIGNOFF_BUILD)/mlse_tile/parasitics/SS.spef
+FLAT_SPEF_mlse_tile_FF ?= $(SIGNOFF_BUILD)/mlse_tile/parasitics/FF.spef
+FLAT_CLOCK_TREE ?= 1
+else
+# One estimate serves both corners, because the kit has one set of wire resistances and capacitances.
+FLAT_NETLIST_mlse_top ?= $(TOP)/$(CHECK_STAGE).v
+FLAT_NETLIST_mlse_tile ?= $(TILE)/$(CHECK_STAGE).v
+FLAT_SPEF_mlse_top_SS ?= $(CHECKS)/mlse_top.spef
+FLAT_SPEF_mlse_top_FF ?= $(CHECKS)/mlse_top.spef
+FLAT_SPEF_mlse_tile_SS ?= $(CHECKS)/mlse_tile.spef
+FLAT_SPEF_mlse_tile_FF ?= $(CHECKS)/mlse_tile.spef
+FLAT_CLOCK_TREE ?= 0
+endif
+CHECK_DEF_mlse_top ?= $(TOP)/$(CHECK_STAGE).def
+CHECK_DEF_mlse_tile ?= $(TILE)/$(CHECK_STAGE).def
+
+FLAT_RUN ?= $(PNR_RUN)
+FLAT_PLACEMENTS := $(foreach n,0 1 2 3 4 5 6 7,u_tile$(n))
+FLAT_SOURCES := flow/flat_design.tcl constraints/mlse_top.sdc
+LOOP_REGISTERS := *.u_acs.metric*
+SLVT_MAX := 0.25
+
+# ESTIMATED PARASITICS
+$(CHECKS)/mlse_tile.spef: $(TILE)/$(CHECK_STAGE).odb flow/parasitics.tcl
+	$(call timed,spef_tile,DESIGN=mlse_tile IN=$< BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" OUT=$@ \
+	    $(PNR_RUN) flow/parasitics.tcl)
+
+$(CHECKS)/mlse_top.spef: $(TOP)/$(CHECK_STAGE).odb flow/parasitics.tcl
+	$(call timed,spef_top,DESIGN=mlse_top IN=$< $(TOP_LAYOUT_VARS) OUT=$@ $(PNR_RUN) flow/parasitics.tcl)
+
+# FLAT TIMING
+# $(call flat_inputs,CORNER) and $(call flat_vars,CORNER,TILE_SPEF)
+flat_inputs = $(FLAT_NETLIST_mlse_top) $(FLAT_NETLIST_mlse_tile) $(FLAT_SPEF_mlse_top_$(1)) $(FLAT_SPEF_mlse_tile_$(1)) $(FLAT_SOURCES)
+flat_vars = DESIGN=mlse_top BLOCK=mlse_tile PLACEMENTS="$(FLAT_PLACEMENTS)" \
+    NETLISTS="$(FLAT_NETLIST_mlse_top) $(FLAT_NETLIST_mlse_tile)" LIB_FILES="$(call kit_libs,$(1)) $(MEMORY_LIBS)" \
+    TOP_SPEF=$(FLAT_SPEF_mlse_top_$(1)) BLOCK_SPEF=$(2) SDC=constraints/mlse_top.sdc CLOCK_TREE=$(FLAT_CLOCK_TREE) CORNER=$(1)
+
+$(CHECKS)/setup_SS.txt: $(call flat_inputs,SS) flow/flat_timing.tcl
+	$(call timed,flat_setup_SS,$(call flat_vars,SS,$(FLAT_SPEF_mlse_tile_SS)) CHECK=setup OUT=$@.new $(FLAT_RUN) flow/flat_timing.tcl)
+	@mv $@.new $@
+	@cat $@
+
+$(CHECKS)/hold_FF.txt: $(call flat_inputs,FF) flow/flat_timing.tcl
+	$(call timed,flat_hold_FF,$(call flat_vars,FF,$(FLAT_SPEF_mlse_tile_FF)) CHECK=hold OUT=$@.new $(FLAT_RUN) flow/flat_timing.tcl)
+	@mv $@.new $@
+	@cat $@
+
+# LOOP REPORT
+$(CHECKS)/loops.txt: $(call flat_inputs,SS) flow/loop_report.tcl
+	$(call timed,loops,$(call flat_vars,SS,$(FLAT_SPEF_mlse_tile_SS)) LOOP_REGISTERS='$(LOOP_REGISTERS)' \
+	    LOOP_ENGINE='\.u_acs\.metric.*$$' OUT=$@.new $(FLAT_RUN) flow/loop_report.tcl)
+	@mv $@.new $@
+	@cat $@
+
+# The spoiled inputs are the tile's parasitics with four times every capacitance, and with one net
+# in ten, which the check of the annotation must refuse.
+$(CHECKS)/spoiled/mlse_tile_SS.spef: $(FLAT_SPEF_mlse_tile_SS) flow/spoil_spef.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/spoil_spef.py --capacitance 4 $< $@
+
+$(CHECKS)/spoiled/mlse_tile_thin.spef: $(FLAT_SPEF_mlse_tile_SS) flow/spoil_spef.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/spoil_spef.py --keep-every 10 $< $@
+
+$(CHECKS)/spoiled/annotation.txt: $(call flat_inputs,SS) flow/flat_timing.tcl $(CHECKS)/spoiled/mlse_tile_thin.spef
+	@if $(call flat_vars,SS,$(CHECKS)/spoiled/mlse_tile_thin.spef) CHECK=setup OUT=$@.new \
+	    $(FLAT_RUN) flow/flat_timing.tcl > $@.log 2>&1; then \
+	    tail -5 $@.log; echo "flat timing passed a tile with nine nets in ten unannotated"; exit 1; fi
+	@grep -m1 'loaded nets have no parasitics' $@.log | tee $@
+
+$(CHECKS)/spoiled/setup_SS.txt: $(call flat_inputs,SS) flow/flat_timing.tcl $(CHECKS)/spoiled/mlse_tile_SS.spef
+	@if $(call flat_vars,SS,$(CHECKS)/spoiled/mlse_tile_SS.spef) CHECK=setup OUT=$@.new \
+	    $(FLAT_RUN) flow/flat_timing.tcl > $@.log 2>&1; then \
+	    tail -5 $@.log; echo "flat timing passed a tile with four times its capacitance"; exit 1; fi
+	@grep -m1 'setup misses' $@.log | tee $@
+
+$(CHECKS)/spoiled/loops.txt: $(call flat_inputs,SS) flow/loop_report.tcl $(CHECKS)/spoiled/mlse_tile_SS.spef
+	@if $(call flat_vars,SS,$(CHECKS)/spoiled/mlse_tile_SS.spef) LOOP_REGISTERS='$(LOOP_REGISTERS)' \
+	    LOOP_ENGINE='\.u_acs\.metric.*$$' OUT=$@.new $(FLAT_RUN) flow/loop_report.tcl > $@.log 2>&1; then \
+	    tail -5 $@.log; echo "loop report passed a tile with four times its capacitance"; exit 1; fi
+	@cat $@.new
+	@grep -m1 'failures in the loop report' $@.log | tee $@
+
+# FOUR-STATE RESETS
+# The top's RTL with the SRAM models, from an unknown start. The spoiled run leaves out the first
+# core reset, so the core's handshake outputs stay unknown and must be reported.
+FOUR_STATE := $(FLOW_BUILD)/checks/rtl
+FOUR_STATE_FILES = $(sort $(TILE_RTL) $(TOP_RTL)) $(wildcard tb/models/*.sv) tests/four_state/reset_x_tb.sv
+four_state = $(SIM_RUN) --top reset_x_tb $(FOUR_STATE_FILES)
+$(FOUR_STATE)/%: THREADS := $(FLOW_THREADS)
+
+$(FOUR_STATE)/four_state.txt: $(FOUR_STATE_FILES)
+	@mkdir -p $(@D)
+	$(call four_state) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep -q 'four-state run passed' $@.log || { tail -20 $@.log; exit 1; }
+	@grep '^phase\|passed' $@.log | tee $@
+
+$(FOUR_STATE)/spoiled/four_state.txt: $(FOUR_STATE_FILES)
+	@mkdir -p $(@D)
+	@if $(call four_state) +skip_first_core_reset > $@.log 2>&1; then \
+	    tail -20 $@.log; echo "four-state run passed without a core reset"; exit 1; fi
+	@grep -m1 'unknown' $@.log | tee $@
+
+# LAYOUT LIMITS
+# The layout check with the SLVT share added. The spoiled copies swap a third of the cells to SLVT,
+# take a fifth out of the tile and raise the top's upper row of tiles by 2 um.
+layout_limits = $(call check_layout,$(1)) --slvt-max $(SLVT_MAX)
+
+# $(call limits_rules,LEVEL,SPOILING)
+define limits_rules
+$(CHECKS)/$(1)/layout_limits.txt: $(CHECK_DEF_$(1)) flow/check_layout.py flow/$(1)_settings.tcl
+	@mkdir -p $$(@D)
+	$$(call layout_limits,$(1)) $$< > $$@.new || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+
+$(CHECKS)/spoiled/$(1).def: $(CHECK_DEF_$(1)) flow/spoil_layout.py
+	@mkdir -p $$(@D)
+	$(FLOW_PYTHON) flow/spoil_layout.py $(2) $$< $$@
+
+$(CHECKS)/spoiled/$(1)/layout_limits.txt: $(CHECKS)/spoiled/$(1).def flow/check_layout.py flow/$(1)_settings.tcl
+	@mkdir -p $$(@D)
+	@if $$(call layout_limits,$(1)) $$< > $$@.new; then \
+	    cat $$@.new; echo "layout check passed a spoiled DEF"; exit 1; fi
+	@mv $$@.new $$@
+	@grep FAIL $$@
+endef
+$(eval $(call limits_rules,mlse_tile,--slvt 0.34 --remove 0.2))
+$(eval $(call limits_rules,mlse_top,--slvt 0.34 --raise-tiles 2))
+
+# TARGETS
+.PHONY: flat-timing loop-report four-state layout-limits own-checks own-checks-fail
+flat-timing: $(CHECKS)/setup_SS.txt $(CHECKS)/hold_FF.txt
+loop-report: $(CHECKS)/loops.txt
+four-state: $(FOUR_STATE)/four_state.txt
+layout-limits: $(CHECKS)/mlse_tile/layout_limits.txt $(CHECKS)/mlse_top/layout_limits.txt
+own-checks: flat-timing loop-report four-state layout-limits
+
+own-checks-fail: $(CHECKS)/spoiled/setup_SS.txt $(CHECKS)/spoiled/annotation.txt $(CHECKS)/spoiled/loops.txt $(FOUR_STATE)/spoiled/four_state.txt \
+    $(CHECKS)/spoiled/mlse_tile/layout_limits.txt $(CHECKS)/spoiled/mlse_top/layout_limits.txt
+	@grep -q 'FAIL  slvt_share' $(CHECKS)/spoiled/mlse_tile/layout_limits.txt
+	@grep -q 'FAIL  utilization' $(CHECKS)/spoiled/mlse_tile/layout_limits.txt
+	@grep -q 'FAIL  slvt_share' $(CHECKS)/spoiled/mlse_top/layout_limits.txt
+	@grep -q 'FAIL  tile_array' $(CHECKS)/spoiled/mlse_top/layout_limits.txt
+	@echo "every spoiled input failed its check"
