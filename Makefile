@@ -43,7 +43,7 @@ trial: $(foreach n,1 2 3,$(TRIAL)/tile_engines$(n).v)
 # SIGN-OFF COMMAND
 .PHONY: function early early-tile early-top
 function:
-	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants
 
 early: early-tile early-top
 
