@@ -510,7 +510,13 @@ ENGINES (engine pairs per tile) sets the throughput to 4 x ENGINES symbols a
 step and the link widths. It is 2: 112-bit input, 32-bit output, 36 instances
 on the chip. ENGINES = 1 keeps the schedule with four lanes of two tiles;
 ENGINES = 3 needs 1.5 symbol-buffer writes a step, which the single-port
-rotation cannot take. The trial synthesis counts are in ``runs/``.
+rotation cannot take. The trial synthesis gave 13,128, 26,021 and 39,011
+cells a tile at ENGINES 1, 2 and 3, so 2 stays. The top's own logic came to
+22,670 cells against the 12,000 first planned: its lane hold registers and
+serializers, per-macro read captures and FIFOs are 5,300 flops of storage
+that the schedule needs under stalls, and every kit flop has only an inverted
+output, which adds an inverter to most registers. The block is about 231,000
+synthesized cells, and the plan carries these figures.
 
 Floorplan
 ---------
