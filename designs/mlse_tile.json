@@ -67,12 +67,27 @@
   "seconds": 40,
   "instance": "dut.u_tile0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=swap",
+   "+test=stalls",
+   "+test=sparse",
+   "+test=core_reset",
+   "+test=reg_reset",
+   "+test=both_resets",
+   "+test=registers",
+   "+test=fullscale",
+   "+test=zero_error",
+   "+test=target"
   ]
  },
  "spec": "doc/plan.rst",
  "model": "model/mlse_model.py",
- "macros": [],
+ "macros": [
+  "fakeram_256x128",
+  "fakeram_256x64",
+  "fakeram7_64x256",
+  "fakeram7_128x64"
+ ],
  "platform": "asap7",
  "flow": {
   "config": "mk/flow.mk",

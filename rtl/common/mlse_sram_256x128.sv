@@ -1,6 +1,7 @@
 // Wrapper around one 256-word by 128-bit single-port SRAM macro, checked against two requesters in one cycle.
 module mlse_sram_256x128 (
   input  logic clk,
+  input  logic rst,
   input  logic ce,
   input  logic we,
   input  logic [7:0] addr,
@@ -19,10 +20,18 @@ module mlse_sram_256x128 (
   );
 
   // The user's arbiter raises conflict when more than one requester asks for this macro in the same cycle.
-  // The assertion has no action block and is written in an always_ff block, so that every reader accepts it.
-  // An unknown conflict before reset is not judged.
+  // Nothing is judged before the first reset: the conflict flops start at random in simulation. The flag
+  // feeds only the assertion, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    a_no_conflict: assert (conflict !== 1'b1);
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_no_conflict: assert (!reset_seen || conflict !== 1'b1);
   end
 
 endmodule

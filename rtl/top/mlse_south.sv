@@ -272,6 +272,7 @@ module mlse_south (
 
   mlse_sram_64x256 u_table_i (
     .clk      (clk),
+    .rst      (rst),
     .ce       (table_ce_i),
     .we       (table_we),
     .addr     (table_addr),
@@ -282,6 +283,7 @@ module mlse_south (
 
   mlse_sram_64x256 u_table_q (
     .clk      (clk),
+    .rst      (rst),
     .ce       (table_ce_q),
     .we       (table_we),
     .addr     (table_addr),
@@ -350,6 +352,7 @@ module mlse_south (
   // Each memory has one datapath requester, the record write, so the schedule cannot collide on it.
   mlse_sram_128x64 u_acc_lag0 (
     .clk      (clk),
+    .rst      (rst),
     .ce       (stats_ce),
     .we       (stats_we),
     .addr     (stats_addr),
@@ -360,6 +363,7 @@ module mlse_south (
 
   mlse_sram_128x64 u_acc_lag1 (
     .clk      (clk),
+    .rst      (rst),
     .ce       (stats_ce),
     .we       (stats_we),
     .addr     (stats_addr),

@@ -188,6 +188,7 @@ module mlse_top #(
 
   mlse_sram_256x128 u_symbuf0 (
     .clk      (clk),
+    .rst      (rst_west),
     .ce       (symbuf_ce[0]),
     .we       (symbuf_we[0]),
     .addr     (symbuf_addr[0]),
@@ -198,6 +199,7 @@ module mlse_top #(
 
   mlse_sram_256x128 u_symbuf1 (
     .clk      (clk),
+    .rst      (rst_west),
     .ce       (symbuf_ce[1]),
     .we       (symbuf_we[1]),
     .addr     (symbuf_addr[1]),
@@ -208,6 +210,7 @@ module mlse_top #(
 
   mlse_sram_256x128 u_symbuf2 (
     .clk      (clk),
+    .rst      (rst_west),
     .ce       (symbuf_ce[2]),
     .we       (symbuf_we[2]),
     .addr     (symbuf_addr[2]),
@@ -218,6 +221,7 @@ module mlse_top #(
 
   mlse_sram_256x128 u_symbuf3 (
     .clk      (clk),
+    .rst      (rst_west),
     .ce       (symbuf_ce[3]),
     .we       (symbuf_we[3]),
     .addr     (symbuf_addr[3]),
@@ -228,6 +232,7 @@ module mlse_top #(
 
   mlse_sram_256x128 u_symbuf4 (
     .clk      (clk),
+    .rst      (rst_west),
     .ce       (symbuf_ce[4]),
     .we       (symbuf_we[4]),
     .addr     (symbuf_addr[4]),
@@ -238,6 +243,7 @@ module mlse_top #(
 
   mlse_sram_256x128 u_symbuf5 (
     .clk      (clk),
+    .rst      (rst_west),
     .ce       (symbuf_ce[5]),
     .we       (symbuf_we[5]),
     .addr     (symbuf_addr[5]),
@@ -517,6 +523,7 @@ module mlse_top #(
 
   mlse_sram_256x64 u_reorder0 (
     .clk      (clk),
+    .rst      (rst_east),
     .ce       (reorder_ce[0]),
     .we       (reorder_we[0]),
     .addr     (reorder_addr[0]),
@@ -527,6 +534,7 @@ module mlse_top #(
 
   mlse_sram_256x64 u_reorder1 (
     .clk      (clk),
+    .rst      (rst_east),
     .ce       (reorder_ce[1]),
     .we       (reorder_we[1]),
     .addr     (reorder_addr[1]),

@@ -15,15 +15,23 @@ module sram_unit_check #(
   logic [DW-1:0] wdata;
   logic          conflict;
   logic [DW-1:0] rdata;
+  logic          rst;
+
+  // The wrapper judges conflicts only after it has seen a reset.
+  initial begin
+    rst = 1'b1;
+    @(negedge clk);
+    rst = 1'b0;
+  end
 
   if (AW == 8 && DW == 128) begin : g_256x128
-    mlse_sram_256x128 u_sram (.clk(clk), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .conflict(conflict), .rdata(rdata));
+    mlse_sram_256x128 u_sram (.clk(clk), .rst(rst), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .conflict(conflict), .rdata(rdata));
   end else if (AW == 8 && DW == 64) begin : g_256x64
-    mlse_sram_256x64 u_sram (.clk(clk), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .conflict(conflict), .rdata(rdata));
+    mlse_sram_256x64 u_sram (.clk(clk), .rst(rst), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .conflict(conflict), .rdata(rdata));
   end else if (AW == 6 && DW == 256) begin : g_64x256
-    mlse_sram_64x256 u_sram (.clk(clk), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .conflict(conflict), .rdata(rdata));
+    mlse_sram_64x256 u_sram (.clk(clk), .rst(rst), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .conflict(conflict), .rdata(rdata));
   end else begin : g_128x64
-    mlse_sram_128x64 u_sram (.clk(clk), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .conflict(conflict), .rdata(rdata));
+    mlse_sram_128x64 u_sram (.clk(clk), .rst(rst), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .conflict(conflict), .rdata(rdata));
   end
 
   // A word whose bits all depend on the seed, so that two patterns of different seeds differ in many bits.
