@@ -88,7 +88,8 @@
    "+test=registers",
    "+test=fullscale",
    "+test=zero_error",
-   "+test=target"
+   "+test=target",
+   "+test=ambiguous"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1191,6 +1191,12 @@ module mlse_tb;
     run_case(case_inputs, LINK_ALWAYS, LINK_ALWAYS);
   endtask
 
+  task automatic test_ambiguous();
+    cycle_limit = 8000;
+    prepare_case("ambiguous", '0);
+    run_case(case_inputs, LINK_ALWAYS, LINK_ALWAYS);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1206,6 +1212,7 @@ module mlse_tb;
       "fullscale": seed = 9;
       "zero_error": seed = 10;
       "target": seed = 12;
+      "ambiguous": seed = 13;
       default: seed = 11;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -1233,6 +1240,7 @@ module mlse_tb;
       "fullscale": test_fullscale();
       "zero_error": test_zero_error();
       "target": test_target();
+      "ambiguous": test_ambiguous();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);

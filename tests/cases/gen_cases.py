@@ -91,8 +91,28 @@ def target():
     return to_words(symbols), (256, 96), "white noise sigma 7 under a target of (256, 96)"
 
 
+def ambiguous():
+    # Under a target near 1 + D, alternating runs such as +48, -48, ... give y near zero for either
+    # sign, so the survivor paths of different states stay apart for the whole window depth and the
+    # decisions rest on the choice of the best state. Short random stretches separate the runs.
+    rng = random.Random(7007)
+    symbols = []
+    while len(symbols) < 2000 * 8:
+        start_i = rng.choice(LEVELS)
+        start_q = rng.choice(LEVELS)
+        for index in range(rng.randint(40, 120)):
+            sign = 1 if index % 2 == 0 else -1
+            symbols.append((clip(sign * start_i + round(rng.gauss(0.0, 2.0))),
+                            clip(sign * start_q + round(rng.gauss(0.0, 2.0)))))
+        for _ in range(rng.randint(5, 30)):
+            symbols.append((clip(rng.choice(LEVELS) + round(rng.gauss(0.0, 4.0))),
+                            clip(rng.choice(LEVELS) + round(rng.gauss(0.0, 4.0)))))
+    return to_words(symbols[:2000 * 8]), (1023, 0), "alternating runs under a target of (1023, 0)"
+
+
 CASES = (("workload", workload), ("swap", swap), ("fullscale", fullscale),
-         ("zero_error", zero_error), ("short", short), ("target", target))
+         ("zero_error", zero_error), ("short", short), ("target", target),
+         ("ambiguous", ambiguous))
 
 
 # FILES
