@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include mk/unit.mk
 include mk/flow.mk
+include mk/backend.mk
 include mk/checks.mk
 
 .DEFAULT_GOAL := test
@@ -52,6 +53,13 @@ early-tile: $(TILE)/stitched.def
 
 early-top: $(TOP)/stitched.def $(TILE_VIEWS)
 	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP)/stitched.def
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each, then the project's own
+# checks on the routed layouts.
+.PHONY: signoff
+signoff: signoff-tile signoff-top
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.

@@ -24,3 +24,23 @@ set scan_share_min 0.99   ;# flops that are scan flops
 
 # PLACEMENT
 set place_density 0.65
+
+# CLOCK TREE
+set clock_routing_layers M4-M5
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set setup_margin 20       ;# ps, for the wires of routing
+set hold_margin 10        ;# ps at the fast corner, for extraction
+
+# GLOBAL ROUTE
+set routing_adjustments {M2 0.25 M3 0.2 M4 0.2 M5 0.2}
+
+# FILL
+# Each threshold's implant needs fillers of its own.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}

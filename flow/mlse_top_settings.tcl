@@ -36,3 +36,31 @@ set scan_share_min 0.99   ;# flops that are scan flops
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+set clock_routing_layers M4-M7
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_lead 80  ;# ps at SS ahead of the registers' mean, for the memories' input hold at FF
+set setup_margin 20       ;# ps, for the wires of routing
+set hold_margin 10        ;# ps at the fast corner, for extraction
+
+# GLOBAL ROUTE
+set routing_adjustments {M2 0.25 M3 0.2 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+
+# FILL
+# Each threshold's implant needs fillers of its own.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$vt
+    }
+}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 20   ;# ps, about one delay buffer at SS
+set shift_hold_margin 10  ;# ps at the fast corner in shift, for extraction
+set reset_ports {rst_n reg_rst_n}
+set reset_hold_margin 35  ;# ps in shift from the reset inputs, within their functional max_delay
+set reset_hold_buffer BUFx2_ASAP7_75t_R

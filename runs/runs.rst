@@ -97,3 +97,47 @@ noted. A dash is a figure the stage does not give.
      - \-
      - \-
      - \-
+   * - `tile back end <backend-tile.rst>`_, global route
+     - 9b493ef
+     - tile
+     - clock tree and global route
+     - +75.9
+     - 0
+     - +10.3 (FF)
+     - 0
+     - \-
+     - \-
+     - \-
+   * - `tile back end <backend-tile.rst>`_, sign-off
+     - 9b493ef
+     - tile
+     - routed, sign-off run
+     - +97.6
+     - 0
+     - +8.7 (FF)
+     - \-
+     - 0
+     - 27,930 (and 1,123 taps)
+     - 4,482
+   * - `top back end <backend-top.rst>`_, global route
+     - c3dc9ae
+     - top
+     - clock tree and global route
+     - +30.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - \-
+     - \-
+     - \-
+   * - `top back end <backend-top.rst>`_, sign-off
+     - c3dc9ae
+     - top
+     - routed, sign-off run 2
+     - +36.5
+     - 0
+     - +10.1 (FF)
+     - \-
+     - 0
+     - 31,914 (and 16,764 taps)
+     - \-

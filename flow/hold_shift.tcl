@@ -1,0 +1,82 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+
+# SHIFT HOLD
+# In shift both clocks are the tester's one clock, and paths between them and from the register
+# port's reset have hold checks that the functional constraints waive. They are repaired in a
+# session of their own, with the shift constraints alone.
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(IN)
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE shift
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_dont_use $::env(DONT_USE_CELLS)
+foreach hook $::env(PNR_HOOKS) {
+    source $hook
+}
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $shift_hold_margin
+
+# The reset inputs have no hold check in func, and in shift the flow's estimate of their hold at
+# the synchronizers' first stage read 40 ps better than extraction. Their paths are padded
+# further, one buffer before the synchronizer's flop a round.
+for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set paths [find_timing_paths -from [get_ports $reset_ports] -path_delay min -slack_max $reset_hold_margin \
+        -group_path_count 10 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        break
+    }
+    set padded 0
+    foreach path $paths {
+        set pin [get_property $path endpoint]
+        if {[string match */D [get_full_name $pin]]} {
+            insert_buffer -buffer_cell $reset_hold_buffer -load_pins $pin -buffer_name reset_hold -net_name reset_hold
+            incr padded
+        }
+    }
+    if {!$padded} {
+        break
+    }
+}
+puts "reset hold: $round rounds of buffers"
+
+# The later stages time func alone, where these paths have no hold check, and would take the
+# buffers out again.
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added [$inst getName]
+    }
+}
+set_dont_touch [get_cells $added]
+puts "shift hold: [llength $added] buffers kept from later repair"
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_worst_slack -max -digits 1
+foreach corner {slow fast} {
+    puts "corner $corner"
+    report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
+}
+
+write_db $::env(OUT)

@@ -1,0 +1,71 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
+source $::env(FLOW_DIR)/checks.tcl
+
+# CORNERS
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_dont_use $::env(DONT_USE_CELLS)
+foreach hook $::env(PNR_HOOKS) {
+    source $hook
+}
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [file rootname $::env(OUT)]_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts "global route"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+foreach corner {slow fast} {
+    puts "corner $corner"
+    report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# DETAILED ROUTE
+detailed_route -output_drc [file rootname $::env(OUT)]_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+set violations [detailed_route_num_drvs]
+if {$violations} {
+    error "$violations router violations"
+}
+puts "router violations: none"
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and no diode cell, so the check must stay empty
+# and there is nothing to repair with.
+set antennas [check_antennas]
+if {$antennas} {
+    error "$antennas antenna violations"
+}
+puts "antennas: none"
+
+write_db $::env(OUT)

@@ -1,0 +1,124 @@
+# BACK END
+include tools/backend.mk
+
+BACKEND := $(FLOW_BUILD)/backend
+STREAM = $(FLOW_PYTHON) flow/stream.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(KIT_CELL_LEFS))
+KIT_GDS := $(foreach vt,$(FLOW_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+# $(call progress,TEXT): a line in the back end's progress notes.
+progress = @mkdir -p $(BACKEND) && echo "$$(date +%H:%M) $(1)" >> $(BACKEND)/progress.txt
+
+# Both corners are loaded in the clock tree and routing stages: setup is repaired at SS, hold at SS and FF.
+TILE_CORNERS = SLOW_LIBS="$(call kit_libs,SS)" FAST_LIBS="$(call kit_libs,FF)"
+TILE_ROUTED := $(TILE)/routed
+TILE_ROUTED_VIEWS := $(TILE_ROUTED)/mlse_tile.lef $(foreach corner,SS TT FF,$(TILE_ROUTED)/mlse_tile_$(corner).lib)
+BACKEND_SCRIPTS := flow/kit.tcl flow/checks.tcl $(PNR_HOOKS)
+
+# TILE
+$(TILE)/cts.sum: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/cts.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_tile))
+
+$(TILE)/cts.odb: $(TILE)/cts.sum
+	$(call timed,cts,DESIGN=mlse_tile IN=$(TILE)/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	    $(TILE_CORNERS) PNR_HOOKS="$(PNR_HOOKS)" CTS_ARGS="$(CTS_OPTIONS_mlse_tile)" OUT=$@ $(PNR_RUN) flow/cts.tcl)
+	$(call progress,mlse_tile clock tree: $(TILE)/logs/cts.log)
+
+$(TILE)/route.sum: $(TILE)/cts.odb constraints/mlse_tile.sdc flow/route.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(TILE)/routed.odb: $(TILE)/route.sum
+	$(call timed,route,DESIGN=mlse_tile IN=$(TILE)/cts.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	    $(TILE_CORNERS) PNR_HOOKS="$(PNR_HOOKS)" OUT=$@ $(PNR_RUN) flow/route.tcl)
+	$(call progress,mlse_tile routed: $(TILE)/logs/route.log)
+
+$(TILE)/final.sum: $(TILE)/routed.odb constraints/mlse_tile.sdc flow/finish.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),)
+
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/final.sum
+	$(call timed,finish,DESIGN=mlse_tile IN=$(TILE)/routed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	    $(TILE_CORNERS) OUT=$(TILE)/final.odb $(PNR_RUN) flow/finish.tcl)
+	$(call progress,mlse_tile filled and extracted: $(TILE)/logs/finish.log)
+
+$(TILE)/final.gds: $(TILE)/final.def flow/stream.py
+	$(call timed,stream,$(STREAM) $(addprefix --merge ,$(KIT_GDS)) --top mlse_tile $< $@)
+	$(call progress,mlse_tile streamed: $@)
+
+# Views of the routed tile for the top, each corner in a session of its own.
+$(TILE_ROUTED)/mlse_tile_%.lib: $(TILE)/final.odb $(TILE)/final.spef constraints/mlse_tile.sdc flow/routed_views.tcl
+	@mkdir -p $(@D)
+	$(call timed,routed_view_$*,IN=$(TILE)/final.odb SPEF=$(TILE)/final.spef SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	    LIB_FILES="$(call kit_libs,$*)" CORNER=$* OUT=$@ $(PNR_RUN) flow/routed_views.tcl)
+
+$(TILE_ROUTED)/mlse_tile.lef: $(TILE)/final.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call timed,routed_abstract,IN=$(TILE)/final.odb BLOCK_LEFS= LIB_FILES= OUT=$@ $(PNR_RUN) flow/abstract.tcl)
+
+# TOP
+# The top is timed with the routed tile's views, and its GDS takes in the tile's.
+MEMORY_BLACK_BOXES := $(addprefix --black-box ,$(MEMORIES))
+TOP_CORNERS = SLOW_LIBS="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_SS.lib" \
+    FAST_LIBS="$(call kit_libs,FF) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_FF.lib"
+TOP_BACKEND_VARS = DESIGN=mlse_top SDC=constraints/mlse_top.sdc BLOCK_LEFS="$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef" \
+    LIB_FILES= $(TOP_CORNERS) PNR_HOOKS="$(PNR_HOOKS)"
+
+$(TOP)/cts.sum: $(TOP)/stitched.odb $(TILE_ROUTED_VIEWS) constraints/mlse_top.sdc flow/cts_top.tcl flow/procs.tcl \
+    flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_top))
+
+$(TOP)/cts_func.odb: $(TOP)/cts.sum
+	$(call timed,cts,$(TOP_BACKEND_VARS) IN=$(TOP)/stitched.odb CTS_ARGS="$(CTS_OPTIONS_mlse_top)" OUT=$@ \
+	    $(PNR_RUN) flow/cts_top.tcl)
+	$(call progress,mlse_top clock tree: $(TOP)/logs/cts.log)
+
+# Hold in shift, where both clock pins carry the tester's clock, is repaired in a session of its own.
+$(TOP)/shift.sum: $(TOP)/cts_func.odb constraints/mlse_top.sdc flow/hold_shift.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(TOP)/cts.odb: $(TOP)/shift.sum
+	$(call timed,hold_shift,$(TOP_BACKEND_VARS) IN=$(TOP)/cts_func.odb OUT=$@ $(PNR_RUN) flow/hold_shift.tcl)
+	$(call progress,mlse_top hold in shift: $(TOP)/logs/hold_shift.log)
+
+$(TOP)/route.sum: $(TOP)/cts.odb constraints/mlse_top.sdc flow/route.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(TOP)/routed.odb: $(TOP)/route.sum
+	$(call timed,route,$(TOP_BACKEND_VARS) IN=$(TOP)/cts.odb OUT=$@ $(PNR_RUN) flow/route.tcl)
+	$(call progress,mlse_top routed: $(TOP)/logs/route.log)
+
+$(TOP)/final.sum: $(TOP)/routed.odb constraints/mlse_top.sdc flow/finish.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.sum
+	$(call timed,finish,$(TOP_BACKEND_VARS) IN=$(TOP)/routed.odb OUT=$(TOP)/final.odb $(PNR_RUN) flow/finish.tcl)
+	$(call progress,mlse_top filled and extracted: $(TOP)/logs/finish.log)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds $(TILE_ROUTED)/mlse_tile.lef flow/stream.py
+	$(call timed,stream,$(STREAM) --lef $(TILE_ROUTED)/mlse_tile.lef $(addprefix --lef ,$(MEMORY_LEFS)) \
+	    $(addprefix --merge ,$(KIT_GDS) $(TILE)/final.gds) $(MEMORY_BLACK_BOXES) --top mlse_top $< $@)
+	$(call progress,mlse_top streamed: $@)
+
+# TARGETS
+.PHONY: tile-cts tile-route tile-final tile-gds tile-routed-views tile-backend top-cts top-route top-final top-gds top-backend \
+    signoff-tile signoff-top
+tile-cts: $(TILE)/cts.odb
+tile-route: $(TILE)/routed.odb
+tile-final: $(TILE)/final.def
+tile-gds: $(TILE)/final.gds
+tile-routed-views: $(TILE_ROUTED_VIEWS)
+tile-backend: tile-gds tile-routed-views
+
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/routed.odb
+top-final: $(TOP)/final.def
+top-gds: $(TOP)/final.gds
+top-backend: top-gds
+
+# SIGN-OFF
+# A whole run takes many minutes and much memory: run one at a time, the tile first, since the top's
+# run judges the tile's.
+signoff-tile: tile-backend
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(FLOW_THREADS)
+
+signoff-top: top-backend
+	$(SIGNOFF) run signoff/mlse_top.toml -j $(FLOW_THREADS)
