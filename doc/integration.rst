@@ -57,7 +57,18 @@ the core has copied ``A_INIT`` and written all 64 words of both target tables.
 Power
 -----
 
-Power and static IR drop have not been measured yet. The SRAM powers that the
-drop analysis will use are 4 mW per 256x128, 2.5 mW per 256x64, 2 mW per
-64x256 and 1.5 mW per 128x64 macro; the six symbol buffers alone draw 24 mW in
-the west band. The drop is shared 0.5% to the tile and 2.5% to the top.
+The top's workload draws 175.5 mW and each tile 12.0 mW at the typical corner
+(sign-off runs in ``runs/backend-top.rst`` and ``runs/backend-tile.rst``); the
+SRAM figures rest on the requirements' assumed powers (4 mW per 256x128,
+2.5 mW per 256x64, 2 mW per 64x256, 1.5 mW per 128x64) and are estimates.
+
+The static drop is judged with supplies fed at assumed bump sites on M9, a
+checkerboard about 43 um apart over the crossings of each rail's M9 and M8
+straps: VDD at (7.36 + 43.2 i, 7.36 + 43.2 j) um for i + j even (46 bumps) and
+VSS at (4.16 + 43.2 i, 4.16 + 43.2 j) um for i + j odd (45 bumps), each feeding
+its strap over 12 um, as under a 16 um pad. The chip's real bump map must give
+at least this density. With these sites the top's drop is 4.5% against its
+2.5% share, so the top's grid is not yet dense enough over the tiles and the
+south memories. Each tile is fed by the top's M6 straps where they cross its
+M5 straps, every 5.4 um across and 10.8 um up; its own drop is 0.30% against
+its 0.5% share.

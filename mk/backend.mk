@@ -122,3 +122,17 @@ signoff-tile: tile-backend
 
 signoff-top: top-backend
 	$(SIGNOFF) run signoff/mlse_top.toml -j $(FLOW_THREADS)
+
+# PICTURES OF THE ROUTED LEVELS
+$(TILE)/final.png: $(TILE)/final.def flow/picture.tcl
+	IN=$< OUT=$(abspath $@) WIDTH=600 BLOCK_LEFS= LIB_FILES= $(OPENROAD_RUN) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(TOP)/final.png: $(TOP)/final.def flow/picture.tcl
+	IN=$< OUT=$(abspath $@) WIDTH=1200 BLOCK_LEFS="$(MEMORY_LEFS) $(TILE)/mlse_tile.lef" LIB_FILES= \
+	    $(OPENROAD_RUN) flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: pictures-routed
+pictures-routed: $(TILE)/final.png $(TOP)/final.png
+	mkdir -p doc/pictures
+	cp $(TILE)/final.png doc/pictures/mlse_tile_routed.png
+	cp $(TOP)/final.png doc/pictures/mlse_top_routed.png

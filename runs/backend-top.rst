@@ -110,7 +110,11 @@ Still open at the top:
   and M7 over the tiles and the memories is needed in the floorplan.
 - equivalence and the RTL check, on the 32 ``scan_in`` pins of the tiles that
   the scan stitch wires into the top's chains.
-- 473 clock-domain crossings without a ``[[crossing]]`` entry.
+- 473 clock-domain crossings without a ``[[crossing]]`` entry. The schemes
+  are now listed (synchronizer for the four handshake signals, reset for the
+  two reset pins in func, qualified for the held address, write flag, read
+  data and the A_INIT copy), and ``signoff run --only crossings`` at commit
+  953f382 passes 7 of 7 items.
 
 The second run's bench, coverage, mutant and gate-level checks failed on a
 bench run ``heavy_noise`` that the configuration named for a while and the

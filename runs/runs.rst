@@ -141,3 +141,14 @@ noted. A dash is a figure the stage does not give.
      - 0
      - 31,914 (and 16,764 taps)
      - \-
+   * - `flat timing and loop report <flat-routed.rst>`_
+     - 953f382
+     - top with eight tiles, flat
+     - routed, own checks
+     - +42.8 (loops +108.6)
+     - 0
+     - +8.7 (FF)
+     - \-
+     - \-
+     - \-
+     - \-
