@@ -35,7 +35,7 @@ Findings
        ``rst_n`` length covers the synchronizer, the reset registers and one
        gated edge.
      - Bench runs ``core_reset`` and ``both_resets`` (random start state);
-       four-state check *planned*.
+       four-state run (``make four-state``).
    * - R2
      - A read in step t with no step in the next cycle: the macro output is
        unknown after a cycle without an access, and a step-gated capture loads
@@ -93,19 +93,22 @@ Findings
      - serious
      - Tile clock pins tapped ahead of the top's registers by the tile's
        insertion delay.
-     - Flat timing at the fast corner *planned*.
+     - Flat timing at FF on the routed layouts: +51.3 ps into the tiles
+       (``runs/flat-routed.rst``).
    * - R10
      - Every SRAM input needs 50 ps of hold; five buffers per input exceed the
        top's cell budget.
      - serious
      - SRAM clock pins on their own early branch.
-     - Hold at the fast corner at sign-off *planned*.
+     - Hold at FF at sign-off, +10.1 ps at the top
+       (``runs/backend-top.rst``).
    * - R11
      - The six symbol buffers alone use most of the top's share of IR drop.
      - serious
      - 0.5% tile and 2.5% top; power feeds and straps over the symbol-buffer
        cluster.
-     - ``ir`` at both levels *planned*.
+     - ``ir`` at both levels: tile 0.30%, top 4.5%, still over its share
+       (``runs/backend-top.rst``).
    * - R12
      - The kit's macro models OR a write into the old word, or are empty, so
        word 1,536 corrupts word 0 at symbol 12,288.
@@ -138,7 +141,7 @@ Findings
      - Crossing exceptions only in func; one tester clock in shift; lockup
        latches at clock changes.
      - Lockup latch in the stitched top (scan simulation); shift-mode hold
-       at sign-off *planned*.
+       at sign-off, +18.2 ps at SS.
    * - R17
      - Handshake outputs from reset flops stay high into the reset, so a
        transfer completes into logic in reset.
