@@ -152,3 +152,14 @@ noted. A dash is a figure the stage does not give.
      - \-
      - \-
      - \-
+   * - `tile sign-off <signoff-tile.rst>`_
+     - d6b72ec
+     - tile
+     - whole sign-off run: SIGNOFF PASS
+     - +97.6
+     - 0
+     - +8.7 (FF)
+     - \-
+     - 0
+     - 27,930 (and 1,123 taps)
+     - 4,482
