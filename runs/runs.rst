@@ -163,3 +163,14 @@ noted. A dash is a figure the stage does not give.
      - 0
      - 27,930 (and 1,123 taps)
      - 4,482
+   * - `top sign-off, third run <signoff-top.rst>`_
+     - 21c4960
+     - top
+     - whole sign-off run, stopped in DRC: ir, equiv, rtl open
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
