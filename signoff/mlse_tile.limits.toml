@@ -20,3 +20,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# The tile's outline at 58% utilization, fixed at the RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 7800.0

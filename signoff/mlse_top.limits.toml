@@ -61,3 +61,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_decisions_per_cycle"
 min = 8.0
+
+# The die that eight tiles at 58% utilization, their channels and the three bands give, fixed at the RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 153400.0
