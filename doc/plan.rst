@@ -511,12 +511,56 @@ step and the link widths. It is 2: 112-bit input, 32-bit output, 36 instances
 on the chip. ENGINES = 1 keeps the schedule with four lanes of two tiles;
 ENGINES = 3 needs 1.5 symbol-buffer writes a step, which the single-port
 rotation cannot take. The trial synthesis gave 13,128, 26,021 and 39,011
-cells a tile at ENGINES 1, 2 and 3, so 2 stays. The top's own logic came to
-22,670 cells against the 12,000 first planned: its lane hold registers and
-serializers, per-macro read captures and FIFOs are 5,300 flops of storage
-that the schedule needs under stalls, and every kit flop has only an inverted
-output, which adds an inverter to most registers. The block is about 231,000
-synthesized cells, and the plan carries these figures.
+cells a tile at ENGINES 1, 2 and 3, so 2 stays.
+
+The requirements estimate about 24,000 cells a tile and 12,000 for the top's
+own logic. The tile came to 26,021 synthesized cells, close to its estimate.
+The top's own logic came to 22,637 standard cells, flat, nearly twice its
+estimate. The sign-off's size bars (48,000 a tile, 24,000 for the top) are
+ceilings of twice each estimate and both levels pass them. We keep the
+measured counts beside the estimates and neither pad nor cut function to move
+a count.
+
+The table shows where the top's cells are. It comes from a second synthesis
+of the top with every unit under ``mlse_top`` and ``mlse_south`` kept as
+hierarchy (``make cell-breakdown``). Kept borders cost 2,633 cells (11.6%)
+over the flat netlist but only 29.9 um2, because a flop whose value leaves a
+kept unit needs an inverter there. The flops of the flat netlist, counted by
+unit from their names, agree with every row.
+
+===================  ======  =====  ==========  ==================================================
+unit                 cells   flops  area (um2)  what makes it large
+===================  ======  =====  ==========  ==================================================
+``u_input``           1,403    570       273.8  four 112-bit FIFO words behind the link capture
+``u_symbuf``          3,386    930       505.7  six 112-bit read captures and two word selects
+``g_lane`` (8)        6,827  2,040       984.2  per lane a 112-bit hold, a 98-bit serializer and
+                                                two 14-bit symbol registers
+``g_second`` (2)      1,296    420       194.1  per parity a 112-bit hold and a 98-bit serializer
+``g_collect`` (8)     2,121    632       290.3  per lane a 64-bit pack register and write data
+``u_reorder``           858    227       123.2  two 64-bit read captures and the word merge
+``u_output``          1,722    429       252.4  twelve 32-bit FIFO words and their read select
+``u_table_ctrl``      1,573    517       235.9  two 252-bit captures of the table words
+``u_solver``          1,854    338       254.4  32-bit sums, four 32-bit adders and the divider
+``u_const_gen``       1,047    392       158.5  twenty-four registered 12-bit constants
+``u_cst_bus``           708    152       101.1  two 64-bit bus registers and the beat select
+``u_access``            562     40        76.9  read selection from the table words and record
+``u_stats_capture``     516    128        74.8  four 32-bit beat registers and the lane select
+``u_stats_ctrl``        440    143        65.7  the 128-bit record capture
+``u_reg_port``          328    103        48.9  ``A_INIT``, its copy and the read data
+``u_sched``             196     25        23.6  step counter and event decode
+other south units       111     16        13.0  table initialization, synchronizer, clock gate
+step, boot, resets      322     72        41.3  step decision, boot counters, reset fan-out
+total, kept          25,270  7,174     3,717.9
+total, flat          22,637  7,174     3,688.0
+===================  ======  =====  ==========  ==================================================
+
+Half the cells lie in the west band, where the lanes and the two second-read
+serializers hold 2,460 flops of symbol words and the symbol-buffer unit
+registers all six macro outputs. The schedule needs this storage under
+stalls. In the south band the capture of the table words, the constant
+registers and the solver's sums dominate. Most of the 7,174 flops load under
+an enable, which costs a multiplexer each, and every kit flop has only an
+inverted output. The block is about 231,000 synthesized cells.
 
 Floorplan
 ---------

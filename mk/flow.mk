@@ -129,6 +129,23 @@ $(TOP)/synth.v: private SYNTH_LIBS += $(TILE)/mlse_tile_SS.lib
 $(TOP)/synth.v: $(TOP)/synth.sum
 	$(call timed,synth,$(call synthesize,mlse_top,$(TOP)/rtl.f,constraints/mlse_top.sdc,$@,))
 
+# The top once more with each unit under mlse_top and mlse_south kept, to count cells by unit.
+TOP_UNITS := mlse_reset_sync mlse_top_step mlse_top_input mlse_top_boot mlse_top_symbuf mlse_sram_256x128 \
+    mlse_top_lane mlse_top_second mlse_top_collect mlse_top_reorder mlse_sram_256x64 mlse_top_output \
+    mlse_south mlse_clock_gate mlse_south_sched mlse_reg_port mlse_sync mlse_table_init mlse_solver \
+    mlse_const_gen mlse_south_access mlse_table_ctrl mlse_sram_64x256 mlse_cst_bus mlse_stats_capture \
+    mlse_stats_ctrl mlse_sram_128x64
+$(TOP)/units/synth.v: private SYNTH_LIBS += $(TILE)/mlse_tile_SS.lib
+$(TOP)/units/synth.v: $(TOP)/rtl.f $(TOP_RTL) constraints/mlse_top.sdc $(SYNTH_SCRIPT) $(TILE)/mlse_tile_SS.lib
+	export KEEP="$(TOP_UNITS)"; $(call synthesize,mlse_top,$(TOP)/rtl.f,constraints/mlse_top.sdc,$@,)
+
+$(TOP)/units/cells.txt: $(TOP)/units/synth.v $(TOP)/synth.v flow/cell_breakdown.py
+	$(FLOW_PYTHON) flow/cell_breakdown.py $< $(TOP)/synth.v > $@.new && mv $@.new $@
+	@cat $@
+
+.PHONY: cell-breakdown
+cell-breakdown: $(TOP)/units/cells.txt
+
 TOP_LAYOUT_VARS = BLOCK_LEFS="$(MEMORY_LEFS) $(TILE)/mlse_tile.lef" \
     LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE)/mlse_tile_SS.lib"
 
