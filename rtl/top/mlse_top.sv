@@ -20,9 +20,7 @@ module mlse_top #(
   output logic [31:0]             reg_rdata,
   input  logic                    scan_en,
   input  logic                    test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]             scan_in,    // chains are stitched after synthesis
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]             scan_in,
   output logic [15:0]             scan_out
 );
   localparam int DEPTH_IN = 4;
@@ -320,7 +318,7 @@ module mlse_top #(
     .acc_data   (acc_data[31:0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (4'd0),
+    .scan_in    ({tile_scan_out[0][2], scan_in[1], tile_scan_out[0][0], scan_in[0]}),
     .scan_out   (tile_scan_out[0])
   );
 
@@ -342,7 +340,7 @@ module mlse_top #(
     .acc_data   (acc_data[63:32]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (4'd0),
+    .scan_in    ({tile_scan_out[1][2], scan_in[3], tile_scan_out[1][0], scan_in[2]}),
     .scan_out   (tile_scan_out[1])
   );
 
@@ -364,7 +362,7 @@ module mlse_top #(
     .acc_data   (acc_data[95:64]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (4'd0),
+    .scan_in    ({tile_scan_out[2][2], scan_in[5], tile_scan_out[2][0], scan_in[4]}),
     .scan_out   (tile_scan_out[2])
   );
 
@@ -386,7 +384,7 @@ module mlse_top #(
     .acc_data   (acc_data[127:96]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (4'd0),
+    .scan_in    ({tile_scan_out[3][2], scan_in[7], tile_scan_out[3][0], scan_in[6]}),
     .scan_out   (tile_scan_out[3])
   );
 
@@ -408,7 +406,7 @@ module mlse_top #(
     .acc_data   (acc_data[159:128]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (4'd0),
+    .scan_in    ({tile_scan_out[4][2], scan_in[9], tile_scan_out[4][0], scan_in[8]}),
     .scan_out   (tile_scan_out[4])
   );
 
@@ -430,7 +428,7 @@ module mlse_top #(
     .acc_data   (acc_data[191:160]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (4'd0),
+    .scan_in    ({tile_scan_out[5][2], scan_in[11], tile_scan_out[5][0], scan_in[10]}),
     .scan_out   (tile_scan_out[5])
   );
 
@@ -452,7 +450,7 @@ module mlse_top #(
     .acc_data   (acc_data[223:192]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (4'd0),
+    .scan_in    ({tile_scan_out[6][2], scan_in[13], tile_scan_out[6][0], scan_in[12]}),
     .scan_out   (tile_scan_out[6])
   );
 
@@ -474,7 +472,7 @@ module mlse_top #(
     .acc_data   (acc_data[255:224]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (4'd0),
+    .scan_in    ({tile_scan_out[7][2], scan_in[15], tile_scan_out[7][0], scan_in[14]}),
     .scan_out   (tile_scan_out[7])
   );
 
@@ -583,6 +581,8 @@ module mlse_top #(
   );
 
   // SCAN
-  // Chains are stitched after synthesis.
+  // Top chain c enters its tile's chains in pairs, so that the netlist already joins the tiles'
+  // scan pins. The top's own flops are stitched in after the tiles once they are placed, and
+  // scan_out is driven then.
   assign scan_out = '0;
 endmodule
