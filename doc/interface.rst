@@ -62,9 +62,11 @@ Scan chains
 ~~~~~~~~~~~
 
 In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) top chain k runs from
-``scan_in[k]`` through a segment of about 449 top flops, then through chain
-2 (k mod 2) and chain 2 (k mod 2) + 1 of tile k div 2, to ``scan_out[k]``:
-3,224 or 3,225 flops. A tile's four chains hold 1,388 flops each. Every scan
+``scan_in[k]`` through chain 2 (k mod 2) and chain 2 (k mod 2) + 1 of tile
+k div 2, then through a segment of about 449 top flops, to ``scan_out[k]``:
+3,224 or 3,225 flops. The RTL joins the tile chains to ``scan_in``, and the
+top segments are stitched in after placement. Chain 15 ends on the ``reg_clk``
+flops behind a lockup latch. A tile's four chains hold 1,388 flops each. Every scan
 flop has an inverting output, so a chain passes its data inverted once per
 flop. In ``func`` the scan inputs are ignored and the scan outputs carry no
 defined value.

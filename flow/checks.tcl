@@ -20,7 +20,8 @@ proc check_endpoints {} {
     set findings {}
     foreach line [split $text \n] {
         set line [string trim $line]
-        if {$line eq "" || [string match "*/SI" $line] || [string match "Warning: There *unconstrained endpoints." $line]} {
+        if {$line eq "" || [string match "*/SI" $line] || [string match {*/scan_in\[*\]} $line] ||
+                [string match "Warning: There *unconstrained endpoints." $line]} {
             continue
         }
         lappend findings $line
@@ -29,7 +30,7 @@ proc check_endpoints {} {
         puts [join [lrange $findings 0 20] \n]
         error "[llength $findings] lines of unconstrained endpoints, unclocked registers or loops"
     }
-    puts "endpoints: every endpoint constrained (scan inputs aside)"
+    puts "endpoints: every endpoint constrained (scan inputs of flops and blocks aside)"
 }
 
 proc check_macros {} {

@@ -46,6 +46,27 @@ proc net_driver {net} {
     return NULL
 }
 
+# The input port or the cell pin that drives a net through buffers.
+proc net_source {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^BUFx} [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 # Removes a tie cell that drives nothing any more, with its net.
 proc drop_unloaded_tie {net} {
     set driver [net_driver $net]
@@ -167,8 +188,8 @@ if {[llength $block_chains] % $chain_count} {
 set blocks_per_chain [expr {[llength $block_chains] / $chain_count}]
 
 # ORDER
-# Flops are grouped by clock, the smallest group first, so that few chains change clock and the
-# chains reach the blocks in the main clock. A synchronizer's two stages form one unit, so the first
+# Flops are grouped by clock, the largest group first, so that few chains change clock and the
+# chains leave the blocks in the main clock. A synchronizer's two stages form one unit, so the first
 # stage feeds its own second stage and nothing else, and no chain ends between them.
 set groups {}
 foreach clock [lsort -unique [lmap element $placed_flops {dict get $element clock}]] {
@@ -176,7 +197,7 @@ foreach clock [lsort -unique [lmap element $placed_flops {dict get $element cloc
     lappend groups [list [llength $group] $group]
 }
 set units {}
-foreach group [lsort -integer -index 0 $groups] {
+foreach group [lsort -integer -decreasing -index 0 $groups] {
     foreach element [serpentine [lindex $group 1] $row_height] {
         if {[dict exists $second_stages [dict get $element label]]} {
             lappend units [list $element [dict get $second_stages [dict get $element label]]]
@@ -192,8 +213,9 @@ proc distance {a b} {
 }
 
 # STITCH
-# Each chain takes an equal share of the flops, entered from the end nearer its input pin unless
-# that would add a clock change, and then its block chains. A lockup latch, open while the
+# The RTL already joins each chain's block chains, from its scan_in port, so those joins are only
+# checked. The chain then takes an equal share of the flops, entered from the end nearer the last
+# block's scan output unless that would add a clock change. A lockup latch, open while the
 # launching clock is low, sits wherever the clock changes along a chain.
 set report [open [file rootname $::env(OUT)].chains w]
 puts $report "# chain flops lockups wire_um blocks"
@@ -211,21 +233,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr unit_index
     }
     set input_port [$block findBTerm scan_in\[$chain\]]
-    set port_xy [lrange [$input_port getFirstPinLocation] 1 2]
-    set elements [concat {*}$chain_units]
-    set clocks [lsort -unique [lmap element $elements {dict get $element clock}]]
-    if {[llength $clocks] == 1 && [llength $elements] > 1 &&
-            [distance $port_xy [pin_xy [dict get [lindex $elements end] input]]] <
-            [distance $port_xy [pin_xy [dict get [lindex $elements 0] input]]]} {
-        set elements [concat {*}[lreverse $chain_units]]
-    }
-    lappend ordered {*}$elements
     set blocks [lrange $block_chains [expr {$chain * $blocks_per_chain}] [expr {($chain + 1) * $blocks_per_chain - 1}]]
     set net [$input_port getNet]
     set previous {}
+    foreach element $blocks {
+        set source [expr {$previous eq "" ? [$input_port getName] :
+            "[[dict get $previous inst] getName]/[[[dict get $previous output_pin] getMTerm] getName]"}]
+        if {[net_source [[dict get $element input] getNet]] ne $source} {
+            error "[dict get $element label] is not joined to $source in the netlist"
+        }
+        set net [dict get $element output]
+        set previous $element
+    }
+    set entry_xy [expr {$previous eq "" ? [lrange [$input_port getFirstPinLocation] 1 2] : [pin_xy [dict get $previous output_pin]]}]
+    set elements [concat {*}$chain_units]
+    set clocks [lsort -unique [lmap element $elements {dict get $element clock}]]
+    if {[llength $clocks] == 1 && [llength $elements] > 1 &&
+            [distance $entry_xy [pin_xy [dict get [lindex $elements end] input]]] <
+            [distance $entry_xy [pin_xy [dict get [lindex $elements 0] input]]]} {
+        set elements [concat {*}[lreverse $chain_units]]
+    }
+    lappend ordered {*}$elements
     set chain_lockups 0
-    set wire [distance $port_xy [pin_xy [dict get [lindex [concat $elements $blocks] 0] input]]]
-    foreach element [concat $elements $blocks] {
+    set wire 0
+    foreach element $elements {
         if {$previous ne "" && [dict get $previous clock] ne [dict get $element clock]} {
             set name scan_lockup_${chain}_$chain_lockups
             set latch [odb::dbInst_create $block $lockup_master $name]
@@ -242,6 +273,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         connect_chain [dict get $element input] $net
         if {$previous ne ""} {
             incr wire [distance [pin_xy [dict get $previous output_pin]] [pin_xy [dict get $element input]]]
+        } else {
+            incr wire [distance $entry_xy [pin_xy [dict get $element input]]]
         }
         set net [dict get $element output]
         set previous $element

@@ -49,8 +49,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_0_0"]
-reason = "lockup latch where scan chain 0 passes from reg_clk flops to clk flops"
+names = ["scan_lockup_15_0"]
+reason = "lockup latch where scan chain 15 passes from clk flops to reg_clk flops"
 
 # Assumed bumps: a checkerboard of VDD and VSS bumps about 43 um apart, each over a crossing of
 # its rail's M9 and M8 straps. Each feeds its M9 strap at three points under a 16 um pad.
