@@ -76,11 +76,13 @@ foreach {clock direction names outside} $budgets {
 
 # ASYNCHRONOUS RESETS
 # In func rst_n and reg_rst_n reach only the first flop of their reset synchronizer, so each is
-# bounded to one period of its own clock instead of being timed against it, and has no hold check.
+# bounded to one period of its own clock and has no hold check. The outside share is launched at the
+# registers' mean clock arrival, so the capture keeps its clock latency too; ignoring it would take
+# the tree's insertion delay out of the inside share a second time.
 if {$mode eq "func"} {
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+    set_max_delay $core_period -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
-    set_max_delay -ignore_clock_latency $port_period -from [get_ports reg_rst_n]
+    set_max_delay $port_period -from [get_ports reg_rst_n]
     set_false_path -hold -from [get_ports reg_rst_n]
 }
 
@@ -88,8 +90,8 @@ if {$mode eq "func"} {
 # In shift the scan ports are timed on the tester clock like every port. In func scan_en is held at
 # 0, so every scan flop takes its D input and no value on an SI pin reaches a register, and the
 # scan outputs carry no defined value. The scan ports then count as static, bounded to one core
-# period from or to the pin with no hold check. Chain 0 starts on reg_clk flops, so this bound also
-# covers the only clock change at a scan port.
+# period from or to the pin with no hold check. The last chain ends on reg_clk flops, so this bound
+# also covers the only clock change at a scan port.
 if {$mode eq "shift"} {
     set_input_delay {*}[at_mean_arrival clk] -max [expr {0.5 * $period(clk)}] [get_ports scan_in*]
     set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
