@@ -48,7 +48,9 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # MACROS
-# Memory pins lie on the left edge of the master. MY turns them to the east.
+# Memory pins lie on the left edge of the master. MY turns them to the east. The two columns of
+# symbol buffers face each other across the channel, where the writer's data and the read captures
+# reach both, and the captures feed the lanes east of the second column.
 set core_left $core_space
 set core_bottom $core_space
 set core_top [expr {$core_space + $core_height}]
@@ -59,7 +61,7 @@ set column_y [expr {$core_bottom + ($core_height - $west_height) / 2}]
 foreach memory $symbol_buffers index {0 1 2 3 4 5} {
     set x [lindex $column_x [expr {$index / 3}]]
     set y [expr {$column_y + ($index % 3) * ($symbol_height + $memory_gap)}]
-    place_macro -macro_name [$memory getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [$memory getName] -location [list $x $y] -orientation [expr {$index < 3 ? "MY" : "R0"}]
 }
 
 set array_left [expr {[lindex $column_x 1] + $symbol_width + $west_logic}]
@@ -125,8 +127,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing [expr {3.2 - $top_strap_width}] -pitch $top_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing [expr {3.2 - $top_strap_width}] -pitch $top_strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -134,13 +136,23 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# Each tile's current enters at the crossings of its M5 pins with the top's M6, so M6 runs at half
+# the core grid's pitch over the tiles.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mlse_tile
+add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid tiles -layers {M5 M6}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+# A memory draws four times a tile's current density, so its own straps reach up to M7 at half
+# the core grid's pitch.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid memories -layers {M7 M8}
 pdngen
 
 # The kit gives M8 and M9 no resistance, which stops the drop analysis.

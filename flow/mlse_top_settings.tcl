@@ -7,8 +7,8 @@ set tile_channel_max 12
 set macro_halo 2.16       ;# keep-out around every macro
 set memory_gap 4.32       ;# between stacked memories
 set west_margin 10.8      ;# input flops between the west pins and the symbol buffers
-set west_channel 21.6     ;# logic between the two columns of symbol buffers
-set west_logic 32.4       ;# writer and serializers between the symbol buffers and the tiles
+set west_channel 32.4     ;# writer and read captures between the facing columns of symbol buffers
+set west_logic 21.6       ;# lane serializers between the symbol buffers and the tiles
 set east_logic 21.6       ;# decision collectors between the tiles and the reorder buffers
 set east_margin 10.8      ;# output FIFO between the reorder buffers and the east pins
 set south_logic 27.0      ;# solver and port logic between facing memories
@@ -29,6 +29,8 @@ set max_routing_layer M7
 
 # POWER
 set supply_top_layer M9
+set top_strap_pitch 10.8  ;# M8 and M9, each rail; the bumps sit over every fourth crossing
+set top_strap_width 1.8   ;# M8 and M9 take at most 2 um
 set tap_distance 25
 
 # SCAN
