@@ -25,6 +25,13 @@ puts $out [worst_path "into $::env(BLOCK)" -through $into]
 puts $out [worst_path "out of $::env(BLOCK)" -through $out_of]
 with_output_to_variable tns { report_tns -$delay -digits 1 }
 puts $out "total negative slack [lindex $tns end] ps"
+
+# TEN WORST ENDPOINTS
+puts $out "ten worst endpoints:"
+foreach path [lrange [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 10 -endpoint_path_count 1] 0 9] {
+    puts $out [format "  %8.1f ps  %s -> %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 close $out
 
 # PATHS

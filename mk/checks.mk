@@ -95,6 +95,17 @@ $(CHECKS)/spoiled/loops.txt: $(call flat_inputs,SS) flow/loop_report.tcl $(CHECK
 	@cat $@.new
 	@grep -m1 'failures in the loop report' $@.log | tee $@
 
+# A false path from one copy's metric registers takes that copy's loops out of the timing, which
+# must leave its row without a path.
+$(CHECKS)/spoiled/loops_missing.txt: $(call flat_inputs,SS) flow/loop_report.tcl
+	@mkdir -p $(@D)
+	@echo 'set_false_path -from [get_cells {u_tile3/$(LOOP_REGISTERS)}]' > $(@D)/no_loop.sdc
+	@if $(call flat_vars,SS,$(FLAT_SPEF_mlse_tile_SS)) EXTRA_SDC=$(@D)/no_loop.sdc \
+	    LOOP_REGISTERS='$(LOOP_REGISTERS)' LOOP_ENGINE='\.u_acs\.metric.*$$' OUT=$@.new \
+	    $(FLAT_RUN) flow/loop_report.tcl > $@.log 2>&1; then \
+	    tail -5 $@.log; echo "loop report passed a placement without its loop"; exit 1; fi
+	@grep -m1 'u_tile3 .*has no' $@.log | tee $@
+
 # FOUR-STATE RESETS
 # The top's RTL with the SRAM models, from an unknown start. The spoiled run leaves out the first
 # core reset, so the core's handshake outputs stay unknown and must be reported.
@@ -142,15 +153,28 @@ endef
 $(eval $(call limits_rules,mlse_tile,--slvt 0.34 --remove 0.2))
 $(eval $(call limits_rules,mlse_top,--slvt 0.34 --raise-tiles 2))
 
+# DROP BY LAYER
+# The top's static drop, solved again with layers taken as ideal one after another from the bumps
+# down, on the layout and instance powers of the top's sign-off run.
+IR_SPLIT := $(FLOW_BUILD)/checks/ir_split
+IR_TOP_RUN ?= $(SIGNOFF_BUILD)/mlse_top
+$(IR_SPLIT)/split.txt: $(IR_TOP_RUN)/layout/final.odb $(IR_TOP_RUN)/power/instances.tsv \
+    $(SIGNOFF_BUILD)/mlse_tile/report.json signoff/mlse_top.toml flow/ir_split.py flow/ir_split.tcl
+	BLOCK_LEFS="$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef" LIB_FILES= $(FLOW_PYTHON) flow/ir_split.py \
+	    --config signoff/mlse_top.toml --powers $(IR_TOP_RUN)/power/instances.tsv \
+	    --block mlse_tile=$(SIGNOFF_BUILD)/mlse_tile/report.json --odb $< \
+	    --run "$(OPENROAD) -no_init -exit -threads 2" --out $(@D) --jobs 5
+
 # TARGETS
-.PHONY: flat-timing loop-report four-state layout-limits own-checks own-checks-fail
+.PHONY: flat-timing loop-report four-state layout-limits own-checks own-checks-fail ir-split
 flat-timing: $(CHECKS)/setup_SS.txt $(CHECKS)/hold_FF.txt
 loop-report: $(CHECKS)/loops.txt
+ir-split: $(IR_SPLIT)/split.txt
 four-state: $(FOUR_STATE)/four_state.txt
 layout-limits: $(CHECKS)/mlse_tile/layout_limits.txt $(CHECKS)/mlse_top/layout_limits.txt
 own-checks: flat-timing loop-report four-state layout-limits
 
-own-checks-fail: $(CHECKS)/spoiled/setup_SS.txt $(CHECKS)/spoiled/annotation.txt $(CHECKS)/spoiled/loops.txt $(FOUR_STATE)/spoiled/four_state.txt \
+own-checks-fail: $(CHECKS)/spoiled/setup_SS.txt $(CHECKS)/spoiled/annotation.txt $(CHECKS)/spoiled/loops.txt $(CHECKS)/spoiled/loops_missing.txt $(FOUR_STATE)/spoiled/four_state.txt \
     $(CHECKS)/spoiled/mlse_tile/layout_limits.txt $(CHECKS)/spoiled/mlse_top/layout_limits.txt
 	@grep -q 'FAIL  slvt_share' $(CHECKS)/spoiled/mlse_tile/layout_limits.txt
 	@grep -q 'FAIL  utilization' $(CHECKS)/spoiled/mlse_tile/layout_limits.txt
