@@ -1,0 +1,27 @@
+# PLAIN PICTURES OF THE ROUTED LEVELS
+# Outlines, names, cells, the top power straps and the pins, with no heat map. The widths keep
+# the smallest memory's name whole and each picture under 1 MB.
+PICTURES := $(FLOW_BUILD)/pictures
+PICTURE_LIMIT := 1048576
+PLAIN_WIDTH_mlse_tile ?= 700
+PLAIN_WIDTH_mlse_top ?= 2800
+doc/pictures/%_plain.png: THREADS := $(FLOW_THREADS)
+
+# $(call plain_picture,DESIGN,DEF,BLOCK_LEFS)
+define plain_picture
+	@mkdir -p $(@D) $(PICTURES)
+	IN=$(2) OUT=$(abspath $@) WIDTH=$(PLAIN_WIDTH_$(1)) BLOCK_LEFS="$(3)" LIB_FILES= \
+	    $(OPENROAD_RUN) flow/picture_plain.tcl > $(PICTURES)/$(1)_plain.log 2>&1 || \
+	    { tail $(PICTURES)/$(1)_plain.log; rm -f $@; exit 1; }
+	@test -s $@ && test $$(stat -c %s $@) -lt $(PICTURE_LIMIT) || \
+	    { echo "$@ is missing or not under $(PICTURE_LIMIT) bytes"; rm -f $@; exit 1; }
+endef
+
+doc/pictures/mlse_tile_plain.png: $(TILE)/final.def flow/picture_plain.tcl flow/kit.tcl
+	$(call plain_picture,mlse_tile,$<,)
+
+doc/pictures/mlse_top_plain.png: $(TOP)/final.def $(TILE_ROUTED)/mlse_tile.lef flow/picture_plain.tcl flow/kit.tcl
+	$(call plain_picture,mlse_top,$<,$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef)
+
+.PHONY: pictures-plain
+pictures-plain: doc/pictures/mlse_tile_plain.png doc/pictures/mlse_top_plain.png
