@@ -33,29 +33,35 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_timing -hold -hold_margin $shift_hold_margin
 
-# The reset inputs have no hold check in func, and in shift the flow's estimate of their hold at
-# the synchronizers' first stage read 40 ps better than extraction. Their paths are padded
-# further, one buffer before the synchronizer's flop a round.
-for {set round 0} {$round < 20} {incr round} {
-    estimate_parasitics -placement
-    set paths [find_timing_paths -from [get_ports $reset_ports] -path_delay min -slack_max $reset_hold_margin \
-        -group_path_count 10 -endpoint_path_count 1]
-    if {![llength $paths]} {
-        break
-    }
-    set padded 0
-    foreach path $paths {
-        set pin [get_property $path endpoint]
-        if {[string match */D [get_full_name $pin]]} {
-            insert_buffer -buffer_cell $reset_hold_buffer -load_pins $pin -buffer_name reset_hold -net_name reset_hold
-            incr padded
+# Pads the hold of paths that the flow's estimate reads too well, one buffer before each failing
+# D pin a round.
+proc pad_hold {label margin args} {
+    for {set round 0} {$round < 20} {incr round} {
+        estimate_parasitics -placement
+        set paths [find_timing_paths {*}$args -path_delay min -slack_max $margin -group_path_count 10 -endpoint_path_count 1]
+        set padded 0
+        foreach path $paths {
+            set pin [get_property $path endpoint]
+            if {[string match */D [get_full_name $pin]]} {
+                insert_buffer -buffer_cell $::reset_hold_buffer -load_pins $pin -buffer_name ${label}_hold -net_name ${label}_hold
+                incr padded
+            }
+        }
+        if {!$padded} {
+            break
         }
     }
-    if {!$padded} {
-        break
-    }
+    puts "$label hold: $round rounds of buffers"
 }
-puts "reset hold: $round rounds of buffers"
+
+# The reset inputs have no hold check in func, and in shift the flow's estimate of their hold at
+# the synchronizers' first stage read 40 ps better than extraction.
+pad_hold reset $reset_hold_margin -from [get_ports $reset_ports]
+
+# Paths between the two clocks are timed only in shift, and routing took up to 16 ps of their
+# estimated hold, so they keep a wider margin than the rest.
+pad_hold crossing $crossing_hold_margin -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+pad_hold crossing $crossing_hold_margin -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
 
 # The later stages time func alone, where these paths have no hold check, and would take the
 # buffers out again.
