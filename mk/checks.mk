@@ -181,3 +181,19 @@ own-checks-fail: $(CHECKS)/spoiled/setup_SS.txt $(CHECKS)/spoiled/annotation.txt
 	@grep -q 'FAIL  slvt_share' $(CHECKS)/spoiled/mlse_top/layout_limits.txt
 	@grep -q 'FAIL  tile_array' $(CHECKS)/spoiled/mlse_top/layout_limits.txt
 	@echo "every spoiled input failed its check"
+
+# LONG NETS OVER THE TILES
+# The top's nets with the longest routed length over the tiles, with layers, driver, fanout, the
+# worst slew at their loads and their setup slack at SS, on the sign-off run's extraction.
+LONG_NETS := $(FLOW_BUILD)/checks/long_nets
+$(LONG_NETS)/%: THREADS := $(FLOW_THREADS)
+$(LONG_NETS)/long_nets_SS.txt: $(TOP)/final.odb $(FLAT_SPEF_mlse_top_SS) $(TILE_ROUTED)/mlse_tile_SS.lib \
+    $(TILE_ROUTED)/mlse_tile.lef constraints/mlse_top.sdc flow/long_nets.tcl
+	@mkdir -p $(@D)
+	$(call timed,long_nets,$(TOP_BACKEND_VARS) IN=$(TOP)/final.odb SPEF=$(FLAT_SPEF_mlse_top_SS) \
+	    SDC=constraints/mlse_top.sdc BLOCK=mlse_tile COUNT=30 OUT=$@.new \
+	    LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_SS.lib" $(PNR_RUN) flow/long_nets.tcl)
+	@mv $@.new $@
+
+.PHONY: long-nets
+long-nets: $(LONG_NETS)/long_nets_SS.txt
