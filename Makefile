@@ -11,6 +11,9 @@ include mk/unit.mk
 include mk/flow.mk
 include mk/backend.mk
 include mk/checks.mk
+include mk/handoff.mk
+include mk/pictures.mk
+include mk/shiftchain.mk
 
 .DEFAULT_GOAL := test
 
@@ -60,6 +63,15 @@ early-top: $(TOP)/stitched.def $(TILE_VIEWS)
 .PHONY: signoff
 signoff: signoff-tile signoff-top
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
+
+# RELEASE
+# From a clean checkout: both levels signed off with the release bars and their figures recorded
+# in runs/signoff.csv, then every result that the documents quote, on the same layouts.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory handoff HANDOFF_BACKEND=
+	$(MAKE) --no-print-directory ir-split long-nets shift-chain cell-breakdown pictures-plain pictures-routed
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
