@@ -65,11 +65,12 @@ signoff: signoff-tile signoff-top
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 
 # RELEASE
-# From a clean checkout: both levels signed off with the release bars and their figures recorded
-# in runs/signoff.csv, then every result that the documents quote, on the same layouts.
+# From a clean checkout: both levels signed off with the release bars, which compare the main
+# figures with runs/signoff.csv (renewed beforehand by make signoff SIGNOFF_FLAGS=--record), then
+# every result that the documents quote, on the same layouts.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff HANDOFF_BACKEND=
 	$(MAKE) --no-print-directory ir-split long-nets shift-chain cell-breakdown pictures-plain pictures-routed
 

@@ -117,8 +117,8 @@ top-backend: top-gds
 # SIGN-OFF
 # A whole run takes many minutes and much memory: run one at a time, the tile first, since the top's
 # run judges the tile's.
-# SIGNOFF_FLAGS adds options to both runs: --release for a release, --record to renew
-# runs/signoff.csv.
+# SIGNOFF_FLAGS adds options to both runs: --release for a release, or --record to renew
+# runs/signoff.csv (not both in one run).
 SIGNOFF_FLAGS ?=
 signoff-tile: tile-backend
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
