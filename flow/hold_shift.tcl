@@ -34,34 +34,45 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_timing -hold -hold_margin $shift_hold_margin
 
 # Pads the hold of paths that the flow's estimate reads too well, one buffer before each failing
-# D pin a round.
+# D pin a round. Every endpoint under the margin is seen in each round, since a round that saw only
+# the worst few, none of them a D pin, would stop with D pins still under it.
 proc pad_hold {label margin args} {
     for {set round 0} {$round < 20} {incr round} {
         estimate_parasitics -placement
-        set paths [find_timing_paths {*}$args -path_delay min -slack_max $margin -group_path_count 10 -endpoint_path_count 1]
+        set paths [find_timing_paths {*}$args -path_delay min -slack_max $margin -group_path_count 100000 \
+            -endpoint_path_count 1]
         set padded 0
+        set other 0
         foreach path $paths {
             set pin [get_property $path endpoint]
             if {[string match */D [get_full_name $pin]]} {
                 insert_buffer -buffer_cell $::reset_hold_buffer -load_pins $pin -buffer_name ${label}_hold -net_name ${label}_hold
                 incr padded
+            } else {
+                incr other
             }
         }
+        puts "$label hold, round $round: [llength $paths] endpoints under $margin ps, $padded D pins padded, $other others left"
         if {!$padded} {
             break
         }
     }
-    puts "$label hold: $round rounds of buffers"
+    if {$round == 20} {
+        error "$label hold: D pins still under $margin ps after 20 rounds"
+    }
 }
 
 # The reset inputs have no hold check in func, and in shift the flow's estimate of their hold at
 # the synchronizers' first stage read 40 ps better than extraction.
 pad_hold reset $reset_hold_margin -from [get_ports $reset_ports]
 
-# Paths between the two clocks are timed only in shift, and routing took up to 16 ps of their
-# estimated hold, so they keep a wider margin than the rest.
-pad_hold crossing $crossing_hold_margin -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
-pad_hold crossing $crossing_hold_margin -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
+# Paths between the two clocks are timed only in shift. The register port's delay chain is sized
+# on the clock wires' estimate, and routing took about 60 ps at SS off the core tree's arrival at
+# the port's logic (37 ps at FF) and nothing off the chain, whose delay is its cells'. Paths from
+# clk to reg_clk lose that much hold when routed, so they keep a wider margin than the other way,
+# which routing only helps.
+pad_hold core_to_port $core_to_port_hold_margin -from [all_registers -clock clk] -to [all_registers -clock reg_clk]
+pad_hold port_to_core $crossing_hold_margin -from [all_registers -clock reg_clk] -to [all_registers -clock clk]
 
 # The later stages time func alone, where these paths have no hold check, and would take the
 # buffers out again.

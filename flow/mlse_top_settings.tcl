@@ -63,7 +63,8 @@ foreach vt {L R SL} {
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 20   ;# ps, about one delay buffer at SS
 set shift_hold_margin 10  ;# ps at the fast corner in shift, for extraction
-set crossing_hold_margin 30 ;# ps in shift between clk and reg_clk, for routing and extraction
+set crossing_hold_margin 30 ;# ps in shift from reg_clk to clk, for routing and extraction
+set core_to_port_hold_margin 70 ;# ps in shift from clk to reg_clk, for the clk tree that routing speeds up
 set reset_ports {rst_n reg_rst_n}
 set reset_hold_margin 35  ;# ps in shift from the reset inputs, within their functional max_delay
 set reset_hold_buffer BUFx2_ASAP7_75t_R
