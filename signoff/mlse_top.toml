@@ -164,6 +164,13 @@ modes = ["func"]
 reason = "outside reset pins; both edges pass the reset synchronizer of their own domain"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "the RTL joins each top scan input to the first of a tile's chains; the tile's scan flops take it only with scan_en = 1, which func holds at 0, so in func nothing crosses (shift mode shifts the chains alone)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_south.u_access.rdata"]
 to = ["u_south.u_reg_port.reg_rdata"]
