@@ -25,3 +25,28 @@ doc/pictures/mlse_top_plain.png: $(TOP)/final.def $(TILE_ROUTED)/mlse_tile.lef f
 
 .PHONY: pictures-plain
 pictures-plain: doc/pictures/mlse_tile_plain.png doc/pictures/mlse_top_plain.png
+
+# STATIC DROP MAPS
+# The worst drop in each bin of the die, per rail, from the node voltages of each level's sign-off
+# run; the scale runs from no drop to the run's worst. flow/drop_map.py prints each map's scale.
+DROP_BIN_mlse_tile := 1
+DROP_BIN_mlse_top := 2
+DROP_PIXELS_mlse_tile := 4
+DROP_PIXELS_mlse_top := 2
+DROP_VOLTS := 0.7
+drop_rail_VDD := power
+drop_rail_VSS := ground
+
+# $(call drop_map_rule,DESIGN,NET)
+define drop_map_rule
+doc/pictures/$(1)_drop_$(2).png: $(SIGNOFF_BUILD)/$(1)/ir/$(2).voltage.csv $(SIGNOFF_BUILD)/$(1)/layout/final.def flow/drop_map.py
+	@mkdir -p $$(@D) $(PICTURES)
+	$(PYTHON) flow/drop_map.py --csv $$< --rail $(drop_rail_$(2)) --volts $(DROP_VOLTS) \
+	    --def $(SIGNOFF_BUILD)/$(1)/layout/final.def --bin $(DROP_BIN_$(1)) --pixels $(DROP_PIXELS_$(1)) \
+	    --out $$@ > $(PICTURES)/$(1)_drop_$(2).txt || { rm -f $$@; exit 1; }
+	@cat $(PICTURES)/$(1)_drop_$(2).txt
+endef
+$(foreach design,mlse_tile mlse_top,$(foreach net,VDD VSS,$(eval $(call drop_map_rule,$(design),$(net)))))
+
+.PHONY: drop-maps
+drop-maps: $(foreach design,mlse_tile mlse_top,$(foreach net,VDD VSS,doc/pictures/$(design)_drop_$(net).png))
