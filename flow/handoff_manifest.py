@@ -4,8 +4,11 @@ import hashlib
 import os
 import subprocess
 import sys
+import textwrap
 
 COLUMNS = ["level", "view", "file", "script", "bytes", "sha256"]
+CORNERS = ("SS", "TT", "FF")
+PORT_HEADER = ["check", "dir", "ports", "flat", "CRPR", "model", "difference", "verdict"]
 
 
 def sha256(path):
@@ -48,30 +51,42 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def wrap(paragraph):
+    return textwrap.fill(paragraph, width=96, break_long_words=False, break_on_hyphens=False)
+
+
 def read_manifest(path):
     with open(path) as manifest:
         return list(csv.DictReader(manifest, delimiter="\t"))
 
 
 def port_table(path):
-    """Rows of the port comparison, the clock references and the tolerance."""
-    rows, references, tolerance = [], [], None
+    """The port comparison of one corner: its rows, budgets, clock references, corner and tolerance."""
+    table_data = {"rows": [], "budgets": [], "references": [], "corner": None, "tolerance": None}
     with open(path) as report:
         lines = report.read().splitlines()
+    if not lines or lines[0].split()[:2] != ["check", "direction"]:
+        sys.exit(f"{path}: no port table")
     for line in lines[1:]:
         words = line.split()
-        if words[0] == "reference":
-            references.append([words[1], words[3], words[6]])
-        elif words[0] == "tolerance":
-            tolerance = words[1]
-        elif words[0] in ("input", "output"):
+        if words[0] in ("setup", "hold") and words[1] in ("input", "output"):
             kind_at = next(index for index, word in enumerate(words) if word in ("timed", "bounded"))
             figures = words[kind_at + 1:kind_at + 5]
             verdict = " ".join(words[kind_at + 5:])
-            rows.append([words[0], " ".join(words[1:kind_at])] + figures + [verdict])
+            if len(figures) != 4 or not verdict:
+                sys.exit(f"{path}: unread line: {line}")
+            table_data["rows"].append([words[0], words[1], " ".join(words[2:kind_at])] + figures + [verdict])
+        elif words[0] == "budget":
+            table_data["budgets"].append([words[1], " ".join(words[9:]), words[2], words[4], words[7]])
+        elif words[0] == "reference":
+            table_data["references"].append([words[1], words[3], words[6]])
+        elif words[0] in ("corner", "tolerance"):
+            table_data[words[0]] = words[1]
         else:
             sys.exit(f"{path}: unread line: {line}")
-    return rows, references, tolerance
+    if not table_data["rows"] or not table_data["corner"] or not table_data["tolerance"]:
+        sys.exit(f"{path}: incomplete port table")
+    return table_data
 
 
 def gds_lines(path):
@@ -102,10 +117,22 @@ def render(args):
     for row in views:
         if not os.path.isfile(row["file"]) or sha256(row["file"]) != row["sha256"]:
             sys.exit(f"{row['file']} has changed since {args.manifest} was written: run make handoff")
-    ports, references, tolerance = port_table(os.path.join(args.check, "ports_SS.txt"))
-    worst = max(abs(float(row[5])) for row in ports if row[6] == "pass")
-    if tolerance != str(args.tolerance):
-        sys.exit(f"the port check ran with {tolerance} ps, the render is asked for {args.tolerance} ps")
+    corners = {corner: port_table(os.path.join(args.check, f"ports_{corner}.txt")) for corner in CORNERS}
+    for corner, ports in corners.items():
+        if ports["corner"] != corner:
+            sys.exit(f"ports_{corner}.txt holds the comparison at {ports['corner']}")
+        if ports["tolerance"] != str(args.tolerance):
+            sys.exit(f"the port check at {corner} ran with {ports['tolerance']} ps, "
+                     f"the render is asked for {args.tolerance} ps")
+    budgets = corners["SS"]["budgets"]
+    if any(ports["budgets"] != budgets for ports in corners.values()):
+        sys.exit("the port budgets differ between the corners' port checks")
+    tolerance = args.tolerance
+    worst = {}
+    for check in ("setup", "hold"):
+        passed = [(abs(float(row[6])), row[6], row[2], corner) for corner, ports in corners.items()
+                  for row in ports["rows"] if row[0] == check and row[7] == "pass"]
+        worst[check] = max(passed)[1:]
 
     out = []
     say = out.append
@@ -160,34 +187,61 @@ def render(args):
     say("Timing view")
     say("~~~~~~~~~~~")
     say("")
-    say("The top's abstract and SS view are linked as the only cell of a wrapper netlist and timed at")
-    say("SS in func under ``constraints/mlse_top.sdc``, against the flat run of the hand-off netlists")
-    say("and parasitics as ``flow/flat_design.tcl`` builds it. The wrapper has no register for a")
-    say("budget to refer to, so each budget is moved by the flat run's arrival at its reference")
-    say("register, the late one for inputs and the early one for outputs:")
+    say("The top's abstract and its Liberty view of each corner are linked as the only cell of a")
+    say("wrapper netlist with the kit's libraries of that corner, and timed in func under")
+    say("``constraints/mlse_top.sdc``. They are compared with the flat run of the hand-off netlists and")
+    say("parasitics at the same corner, as ``flow/flat_design.tcl`` builds it. Setup and hold are")
+    say("compared at SS, TT and FF, so every Liberty view of the top is read back once.")
     say("")
-    say(table(["clock", "early (ps)", "late (ps)"], references))
+    say("The wrapper has no register for a budget to refer to, so each budget is moved by the flat")
+    say("run's arrival at its reference register at that corner. Inputs get the outside share plus the")
+    say("late arrival as their maximum delay and the minimum outside delay plus the early arrival as")
+    say("their minimum. Outputs get the outside share less the early arrival, and the minimum outside")
+    say("delay less the late arrival. The minimum outside delays are read from the constraints as they")
+    say("are applied, not assumed. The budgets, in ps:")
     say("")
-    say("Each row is the worst setup slack from an input group or to an output group, over the paths")
-    say("that end at a register or a port, in ps.")
+    say(table(["dir", "ports", "clock", "outside", "minimum outside"], budgets))
     say("")
-    say(table(["dir", "ports", "flat", "CRPR", "model", "difference", "verdict"],
-              [[row[0], row[1], row[2], row[3], row[4], row[5], row[6]] for row in ports]))
+    say(table(["corner", "clock", "early (ps)", "late (ps)"],
+              [[corner] + reference for corner, ports in corners.items() for reference in ports["references"]]))
     say("")
+    say("Each row is the worst setup or hold slack from an input group or to an output group, over")
+    say("the paths that end at a register or a port, in ps.")
+    say("")
+    for corner, ports in corners.items():
+        say(f"{corner}:")
+        say("")
+        say(table(PORT_HEADER, ports["rows"]))
+        say("")
     say(f"A timed group passes when the model's slack is within {tolerance} ps of the flat slack less its")
-    say("credit for clock reconvergence (CRPR). The model sees neither the launching register's clock")
-    say("path nor the reference register's, so it can't give that credit and errs on the safe side by")
-    say(f"it. The {tolerance} ps leave room for the model's table lookup of slews and loads, which cost")
-    say(f"{worst:.1f} ps at most here, and are under 1% of the 1,250 ps period.")
+    say("credit for clock reconvergence (CRPR), at setup and at hold, and fails when it has a path on")
+    say("one side only. The model sees neither the launching register's clock path nor the reference")
+    say("register's, so it can't give that credit and errs on the safe side by it. The tolerance,")
+    say("under 1% of the 1,250 ps period, leaves room for the model's table lookup of slews and loads.")
+    say("A negative difference means that the model is pessimistic.")
     say("")
-    bounded = [row[1] for row in ports if row[6].startswith("not judged")]
+    say(wrap(f"The largest differences here are {worst['setup'][0]} ps in setup, from ``{worst['setup'][1]}`` "
+             f"at {worst['setup'][2]}, and {worst['hold'][0]} ps in hold, from ``{worst['hold'][1]}`` "
+             f"at {worst['hold'][2]}."))
+    say("")
+    unchecked = sorted({row[2] for ports in corners.values() for row in ports["rows"]
+                        if row[7] == "not judged: no hold check"})
+    if unchecked:
+        names = [f"``{name}``" for name in unchecked]
+        names = ", ".join(names[:-1]) + " and " + names[-1] if len(names) > 1 else names[0]
+        say(wrap(f"The groups {names} have no hold path in func on either side, so their hold is not "
+                 "judged. The constraints waive hold from the resets and at the scan ports, and case "
+                 "analysis ties ``scan_en`` and ``test_mode`` to 0."))
+        say("")
+    bounded = sorted({row[2] for ports in corners.values() for row in ports["rows"]
+                      if row[7].startswith("not judged: bounded")})
     if bounded:
         names = " and ".join(f"``{name}``" for name in bounded)
-        say(f"The groups {names} are not judged. In func the constraints bound them from or to the pin")
-        say("with ``-ignore_clock_latency``, and a model folds each register's clock latency into its")
-        say("arcs, so under such a bound its slack is off by about that latency, high for inputs and low")
-        say("for outputs, as the table shows. Whoever times these ports through the view should time them")
-        say("against their clock.")
+        say(wrap(f"The setup of {names} is not judged. In func the constraints bound these groups from or "
+                 "to the pin with ``-ignore_clock_latency``, and a model folds each register's clock "
+                 "latency into its arcs, so under such a bound its slack is off by about that latency, "
+                 "high for inputs and low for outputs, as the tables show. Whoever times these ports "
+                 "through the view should time them against their clock."))
         say("")
 
     say("GDS")
@@ -220,12 +274,12 @@ def render(args):
         say("~~~~~~~~~~~~~~")
         say("")
         say("``make handoff-fail`` runs each check on a spoiled input, where it must fail: the top's FF")
-        say("view read as its SS view, the top's GDS with one tile moved by 0.5 um or with one M2 wire of")
-        say("its own removed, and the tile's netlist with one scan input tied low.")
+        say("view read in place of its SS view against the flat run at SS, the top's GDS with one tile")
+        say("moved by 0.5 um or with one M2 wire of its own removed, and the tile's netlist with one scan")
+        say("input tied low.")
         say("")
-        spoiled_ports, _, _ = port_table(os.path.join(args.spoiled, "ports_SS.txt"))
-        say(table(["dir", "ports", "flat", "CRPR", "model", "difference", "verdict"],
-                  [[row[0], row[1], row[2], row[3], row[4], row[5], row[6]] for row in spoiled_ports]))
+        spoiled_ports = port_table(os.path.join(args.spoiled, "ports_SS.txt"))
+        say(table(PORT_HEADER, spoiled_ports["rows"]))
         say("")
         say("::")
         say("")

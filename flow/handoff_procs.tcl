@@ -8,12 +8,13 @@ proc port_groups {} {
     return $groups
 }
 
-# {slack startpoint endpoint} of the worst setup path from or to the ports that ends at a register
-# or a port, or {} if none. A bound without clocks can also end inside, where case analysis stops a
-# path, and a model has no such endpoint.
-proc worst_setup {direction names} {
+# {slack startpoint endpoint} of the worst setup or hold path from or to the ports that ends at a
+# register or a port, or {} if none. A bound without clocks can also end inside, where case
+# analysis stops a path, and a model has no such endpoint.
+proc worst_path {check direction names} {
     set key [dict get {input -from output -to} $direction]
-    set paths [find_timing_paths -path_delay max $key [get_ports $names] -sort_by_slack \
+    set delay [dict get {setup max hold min} $check]
+    set paths [find_timing_paths -path_delay $delay $key [get_ports $names] -sort_by_slack \
         -group_path_count 50 -endpoint_path_count 1]
     foreach path $paths {
         set endpoint [get_full_name [get_property $path endpoint]]

@@ -122,26 +122,30 @@ $(HANDOFF)/mlse_top/mlse_top_%.lib: $(HANDOFF_NETLISTS) $(HANDOFF)/mlse_top/mlse
 	    $(FLAT_RUN) flow/handoff_model.tcl)
 
 # READ-BACK: TIMING
-# The flat run's port slacks at SS func against the top's abstract and SS view in a wrapper, under
-# the top's constraints.
+# At every corner the flat run's port slacks, setup and hold, against the top's abstract and view
+# of that corner in a wrapper, under the top's constraints.
 $(HANDOFF_CHECK)/mlse_top_wrapper.v: $(HANDOFF)/mlse_top/mlse_top.v flow/handoff_wrapper.py
 	@mkdir -p $(@D)
 	$(FLOW_PYTHON) flow/handoff_wrapper.py $< mlse_top $@ --instance u_top
 
-$(HANDOFF_CHECK)/flat_ports_SS.txt: $(call handoff_flat_inputs,SS) constraints/mlse_top.sdc flow/handoff_flat_ports.tcl flow/handoff_procs.tcl
-	$(call handoff_timed,flat_ports_SS,$(call handoff_flat,SS) SDC=constraints/mlse_top.sdc OUT=$@ \
-	    $(FLAT_RUN) flow/handoff_flat_ports.tcl)
-
-# $(call model_ports,LIBERTY,OUT)
-model_ports = DESIGN=mlse_top LEF=$(HANDOFF)/mlse_top/mlse_top.lef LIB_FILES="$(call kit_libs,SS) $(1)" \
-    WRAPPER=$(HANDOFF_CHECK)/mlse_top_wrapper.v SDC=constraints/mlse_top.sdc FLAT=$(HANDOFF_CHECK)/flat_ports_SS.txt \
-    TOLERANCE=$(HANDOFF_TOLERANCE) OUT=$(2) $(FLAT_RUN) flow/handoff_model_ports.tcl
-MODEL_PORTS_INPUTS := $(HANDOFF_CHECK)/flat_ports_SS.txt $(HANDOFF_CHECK)/mlse_top_wrapper.v $(HANDOFF)/mlse_top/mlse_top.lef \
+# $(call model_ports,CORNER,LIBERTY,OUT)
+model_ports = DESIGN=mlse_top LEF=$(HANDOFF)/mlse_top/mlse_top.lef LIB_FILES="$(call kit_libs,$(1)) $(2)" \
+    WRAPPER=$(HANDOFF_CHECK)/mlse_top_wrapper.v SDC=constraints/mlse_top.sdc FLAT=$(HANDOFF_CHECK)/flat_ports_$(1).txt \
+    CORNER=$(1) TOLERANCE=$(HANDOFF_TOLERANCE) OUT=$(3) $(FLAT_RUN) flow/handoff_model_ports.tcl
+MODEL_PORTS_INPUTS := $(HANDOFF_CHECK)/mlse_top_wrapper.v $(HANDOFF)/mlse_top/mlse_top.lef \
     constraints/mlse_top.sdc flow/handoff_model_ports.tcl flow/handoff_procs.tcl
 
-$(HANDOFF_CHECK)/ports_SS.txt: $(HANDOFF)/mlse_top/mlse_top_SS.lib $(MODEL_PORTS_INPUTS)
-	$(call handoff_timed,model_ports_SS,$(call model_ports,$<,$@))
-	@cat $@
+define port_check_rule
+$(HANDOFF_CHECK)/flat_ports_$(1).txt: $(call handoff_flat_inputs,$(1)) constraints/mlse_top.sdc flow/handoff_flat_ports.tcl \
+    flow/handoff_procs.tcl
+	$$(call handoff_timed,flat_ports_$(1),$$(call handoff_flat,$(1)) SDC=constraints/mlse_top.sdc OUT=$$@ \
+	    $$(FLAT_RUN) flow/handoff_flat_ports.tcl)
+
+$(HANDOFF_CHECK)/ports_$(1).txt: $(HANDOFF)/mlse_top/mlse_top_$(1).lib $(HANDOFF_CHECK)/flat_ports_$(1).txt $(MODEL_PORTS_INPUTS)
+	$$(call handoff_timed,model_ports_$(1),$$(call model_ports,$(1),$$<,$$@))
+	@cat $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call port_check_rule,$(corner))))
 
 # READ-BACK: GDS
 # Each level's routed DEF is streamed afresh, the top's with the hand-off tile merged, and compared
@@ -177,7 +181,8 @@ HANDOFF_VIEWS_mlse_tile := \
 HANDOFF_VIEWS_mlse_top := $(subst flow/routed_views.tcl,flow/handoff_model.tcl,$(subst mlse_tile,mlse_top,$(HANDOFF_VIEWS_mlse_tile)))
 HANDOFF_VIEWS := $(foreach level,mlse_top mlse_tile,$(addprefix $(level):,$(HANDOFF_VIEWS_$(level))))
 HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(word 1,$(subst :, ,$(view)))/$(word 3,$(subst :, ,$(view))))
-HANDOFF_CHECKS := $(HANDOFF_CHECK)/ports_SS.txt $(HANDOFF_CHECK)/mlse_top_gds.txt $(HANDOFF_CHECK)/mlse_tile_gds.txt
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/ports_$(corner).txt) \
+    $(HANDOFF_CHECK)/mlse_top_gds.txt $(HANDOFF_CHECK)/mlse_tile_gds.txt
 
 $(HANDOFF)/manifest: $(HANDOFF_FILES) $(HANDOFF_CHECKS) $(HANDOFF)/layouts.sum flow/handoff_manifest.py
 	$(FLOW_PYTHON) flow/handoff_manifest.py write --root $(HANDOFF) $(addprefix --view ,$(HANDOFF_VIEWS)) \
@@ -191,9 +196,9 @@ runs/handoff-manifest.rst: $(HANDOFF)/manifest $(HANDOFF_FAILS) flow/handoff_man
 # Each read-back check must fail on a spoiled input: the top's FF view read as its SS view, the
 # top's GDS with one tile moved by 0.5 um or one wire of its own removed, and the tile's netlist
 # with one scan input tied low.
-$(HANDOFF_SPOILED)/ports_SS.txt: $(HANDOFF)/mlse_top/mlse_top_FF.lib $(MODEL_PORTS_INPUTS)
+$(HANDOFF_SPOILED)/ports_SS.txt: $(HANDOFF)/mlse_top/mlse_top_FF.lib $(HANDOFF_CHECK)/flat_ports_SS.txt $(MODEL_PORTS_INPUTS)
 	@mkdir -p $(@D)
-	@if $(call model_ports,$<,$@) > $@.log 2>&1; then \
+	@if $(call model_ports,SS,$<,$@) > $@.log 2>&1; then \
 	    cat $@; echo "the port check passed the FF view in place of the SS view"; exit 1; fi
 	@cat $@
 	@grep -m1 'differ from the flat run' $@.log
