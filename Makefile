@@ -71,7 +71,7 @@ signoff: signoff-tile signoff-top
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory handoff HANDOFF_BACKEND=
+	$(MAKE) --no-print-directory handoff handoff-manifest HANDOFF_BACKEND=
 	$(MAKE) --no-print-directory ir-split long-nets shift-chain cell-breakdown pictures-plain pictures-routed drop-maps
 
 # CONTINUOUS INTEGRATION
