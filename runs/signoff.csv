@@ -8,23 +8,23 @@ mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,4
 mlse_tile,hold_slack_ns,0.008691
 mlse_tile,period_ns,1.25
-mlse_tile,power_mw,12.0384
+mlse_tile,power_mw,12.0388
 mlse_tile,setup_slack_ns,0.097641
 mlse_tile,synth_cells,26021
 mlse_tile,timed_endpoints,22284
 mlse_tile,wire_length_um,113054
 mlse_top,bench_cycles,3415
 mlse_top,bench_decisions_per_cycle,8
-mlse_top,cell_area_um2,5007.06
+mlse_top,cell_area_um2,5094.38
 mlse_top,core_area_um2,149820
 mlse_top,die_area_um2,153390
 mlse_top,excepted_endpoints,298
 mlse_top,exceptions,16
-mlse_top,hold_slack_ns,0.01008
+mlse_top,hold_slack_ns,0.009005
 mlse_top,max_delays_ns,6.25
 mlse_top,period_ns,1.25
-mlse_top,power_mw,175.481
-mlse_top,setup_slack_ns,0.036484
-mlse_top,synth_cells,22628
+mlse_top,power_mw,176.148
+mlse_top,setup_slack_ns,0.043757
+mlse_top,synth_cells,22637
 mlse_top,timed_endpoints,34674
-mlse_top,wire_length_um,512947
+mlse_top,wire_length_um,505493
