@@ -72,7 +72,7 @@ signoff: signoff-tile signoff-top
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff handoff-manifest HANDOFF_BACKEND=
-	$(MAKE) --no-print-directory ir-split long-nets shift-chain cell-breakdown pictures-plain pictures-routed drop-maps
+	$(MAKE) --no-print-directory ir-split long-nets long-nets-fail shift-chain cell-breakdown pictures-plain pictures-routed drop-maps
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.

@@ -114,14 +114,16 @@ puts $out [format "%-40s %8s %8s  %-44s %-24s %-22s %6s %8s %9s" \
 foreach row $rows {
     lassign $row net over total layers crossed
     set name [$net getName]
-    if {$name in $bare} {
-        error "$name has no parasitics in $::env(SPEF)"
-    }
     set driver [driver_of $net]
     if {![llength $driver]} {
         error "$name has no driver"
     }
     lassign $driver driver_pin driver_cell
+
+    # The annotation report names the drivers of unannotated nets, not the nets.
+    if {[get_full_name $driver_pin] in $bare} {
+        error "$name has no parasitics in $::env(SPEF)"
+    }
     set loads [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"]
     set slew 0
     foreach pin $loads {

@@ -184,16 +184,31 @@ own-checks-fail: $(CHECKS)/spoiled/setup_SS.txt $(CHECKS)/spoiled/annotation.txt
 
 # LONG NETS OVER THE TILES
 # The top's nets with the longest routed length over the tiles, with layers, driver, fanout, the
-# worst slew at their loads and their setup slack at SS, on the sign-off run's extraction.
+# worst slew at their loads and their setup slack at SS, on the flow's extraction. Read with the
+# sign-off run's SS parasitics, which name nets by index, the same session gave load slews of
+# 0 to 190 ps on like nets, so the flow's own file is used.
 LONG_NETS := $(FLOW_BUILD)/checks/long_nets
 $(LONG_NETS)/%: THREADS := $(FLOW_THREADS)
-$(LONG_NETS)/long_nets_SS.txt: $(TOP)/final.odb $(FLAT_SPEF_mlse_top_SS) $(TILE_ROUTED)/mlse_tile_SS.lib \
+$(LONG_NETS)/long_nets_SS.txt: $(TOP)/final.odb $(TOP)/final.spef $(TILE_ROUTED)/mlse_tile_SS.lib \
     $(TILE_ROUTED)/mlse_tile.lef constraints/mlse_top.sdc flow/long_nets.tcl
 	@mkdir -p $(@D)
-	$(call timed,long_nets,$(TOP_BACKEND_VARS) IN=$(TOP)/final.odb SPEF=$(FLAT_SPEF_mlse_top_SS) \
+	$(call timed,long_nets,$(TOP_BACKEND_VARS) IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef \
 	    SDC=constraints/mlse_top.sdc BLOCK=mlse_tile COUNT=30 OUT=$@.new \
 	    LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_SS.lib" $(PNR_RUN) flow/long_nets.tcl)
 	@mv $@.new $@
 
-.PHONY: long-nets
+# Parasitics thinned to one net in ten must stop the listing.
+$(LONG_NETS)/spoiled/mlse_top_thin.spef: $(TOP)/final.spef flow/spoil_spef.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/spoil_spef.py --keep-every 10 $< $@
+
+$(LONG_NETS)/spoiled/annotation.txt: $(TOP)/final.odb $(LONG_NETS)/spoiled/mlse_top_thin.spef flow/long_nets.tcl
+	@if $(TOP_BACKEND_VARS) IN=$(TOP)/final.odb SPEF=$(LONG_NETS)/spoiled/mlse_top_thin.spef SDC=constraints/mlse_top.sdc \
+	    BLOCK=mlse_tile COUNT=30 OUT=$(@D)/long_nets.txt \
+	    LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_SS.lib" $(PNR_RUN) flow/long_nets.tcl > $@.log 2>&1; then \
+	    tail -3 $@.log; echo "the long-net listing passed parasitics with nine nets in ten missing"; exit 1; fi
+	@grep -m1 'has no parasitics' $@.log | tee $@
+
+.PHONY: long-nets long-nets-fail
 long-nets: $(LONG_NETS)/long_nets_SS.txt
+long-nets-fail: $(LONG_NETS)/spoiled/annotation.txt
