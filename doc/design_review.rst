@@ -93,22 +93,23 @@ Findings
      - serious
      - Tile clock pins tapped ahead of the top's registers by the tile's
        insertion delay.
-     - Flat timing at FF on the routed layouts: +51.3 ps into the tiles
-       (``runs/flat-routed.rst``).
+     - Flat timing at FF on the routed layouts: +52.3 ps into the tiles
+       and +37.2 ps out of them (``runs/flat-routed.rst``).
    * - R10
      - Every SRAM input needs 50 ps of hold; five buffers per input exceed the
        top's cell budget.
      - serious
      - SRAM clock pins on their own early branch.
-     - Hold at FF at sign-off, +10.1 ps at the top
-       (``runs/backend-top.rst``).
+     - Hold at FF at sign-off, +9.0 ps at the top
+       (``runs/signoff-top.rst``).
    * - R11
      - The six symbol buffers alone use most of the top's share of IR drop.
      - serious
      - 0.5% tile and 2.5% top; power feeds and straps over the symbol-buffer
        cluster.
-     - ``ir`` at both levels: tile 0.30%, top 4.5%, still over its share
-       (``runs/backend-top.rst``).
+     - ``ir`` at both levels: tile 0.30%, top 2.13% on VDD and 2.12% on VSS,
+       2.43% together against the 3% rail budget (``runs/signoff-top.rst``,
+       ``runs/ir-split.rst``).
    * - R12
      - The kit's macro models OR a write into the old word, or are empty, so
        word 1,536 corrupts word 0 at symbol 12,288.
@@ -141,7 +142,7 @@ Findings
      - Crossing exceptions only in func; one tester clock in shift; lockup
        latches at clock changes.
      - Lockup latch in the stitched top (scan simulation); shift-mode hold
-       at sign-off, +18.2 ps at SS.
+       at sign-off, +33.1 ps at SS and +9.0 ps at FF.
    * - R17
      - Handshake outputs from reset flops stay high into the reset, so a
        transfer completes into logic in reset.
@@ -184,3 +185,62 @@ Findings
        core copies it by a handshake before the table initialization, and a
        write applies at the next core reset.
      - Bench runs ``swap`` and ``registers``.
+
+Findings from the routed layouts
+--------------------------------
+
+A reading of the routed layouts and their sign-off runs added A to C. Each
+row gives what was found, what was done, and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix or standing weakness
+     - covered by
+   * - A
+     - The router's crosstalk cure is turned off at both levels. With it on,
+       it buffered the top's nets to an edge-rate target of about 71 ps at
+       SS on every net (the library allows 320 ps) and added 9,869 buffers,
+       a quarter of them on nets over the tiles and 2,081 on nets driven by
+       scan flops. The nets over the tiles are branches of the placement
+       repair's buffer trees that run from the south band to the channel
+       between the two tile rows and from the top's registers to the tiles'
+       pins: the shortest way crosses a tile on M6 and M7, since the
+       vertical channels are 10.8 um wide.
+     - moderate
+     - **Open, listed.** No repeater sites were planned in the channels, and
+       the cure stays off. The longest nets over the tiles are listed with
+       length, layers, driver, slew and slack (``make long-nets``). No
+       coupled-noise analysis was run on them: the project has no tool for
+       it, and no sign-off limit judges it. README and integration notes
+       list it as a known weakness.
+     - ``runs/long-nets.rst``
+   * - B
+     - The committed layout pictures were placement-density heat maps, from
+       which the floorplan could not be read.
+     - minor
+     - **Fixed.** Each level has a plain picture from its routed layout: tile
+       and memory outlines with their instance names, placed cells, the top
+       power straps and the pins (``make pictures-plain``), beside the heat
+       map (``make pictures-routed``), and the static-drop maps of both
+       rails from the sign-off run (``make drop-maps``).
+     - ``doc/pictures/``
+   * - C
+     - In shift both clock pins carry the tester's clock, and ``reg_clk``'s
+       small tree reaches its registers far earlier than the core tree. The
+       flow delays ``reg_clk`` at its root by a chain of ``BUFx4`` cells to
+       the core tree's mean arrival, a cost that func pays too.
+     - minor
+     - **Kept, with its figures** in ``doc/plan.rst`` (Clocking): insertion,
+       power and area of the chain in func, and the shift hold between the
+       clocks with and without it at SS and FF (``make shift-chain``). The
+       chain is sized on the clock wires' estimate, and routing speeds the
+       core tree by about 60 ps at SS while the chain stays; the paths from
+       ``clk`` to ``reg_clk`` therefore keep a hold margin of 70 ps in the
+       flow (``flow/hold_shift.tcl``).
+     - ``doc/plan.rst`` (Register clock in shift); shift-mode hold at
+       sign-off (``runs/signoff-top.rst``)

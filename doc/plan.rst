@@ -607,3 +607,41 @@ ahead of the top's registers by the tile's own insertion delay, taken from its
 timing view, so that tile and top registers are balanced. The SRAM clock pins
 are on their own early branch, ahead of the registers that drive their inputs
 by enough to cover the macros' input hold at the fast corner.
+
+Register clock in shift
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift both clock pins carry the tester's clock, and the paths between the
+register port and the core have hold checks. ``reg_clk``'s own tree is six
+buffers and reaches its registers in about 60 ps at SS, against about 450 ps
+for the core tree. The flow therefore delays ``reg_clk`` at its root by a
+chain of ``BUFx4`` cells to the core tree's mean arrival. We keep the chain
+because the alternative, hold buffers on the 77 crossing paths that miss in
+shift by up to 208 ps, about ten buffers each, would also delay those paths in
+func. The paths from ``clk`` to ``reg_clk`` keep a
+70 ps hold margin in the flow, since routing speeds the core tree by about
+60 ps at SS and leaves the chain as it is.
+
+Cost and effect, on the routed top of the release run (``make shift-chain``,
+flow extraction, power at TT on the bench run ``workload``):
+
+================================================= ============= =============
+figure                                            with chain    without
+================================================= ============= =============
+delay buffers                                     16            0
+chain delay at SS / FF (ps, late)                 417.8 / 242.5 0
+``reg_clk`` insertion at SS / FF (ps, late mean)  479.2 / 279.6 61.5 / 37.1
+chain power at TT                                 7.9 uW        0
+chain area                                        1.63 um2      0
+func hold of the ``reg_*`` inputs at SS / FF (ps) +46.4 / +9.9  +92.1 / +35.8
+func setup and hold of the rest                   unchanged     unchanged
+shift hold, ``reg_clk`` to ``clk``, SS / FF (ps)  +164.4 / +56.1 -207.6 / -160.5
+                                                                (77 endpoints)
+shift hold, ``clk`` to ``reg_clk``, SS / FF (ps)  +68.9 / +31.7 +486.7 / +274.2
+================================================= ============= =============
+
+The chain costs under 0.05% of the power of the top's own cells (16.3 mW)
+and moves the register port's
+func timing only at its inputs, whose hold budget counts from the later
+arrival. The port's input and output budgets already count from the
+registers' mean arrival, so the chip sees no change.

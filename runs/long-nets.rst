@@ -1,8 +1,8 @@
 Long nets over the tiles
 ========================
 
-Run: ``make long-nets`` on the routed top of the release run's commit
-(12f38e9, same layout as the release run), timed at SS in func on the flow's
+Run: ``make long-nets`` on the routed top that the release run built
+(12f38e9), timed at SS in func on the flow's
 extraction. Each net is ranked by the routed length of its wires over a tile
 (a wire counts by its centre line). Layers give the routed length on each.
 
