@@ -625,23 +625,21 @@ func. The paths from ``clk`` to ``reg_clk`` keep a
 Cost and effect, on the routed top of the release run (``make shift-chain``,
 flow extraction, power at TT on the bench run ``workload``):
 
-================================================= ============= =============
-figure                                            with chain    without
-================================================= ============= =============
-delay buffers                                     16            0
-chain delay at SS / FF (ps, late)                 417.8 / 242.5 0
-``reg_clk`` insertion at SS / FF (ps, late mean)  479.2 / 279.6 61.5 / 37.1
-chain power at TT                                 7.9 uW        0
-chain area                                        1.63 um2      0
-func hold of the ``reg_*`` inputs at SS / FF (ps) +46.4 / +9.9  +92.1 / +35.8
-func setup and hold of the rest                   unchanged     unchanged
-shift hold, ``reg_clk`` to ``clk``, SS / FF (ps)  +164.4 / +56.1 -207.6 / -160.5
-                                                                (77 endpoints)
-shift hold, ``clk`` to ``reg_clk``, SS / FF (ps)  +68.9 / +31.7 +486.7 / +274.2
-================================================= ============= =============
+================================================= ============== ==============================
+figure                                            with chain     without
+================================================= ============== ==============================
+delay buffers                                     16             0
+chain delay at SS / FF (ps, late)                 417.8 / 242.5  0
+``reg_clk`` insertion at SS / FF (ps, late mean)  479.2 / 279.6  61.5 / 37.1
+chain power at TT                                 7.9 uW         0
+chain area                                        1.63 um2       0
+func hold of the ``reg_*`` inputs at SS / FF (ps) +46.4 / +9.9   +92.1 / +35.8
+func setup and hold of the rest                   unchanged      unchanged
+shift hold, ``reg_clk`` to ``clk``, SS / FF (ps)  +164.4 / +56.1 -207.6 / -160.5 (77 endpoints)
+shift hold, ``clk`` to ``reg_clk``, SS / FF (ps)  +68.9 / +31.7  +486.7 / +274.2
+================================================= ============== ==============================
 
 The chain costs under 0.05% of the power of the top's own cells (16.3 mW)
-and moves the register port's
-func timing only at its inputs, whose hold budget counts from the later
-arrival. The port's input and output budgets already count from the
-registers' mean arrival, so the chip sees no change.
+and moves the register port's func timing only at its inputs, whose hold
+budget counts from the later arrival. The port's input and output budgets
+already count from the registers' mean arrival, so the chip sees no change.
