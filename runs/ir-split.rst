@@ -16,8 +16,10 @@ power from the tile's sign-off report. It takes the layers as ideal one after
 another from the bumps down (M9 and M8, then M7, M6, M5 with the tiles' pins)
 and reads the drop at the worst node each time, so each part is the drop that
 the layer adds. The solver is OpenROAD's ``analyze_power_grid``. On the same
-layout the split's first solve is within about 1 mV of the sign-off
-command's figure.
+layout the split's first solve read about 1 mV below the sign-off
+command's figure on the third run's grid, and 1.2 to 1.9 mV below on the
+passing grid (13.0 and 13.7 mV against 14.9 mV), so the parts are the split's
+own and the total is the sign-off command's.
 
 The sheet resistances come from the kit's own extraction rules (OpenRCX
 pattern rules, ``RESOVER`` tables), in kilohms a micron at the minimum width,
@@ -64,8 +66,9 @@ After: grid of 2cdefa5
   joined up to M8.
 - The bump sites are unchanged.
 
-Split of the record run's layout (``make ir-split``, sign-off run of the
-clean checkout at 124b8a2)::
+Split of the passing layout (``make ir-split`` on the sign-off runs of the
+clean checkouts at 124b8a2 and at 12f38e9, the release run, which gave the
+same figures)::
 
     VDD: worst 13.03 mV (1.86%) at clkbuf_leaf_38_clk
       bumps into M9 and M8       3.79 mV
@@ -85,5 +88,6 @@ top's global route ends without overflow, with 9.1% of M6's and 3.7% of M7's
 tracks in use (their derated resources are 23% below the tracks), and
 detailed routing ends with no violation (route log of the top at 427e7d6).
 
-The drop maps of the passing run are ``doc/pictures/mlse_top_drop_VDD.png``
+The sign-off command read 2.13% on VDD and 2.12% on VSS (14.9 mV each) in
+the release run (``runs/signoff-top.rst``). The drop maps of the passing run are ``doc/pictures/mlse_top_drop_VDD.png``
 and ``doc/pictures/mlse_top_drop_VSS.png`` (``make drop-maps``).

@@ -174,3 +174,48 @@ noted. A dash is a figure the stage does not give.
      - \-
      - \-
      - \-
+   * - `top sign-off, record run <signoff-top.rst>`_
+     - 124b8a2
+     - top
+     - whole sign-off run with ``--record``: FAIL on crossings (scan_in into
+       the tiles) and slack (shift hold -3.8 ps at TT); both mended
+     - +43.5
+     - 0
+     - -3.8 (shift, TT)
+     - 0
+     - 0
+     - 22,637 synthesized
+     - 5,094
+   * - `tile sign-off, release <signoff-tile.rst>`_
+     - 12f38e9
+     - tile
+     - ``make release``, clean checkout: SIGNOFF PASS with the release bars
+     - +97.6
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 26,021 synthesized, 27,930 placed
+     - 4,482
+   * - `top sign-off, release <signoff-top.rst>`_
+     - 12f38e9
+     - top
+     - ``make release``, clean checkout: SIGNOFF PASS with the release bars
+     - +43.8
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 22,637 synthesized, 32,330 placed
+     - 5,102
+   * - `flat timing and loops, release <flat-routed.rst>`_
+     - 12f38e9
+     - top with eight tiles
+     - routed, own checks
+     - +55.4 (loops +108.6)
+     - 0
+     - +8.7 (FF)
+     - \-
+     - \-
+     - \-
+     - \-
