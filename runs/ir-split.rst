@@ -89,5 +89,6 @@ tracks in use (their derated resources are 23% below the tracks), and
 detailed routing ends with no violation (route log of the top at 427e7d6).
 
 The sign-off command read 2.13% on VDD and 2.12% on VSS (14.9 mV each) in
-the release run (``runs/signoff-top.rst``). The drop maps of the passing run are ``doc/pictures/mlse_top_drop_VDD.png``
+the release run (``runs/signoff-top.rst``). The drop maps of the passing run
+are ``doc/pictures/mlse_top_drop_VDD.png``
 and ``doc/pictures/mlse_top_drop_VSS.png`` (``make drop-maps``).

@@ -36,4 +36,6 @@ loop does not see.
 
 The target fails when a placement's path is missing: ``make own-checks-fail``
 times the top with the metric registers of ``u_tile3`` cut out by a false
-path, and the report stops on that tile (``loops_missing.txt``).
+path, and the report stops with ``u_tile3 g_pair[0].u_pair.u_engine_i has no
+path from its metrics to its metrics`` (run on the placed layouts of the
+release run's checkout).
