@@ -155,7 +155,8 @@ add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid memories -layers {M7 M8}
 pdngen
 
-# The kit gives M8 and M9 no resistance, which stops the drop analysis.
+# The kit gives M8 and M9 no resistance, which stops the drop analysis. These are its OpenRCX
+# rules' figures at the minimum width of 0.04 um (0.338 and 0.356 ohm a square).
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
