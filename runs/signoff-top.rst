@@ -68,5 +68,10 @@ them alone:
   crossing is listed as static in func.
 
 The sign-off command's DRC checks a fifth of the 10 um windows, 314 of 1,568,
-drawn by seed. The router's own check over the whole die found no violation.
+drawn by seed. A second draw on the same layout (``signoff run
+signoff/mlse_top.toml --only drc --seed 2 -j 6``, 29 minutes) passed too, with
+no judged violation on its 314 windows. The router's own check over the whole
+die found no violation. A whole-die run of the kit flow's KLayout deck on the
+top's GDS was stopped after 75 minutes at 18 GB, still on one front-end
+spacing rule.
 The memories have no layout and are checked at their LEF pins only.
