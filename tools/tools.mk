@@ -52,3 +52,6 @@ VERILATOR_BIN_FLAGS = --binary --timing --assert --timescale 1ns/1ps --x-initial
 PNR_RUN      = $(PNR) -no_init -exit -threads $(THREADS)
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS)
 STA_RUN      = $(STA) -no_init -exit
+
+# The router's crosstalk terms for timing, sourced after the constraints and parasitics are read.
+COUPLING_HOOK = tools/coupling.tcl
