@@ -172,10 +172,10 @@ loop-report: $(CHECKS)/loops.txt
 ir-split: $(IR_SPLIT)/split.txt
 four-state: $(FOUR_STATE)/four_state.txt
 layout-limits: $(CHECKS)/mlse_tile/layout_limits.txt $(CHECKS)/mlse_top/layout_limits.txt
-own-checks: flat-timing loop-report four-state layout-limits
+own-checks: flat-timing loop-report four-state layout-limits crosstalk
 
 own-checks-fail: $(CHECKS)/spoiled/setup_SS.txt $(CHECKS)/spoiled/annotation.txt $(CHECKS)/spoiled/loops.txt $(CHECKS)/spoiled/loops_missing.txt $(FOUR_STATE)/spoiled/four_state.txt \
-    $(CHECKS)/spoiled/mlse_tile/layout_limits.txt $(CHECKS)/spoiled/mlse_top/layout_limits.txt
+    $(CHECKS)/spoiled/mlse_tile/layout_limits.txt $(CHECKS)/spoiled/mlse_top/layout_limits.txt crosstalk-fail
 	@grep -q 'FAIL  slvt_share' $(CHECKS)/spoiled/mlse_tile/layout_limits.txt
 	@grep -q 'FAIL  utilization' $(CHECKS)/spoiled/mlse_tile/layout_limits.txt
 	@grep -q 'FAIL  slvt_share' $(CHECKS)/spoiled/mlse_top/layout_limits.txt
@@ -212,3 +212,120 @@ $(LONG_NETS)/spoiled/annotation.txt: $(TOP)/final.odb $(LONG_NETS)/spoiled/mlse_
 .PHONY: long-nets long-nets-fail
 long-nets: $(LONG_NETS)/long_nets_SS.txt
 long-nets-fail: $(LONG_NETS)/spoiled/annotation.txt
+
+# CROSSTALK
+# Setup at SS and hold at FF in func and shift, at the tile, the top and flat, each timed first by
+# the tables alone and then with the router's crosstalk terms, on the flow's own extraction, which
+# keeps the coupling capacitances. The flat design has no layout, so it takes each level's delays
+# with coupling from that level's run and times only the stages at the tiles' pins itself.
+CROSSTALK := $(FLOW_BUILD)/checks/crosstalk
+CLOCK_DELTA_MAX ?= 10
+CROSSTALK_MODES := func shift
+CROSSTALK_CORNERS := SS FF
+CROSSTALK_TILE_SPEF ?= $(TILE)/final.spef
+CROSSTALK_TOP_SPEF ?= $(TOP)/final.spef
+CROSSTALK_SCRIPTS := flow/crosstalk.tcl flow/spef_coupling.py $(COUPLING_HOOK)
+$(CROSSTALK)/%: THREADS := $(FLOW_THREADS)
+
+# $(call crosstalk_LEVEL,MODE,CORNER,SPEF): the session's inputs
+crosstalk_tile = LEVEL=tile DESIGN=mlse_tile IN=$(TILE)/final.odb SPEF=$(3) SDC=constraints/mlse_tile.sdc \
+    BLOCK_LEFS= LIB_FILES="$(call kit_libs,$(2))"
+crosstalk_top = LEVEL=top DESIGN=mlse_top IN=$(TOP)/final.odb SPEF=$(3) SDC=constraints/mlse_top.sdc \
+    BLOCK_LEFS="$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef" \
+    LIB_FILES="$(call kit_libs,$(2)) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_$(2).lib"
+crosstalk_flat = LEVEL=flat DESIGN=mlse_top BLOCK=mlse_tile PLACEMENTS="$(FLAT_PLACEMENTS)" \
+    NETLISTS="$(TOP)/final.v $(TILE)/final.v" LIB_FILES="$(call kit_libs,$(2)) $(MEMORY_LIBS)" \
+    TOP_SPEF=$(CROSSTALK_TOP_SPEF) BLOCK_SPEF=$(CROSSTALK_TILE_SPEF) SDC=constraints/mlse_top.sdc CLOCK_TREE=1 \
+    BLOCK_SDF=$(CROSSTALK)/flat/tile_$(1)_$(2).sdf.gz TOP_SDF=$(CROSSTALK)/flat/top_$(1)_$(2).sdf.gz \
+    BLOCK_CLOCK_SPEF=$(CROSSTALK)/tile_$(1)_$(2).clock.spef TOP_CLOCK_SPEF=$(CROSSTALK)/top_$(1)_$(2).clock.spef \
+    BLOCK_MARGINS=$(CROSSTALK)/tile_$(1)_$(2).margins TOP_MARGINS=$(CROSSTALK)/top_$(1)_$(2).margins
+crosstalk_inputs_tile = $(TILE)/final.odb $(CROSSTALK_TILE_SPEF) constraints/mlse_tile.sdc
+crosstalk_inputs_top = $(TOP)/final.odb $(CROSSTALK_TOP_SPEF) $(TILE_ROUTED)/mlse_tile.lef $(TILE_ROUTED)/mlse_tile_$(2).lib \
+    constraints/mlse_top.sdc
+crosstalk_inputs_flat = $(TOP)/final.v $(TILE)/final.v $(CROSSTALK_TOP_SPEF) $(CROSSTALK_TILE_SPEF) $(FLAT_SOURCES) \
+    $(CROSSTALK)/flat/tile_$(1)_$(2).sdf.gz $(CROSSTALK)/flat/top_$(1)_$(2).sdf.gz \
+    $(CROSSTALK)/tile_$(1)_$(2).txt $(CROSSTALK)/top_$(1)_$(2).txt
+
+# $(call crosstalk_session,LEVEL,MODE,CORNER,SPEF,STEM): one session's command
+crosstalk_session = $(call crosstalk_$(1),$(2),$(3),$(4)) MODE=$(2) CORNER=$(3) CHECK=$(if $(filter SS,$(3)),setup,hold) \
+    COUPLING_HOOK=$(COUPLING_HOOK) FLOW_PYTHON=$(FLOW_PYTHON) OUT=$(5).txt.new NETS=$(5).nets.tsv \
+    CLOCK_NETS=$(5).clock_nets CLOCK_SPEF=$(5).clock.spef SDF_OUT=$(5).sdf.gz MARGINS=$(5).margins \
+    $(PNR_RUN) flow/crosstalk.tcl
+
+# $(call crosstalk_rules,LEVEL,MODE,CORNER)
+define crosstalk_rules
+$(CROSSTALK)/$(1)_$(2)_$(3).txt: $(call crosstalk_inputs_$(1),$(2),$(3)) $(CROSSTALK_SCRIPTS)
+	$$(call timed,$(1)_$(2)_$(3),$$(call crosstalk_session,$(1),$(2),$(3),$(CROSSTALK_$(if $(filter tile,$(1)),TILE,TOP)_SPEF),$(CROSSTALK)/$(1)_$(2)_$(3)))
+	@mv $$@.new $$@
+	@cat $$@
+
+$(CROSSTALK)/$(1)_$(2)_$(3).nets.tsv: $(CROSSTALK)/$(1)_$(2)_$(3).txt ;
+endef
+$(foreach level,tile top flat,$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),\
+    $(eval $(call crosstalk_rules,$(level),$(mode),$(corner))))))
+
+# Each level's delays for the flat design, without the stages at the tiles' pins.
+$(CROSSTALK)/flat/tile_%.sdf.gz: $(CROSSTALK)/tile_%.txt flow/crosstalk_sdf.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/crosstalk_sdf.py --ports $(CROSSTALK)/tile_$*.sdf.gz $@
+
+$(CROSSTALK)/flat/top_%.sdf.gz: $(CROSSTALK)/top_%.txt flow/crosstalk_sdf.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/crosstalk_sdf.py --block mlse_tile $(CROSSTALK)/top_$*.sdf.gz $@
+
+# NETS BY COUPLING AND DELAY CHANGE
+crosstalk_tables = $(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),$(CROSSTALK)/$(1)_$(mode)_$(corner).nets.tsv))
+CROSSTALK_LISTS := flow/crosstalk_nets.py flow/spef_coupling.py
+
+$(CROSSTALK)/nets_tile.txt: $(call crosstalk_tables,tile) $(CROSSTALK_TILE_SPEF) $(CROSSTALK_LISTS)
+	$(FLOW_PYTHON) flow/crosstalk_nets.py lists --spef $(CROSSTALK_TILE_SPEF) --out $@ $(call crosstalk_tables,tile)
+
+$(CROSSTALK)/nets_top.txt: $(call crosstalk_tables,top) $(CROSSTALK_TOP_SPEF) $(CROSSTALK_LISTS)
+	$(FLOW_PYTHON) flow/crosstalk_nets.py lists --spef $(CROSSTALK_TOP_SPEF) --out $@ $(call crosstalk_tables,top)
+
+$(CROSSTALK)/nets_flat.txt: $(call crosstalk_tables,flat) $(CROSSTALK)/tile_func_SS.nets.tsv $(CROSSTALK)/top_func_SS.nets.tsv \
+    $(CROSSTALK_TILE_SPEF) $(CROSSTALK_TOP_SPEF) $(CROSSTALK_LISTS)
+	$(FLOW_PYTHON) flow/crosstalk_nets.py lists --spef $(CROSSTALK_TOP_SPEF) --spef 'u_tile*=$(CROSSTALK_TILE_SPEF)' \
+	    --lengths $(CROSSTALK)/top_func_SS.nets.tsv --lengths 'u_tile*=$(CROSSTALK)/tile_func_SS.nets.tsv' \
+	    --out $@ $(call crosstalk_tables,flat)
+
+# VERDICT
+# Every slack with coupling must be positive, and no clock net may change by more than
+# CLOCK_DELTA_MAX (ps) under the bound of its couplings.
+CROSSTALK_RUNS := $(foreach level,tile top flat,$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),\
+    $(CROSSTALK)/$(level)_$(mode)_$(corner))))
+
+$(CROSSTALK)/verdict.txt: $(addsuffix .txt,$(CROSSTALK_RUNS)) $(addsuffix .nets.tsv,$(CROSSTALK_RUNS)) flow/crosstalk_nets.py
+	$(FLOW_PYTHON) flow/crosstalk_nets.py check --clock-delta-max $(CLOCK_DELTA_MAX) --out $@.new \
+	    --results $(addsuffix .txt,$(CROSSTALK_RUNS)) --tables $(addsuffix .nets.tsv,$(CROSSTALK_RUNS))
+	@mv $@.new $@
+
+# SPOILED COUPLING
+# The tile's extraction with every coupling four times as large must fail the check, and the top's
+# with nine nets in ten taken out must stop the session.
+$(CROSSTALK)/spoiled/mlse_tile_coupling.spef: $(TILE)/final.spef flow/spoil_spef.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/spoil_spef.py --coupling 4 $< $@
+
+$(CROSSTALK)/spoiled/mlse_top_thin.spef: $(TOP)/final.spef flow/spoil_spef.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/spoil_spef.py --keep-every 10 $< $@
+
+$(CROSSTALK)/spoiled/coupling.txt: $(call crosstalk_inputs_tile) $(CROSSTALK)/spoiled/mlse_tile_coupling.spef $(CROSSTALK_SCRIPTS) \
+    flow/crosstalk_nets.py
+	$(call crosstalk_session,tile,func,SS,$(CROSSTALK)/spoiled/mlse_tile_coupling.spef,$(@D)/tile_func_SS) \
+	    > $(@D)/tile_func_SS.log 2>&1 || { tail -5 $(@D)/tile_func_SS.log; exit 1; }
+	@if $(FLOW_PYTHON) flow/crosstalk_nets.py check --clock-delta-max $(CLOCK_DELTA_MAX) --out $(@D)/verdict.txt \
+	    --results $(@D)/tile_func_SS.txt.new --tables $(@D)/tile_func_SS.nets.tsv > /dev/null; then \
+	    cat $(@D)/verdict.txt; echo "the crosstalk check passed a tile with four times its coupling"; exit 1; fi
+	@grep FAIL $(@D)/verdict.txt | tee $@
+
+$(CROSSTALK)/spoiled/annotation.txt: $(call crosstalk_inputs_top,func,SS) $(CROSSTALK)/spoiled/mlse_top_thin.spef $(CROSSTALK_SCRIPTS)
+	@if $(call crosstalk_session,top,func,SS,$(CROSSTALK)/spoiled/mlse_top_thin.spef,$(@D)/top_func_SS) \
+	    > $(@D)/top_func_SS.log 2>&1; then \
+	    tail -5 $(@D)/top_func_SS.log; echo "the crosstalk run passed a top with nine nets in ten unannotated"; exit 1; fi
+	@grep -m1 'loaded nets have no parasitics' $(@D)/top_func_SS.log | tee $@
+
+.PHONY: crosstalk crosstalk-fail
+crosstalk: $(CROSSTALK)/nets_tile.txt $(CROSSTALK)/nets_top.txt $(CROSSTALK)/nets_flat.txt $(CROSSTALK)/verdict.txt
+crosstalk-fail: $(CROSSTALK)/spoiled/coupling.txt $(CROSSTALK)/spoiled/annotation.txt

@@ -1,0 +1,271 @@
+#!/usr/bin/env python3
+"""Lists the nets with the most coupling and the largest change of delay with coupling, and judges the crosstalk runs."""
+
+import argparse
+import csv
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+from spef_coupling import SpefError, coupling_table
+
+SUPPLY = 0.7  # V, the kit's nominal supply, for the glitch bound in mV
+COPY = re.compile(r"^(u_tile)\d+/")
+
+
+class InputError(Exception):
+    pass
+
+
+# INPUTS
+def read_table(path):
+    """Header words and rows of one run's per-net table."""
+    with open(path) as source:
+        first = source.readline().split()
+        if len(first) != 6 or first[0] != "#":
+            raise InputError(f"{path}: first line is not '# level mode corner check edge'")
+        rows = list(csv.DictReader(source, delimiter="\t"))
+    if not rows:
+        raise InputError(f"{path} has no nets")
+    for row in rows:
+        if None in row or len(row) != 14:
+            raise InputError(f"{path}: row not understood: {row.get('net')}")
+    return dict(zip(("level", "mode", "corner", "check", "edge"), first[1:])), rows
+
+
+def prefixed(specs):
+    """[(pattern or None, value)] from 'VALUE' or 'PATTERN=VALUE'."""
+    result = []
+    for spec in specs or []:
+        pattern, _, value = spec.rpartition("=")
+        result.append((pattern or None, value))
+    return result
+
+
+def lookup(name, sources):
+    """The value for a net in the source that its instance prefix selects."""
+    head, _, tail = name.partition("/")
+    for pattern, table in sources:
+        if pattern and tail and fnmatch.fnmatch(head, pattern):
+            return table.get(tail)
+    for pattern, table in sources:
+        if pattern is None:
+            return table.get(name)
+    return None
+
+
+def number(text):
+    return float(text) if text not in ("", None) else None
+
+
+# NETS OF ONE LEVEL
+def level_nets(tables, spefs, lengths):
+    """One record per net, with coupling, routed length and the worst change at each edge over the modes."""
+    nets = {}
+    for header, rows in tables:
+        for row in rows:
+            net = nets.get(row["net"])
+            if net is None:
+                parts = row["parts"].split(",")
+                caps = [lookup(part, spefs) for part in parts]
+                missing = [part for part, cap in zip(parts, caps) if cap is None]
+                if missing:
+                    raise InputError(f"{row['net']}: {', '.join(missing[:3])} not in the parasitics")
+                total = sum(cap[0] for cap in caps)
+                coupling = sum(cap[1] for cap in caps)
+                length, layers = number(row["length"]), row["layers"]
+                if lengths:
+                    routed = [lookup(part, lengths) for part in parts]
+                    length = sum(entry[0] for entry in routed if entry and entry[0] is not None) or None
+                    layers = "; ".join(entry[1] for entry in routed if entry and entry[1])
+                net = nets[row["net"]] = {
+                    "name": row["net"], "total": total, "coupling": coupling,
+                    "share": coupling / total if total > 0 else 0.0, "clock": row["clock"] == "1",
+                    "driver_cell": row["driver_cell"], "fanout": int(row["fanout"]), "holds": set(),
+                    "length": length, "layers": layers,
+                }
+            net["clock"] |= row["clock"] == "1"
+            if row["holds"]:
+                net["holds"].update(row["holds"].split(","))
+            for value, key in ((row["delta"], "delta"), (row["clock_bound"], "bound")):
+                value = number(value)
+                if value is None:
+                    continue
+                edge = f"{header['edge']}_{key}"
+                if net.get(edge) is None or abs(value) > abs(net[edge][0]):
+                    net[edge] = (value, header["mode"], row["load"])
+    return nets
+
+
+def routed_lengths(paths):
+    sources = []
+    for pattern, path in prefixed(paths):
+        _, rows = read_table(path)
+        sources.append((pattern, {row["net"]: (number(row["length"]), row["layers"]) for row in rows}))
+    return sources
+
+
+# LISTS
+def grouped(nets, key):
+    """Copies of one block net in the flat design become one row with the worst value and a count."""
+    groups = {}
+    for net in nets:
+        name = COPY.sub(r"\1*/", net["name"])
+        value = key(net)
+        if name not in groups or value > key(groups[name][0]):
+            groups[name] = (net, groups.get(name, (None, 0))[1] + 1)
+        else:
+            groups[name] = (groups[name][0], groups[name][1] + 1)
+    return sorted(((name, net, count) for name, (net, count) in groups.items()), key=lambda item: -key(item[1]))
+
+
+def layer_text(net):
+    return (net["layers"] or "-")[:44]
+
+
+def length_text(net):
+    return f"{net['length']:.1f}" if net["length"] is not None else "-"
+
+
+def share_list(out, title, nets, count, copies):
+    out.write(f"\n{title}\n")
+    out.write(f"  {'net':<52} {'share':>6} {'coupl fF':>8} {'total fF':>8} {'um':>7}  {'layers':<44} "
+              f"{'driver':<22} {'fanout':>6}{'  copies' if copies else ''}\n")
+    for name, net, number_of in grouped(nets, lambda net: net["share"])[:count]:
+        out.write(f"  {name:<52} {100 * net['share']:5.1f}% {net['coupling']:8.2f} {net['total']:8.2f} "
+                  f"{length_text(net):>7}  {layer_text(net):<44} {net['driver_cell']:<22} {net['fanout']:>6}"
+                  f"{f'  {number_of:>6}' if copies else ''}\n")
+
+
+def delta_list(out, title, nets, key, count, copies):
+    out.write(f"\n{title}\n")
+    out.write(f"  {'net':<52} {'ps':>7} {'mode':<5} {'um':>7}  {'layers':<44} {'driver':<22} {'fanout':>6}  "
+              f"{'worst load':<40}{'  copies' if copies else ''}\n")
+    timed = [net for net in nets if net.get(key) is not None]
+    for name, net, number_of in grouped(timed, lambda net: abs(net[key][0]))[:count]:
+        value, mode, load = net[key]
+        if copies:
+            load = COPY.sub(r"\1*/", load)
+        out.write(f"  {name:<52} {value:7.2f} {mode:<5} {length_text(net):>7}  {layer_text(net):<44} "
+                  f"{net['driver_cell']:<22} {net['fanout']:>6}  {load:<40}"
+                  f"{f'  {number_of:>6}' if copies else ''}\n")
+
+
+def write_lists(args):
+    tables = [read_table(path) for path in args.tables]
+    levels = {header["level"] for header, _ in tables}
+    edges = {(header["mode"], header["edge"]) for header, _ in tables}
+    if len(levels) != 1 or len(edges) != len(tables):
+        raise InputError("the tables must be of one level, one for each mode and edge")
+    spefs = [(pattern, coupling_table(path)) for pattern, path in prefixed(args.spef)]
+    nets = level_nets(tables, spefs, routed_lengths(args.lengths)).values()
+    level = levels.pop()
+    copies = level == "flat"
+    wired = [net for net in nets if net["total"] >= args.floor]
+    clocks = [net for net in wired if net["clock"]]
+    data = [net for net in wired if not net["clock"]]
+    holding = [net for net in wired if net["holds"] and not net["clock"]]
+
+    with open(args.out, "w") as out:
+        out.write(f"Crosstalk by net, {level}, from {', '.join(Path(path).name for path in args.tables)}\n")
+        out.write(f"{len(nets)} nets, {len(wired)} with at least {args.floor:g} fF of wire and coupling, "
+                  f"{len(clocks)} of them clock nets\n")
+        if copies:
+            out.write("A row stands for every copy of a block net (u_tile*), with the worst copy's values.\n")
+        share_list(out, "Coupled share, clock nets", clocks, args.count, copies)
+        share_list(out, "Coupled share, data nets", data, args.count, copies)
+        for edge, corner in (("late", "SS"), ("early", "FF")):
+            delta_list(out, f"Change of the stage with coupling, {edge} edges at {corner}, clock nets, "
+                       f"couplings {'doubled' if edge == 'late' else 'dropped'}",
+                       [net for net in nets if net["clock"]], f"{edge}_bound", args.count, copies)
+            moved = [abs(net[f"{edge}_delta"][0]) for net in nets if net["clock"] and net.get(f"{edge}_delta")]
+            out.write(f"\nThe router's timer moves {edge} edges on clock nets by at most "
+                      f"{max(moved, default=0.0):.2f} ps ({len(moved)} clock nets timed).\n")
+            delta_list(out, f"Change of the stage with coupling, {edge} edges at {corner}, data nets, router's timer",
+                       [net for net in nets if not net["clock"]], f"{edge}_delta", args.count, copies)
+        out.write(f"\nCharge-sharing bound on quiet nets into D, SI, SE, clock-gate enables and memory pins "
+                  f"(coupling over total, in mV at {SUPPLY:g} V, at least {args.floor:g} fF)\n")
+        out.write(f"  {'net':<52} {'share':>6} {'mV':>5} {'coupl fF':>8} {'total fF':>8} {'um':>7}  "
+                  f"{'driver':<22} {'fanout':>6}  {'pins':<14}{'  copies' if copies else ''}\n")
+        for name, net, number_of in grouped(holding, lambda net: net["share"])[:args.count]:
+            out.write(f"  {name:<52} {100 * net['share']:5.1f}% {1000 * SUPPLY * net['share']:5.0f} "
+                      f"{net['coupling']:8.2f} {net['total']:8.2f} {length_text(net):>7}  {net['driver_cell']:<22} "
+                      f"{net['fanout']:>6}  {','.join(sorted(net['holds'])):<14}"
+                      f"{f'  {number_of:>6}' if copies else ''}\n")
+    print(f"{args.out}: {len(nets)} nets of {level}")
+
+
+# VERDICT
+SLACK = re.compile(r"^worst slack \(ps\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$", re.M)
+TITLE = re.compile(r"^(setup|hold) at (\w+) in (\w+), (\w+) ")
+
+
+def judge(args):
+    failures = []
+    lines = []
+    for path in args.results:
+        text = Path(path).read_text()
+        title, slack = TITLE.match(text), SLACK.search(text)
+        if not title or not slack:
+            raise InputError(f"{path}: no title or worst slack line")
+        check, corner, mode, level = title.groups()
+        plain, coupled = float(slack[1]), float(slack[2])
+        lines.append(f"{level:<5} {mode:<6} {check:<6} at {corner}  plain {plain:8.1f} ps  coupled {coupled:8.1f} ps")
+        if coupled < 0:
+            failures.append(f"{level} {mode}: {check} at {corner} with coupling misses by {-coupled:.1f} ps")
+    for path in args.tables:
+        header, rows = read_table(path)
+        worst = None
+        for row in rows:
+            if row["clock"] != "1":
+                continue
+            for key in ("clock_bound", "delta"):
+                value = number(row[key])
+                if value is not None and (worst is None or abs(value) > abs(worst[0])):
+                    worst = (value, row["net"], key)
+        if worst is None:
+            raise InputError(f"{path} has no timed clock net")
+        value, net, key = worst
+        lines.append(f"{header['level']:<5} {header['mode']:<6} clock nets, {header['edge']} at {header['corner']}: "
+                     f"worst change {value:+.2f} ps on {net}")
+        if abs(value) > args.clock_delta_max:
+            failures.append(f"{header['level']} {header['mode']}: clock net {net} changes by {value:+.2f} ps at "
+                            f"{header['corner']}, over the bound of {args.clock_delta_max:g} ps")
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+        out.writelines(f"FAIL  {failure}\n" for failure in failures)
+        out.write(f"crosstalk {'fails' if failures else 'passes'}: {len(args.results)} runs, "
+                  f"clock bound {args.clock_delta_max:g} ps\n")
+    print(Path(args.out).read_text(), end="")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    lists = commands.add_parser("lists", help="the lists of one level")
+    lists.add_argument("--spef", action="append", required=True, help="PATH, or PATTERN=PATH for nets under instances")
+    lists.add_argument("--lengths", action="append", help="a level's table for routed lengths, PATH or PATTERN=PATH")
+    lists.add_argument("--floor", type=float, default=1.0, help="fF of wire and coupling below which a net is left out")
+    lists.add_argument("--count", type=int, default=20)
+    lists.add_argument("--out", required=True)
+    lists.add_argument("tables", nargs="+")
+    check = commands.add_parser("check", help="the verdict over all runs")
+    check.add_argument("--clock-delta-max", type=float, required=True, help="ps")
+    check.add_argument("--results", nargs="+", required=True)
+    check.add_argument("--tables", nargs="+", required=True)
+    check.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        if args.command == "lists":
+            write_lists(args)
+            return 0
+        return judge(args)
+    except (InputError, SpefError, OSError) as error:
+        sys.exit(f"crosstalk_nets.py: {error}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
