@@ -146,6 +146,28 @@ $(TOP)/units/cells.txt: $(TOP)/units/synth.v $(TOP)/synth.v flow/cell_breakdown.
 .PHONY: cell-breakdown
 cell-breakdown: $(TOP)/units/cells.txt
 
+# The cells that the layout stages added to the top's netlist, by class, from the finished layout.
+# The clock tree stage's input tells the repair buffers of placement from those of later stages.
+cell_growth = $(FLOW_PYTHON) flow/cell_growth.py --netlist $(TOP)/synth.v --before-tree $(TOP)/stitched.def \
+    $(addprefix --lef ,$(KIT_CELL_LEFS) $(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef)
+
+$(TOP)/units/growth.txt: $(TOP)/final.def $(TOP)/stitched.def $(TOP)/synth.v flow/cell_growth.py
+	@mkdir -p $(@D)
+	$(call cell_growth) $< > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# The count must also stop on a layout cut short, here the first three fifths of the DEF.
+$(TOP)/units/spoiled/growth.txt: $(TOP)/final.def $(TOP)/stitched.def $(TOP)/synth.v flow/cell_growth.py
+	@mkdir -p $(@D)
+	head -n $$(( $$(wc -l < $<) * 3 / 5 )) $< > $(@D)/final.def
+	@if $(call cell_growth) $(@D)/final.def > $@.log 2>&1; then \
+	    tail -5 $@.log; echo "cell growth passed a DEF cut short"; exit 1; fi
+	@grep -m1 'cut short' $@.log | tee $@
+
+.PHONY: cell-growth
+cell-growth: $(TOP)/units/growth.txt $(TOP)/units/spoiled/growth.txt
+
 TOP_LAYOUT_VARS = BLOCK_LEFS="$(MEMORY_LEFS) $(TILE)/mlse_tile.lef" \
     LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE)/mlse_tile_SS.lib"
 
