@@ -5,3 +5,7 @@ CTS_OPTIONS_mlse_top = -max_skew 30
 
 # Commands of laypnr's own, sourced by each back-end stage once the design is read.
 PNR_HOOKS = tools/pnr_hooks.tcl
+
+# The repairs of both levels count switching neighbours ($(COUPLING_HOOK), tools.mk), and each
+# stage ends that before it writes its database.
+PNR_CLOSE_HOOKS = tools/coupling_off.tcl
