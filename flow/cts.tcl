@@ -63,4 +63,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
 report_design_area
 
+foreach hook $::env(PNR_CLOSE_HOOKS) {
+    source $hook
+}
 write_db $::env(OUT)

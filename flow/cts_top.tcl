@@ -29,6 +29,16 @@ set_wire_rc -clock -layer $clock_wire_layer
 buffer_ports -inputs
 detailed_placement
 
+# An input whose only load is its buffer keeps it so. Repairs may otherwise hang logic straight on
+# the port's net. Hold buffers then go behind the port's buffer.
+foreach port [all_inputs -no_clocks] {
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match {BUF*} [get_property [get_cells -of_objects $loads] ref_name]]} {
+        set_dont_touch $net
+    }
+}
+
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on a macro tree of their own, far ahead of the
 # registers. Their clock pins are taken off before the tree and hung on it afterwards.
@@ -146,6 +156,30 @@ foreach inst [instances_of mlse_tile] {
     puts [format "%-34s clock %.1f ps at its pin" $name [get_property [get_pins $name/clk] arrival_max_rise]]
 }
 
+# CLOCK ROUTING RULE
+# Trunk and branch nets get the wider spacing. Leaf nets at the registers keep the default rule,
+# since they are short and lie among the logic.
+create_ndr -name clock_spaced -spacing $clock_spacing
+set ruled 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && [$master getType] eq "CORE"} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf} {
+        assign_ndr -ndr clock_spaced -net [$net getName]
+        incr ruled
+    }
+}
+puts "clock nets with the spaced rule: $ruled"
+
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -172,4 +206,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
 report_design_area
 
+foreach hook $::env(PNR_CLOSE_HOOKS) {
+    source $hook
+}
 write_db $::env(OUT)

@@ -155,6 +155,17 @@ add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid memories -layers {M7 M8}
 pdngen
 
+# SIGNAL KEEP-OUTS OVER THE TILES
+# The tiles take M1 to M5. M6 and M7 over them carry power alone, so no top signal couples into a
+# long run beside another over a tile, and the top's wires keep to the bands and channels.
+foreach tile $tiles {
+    set box [$tile getBBox]
+    foreach layer $tile_keep_out_layers {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 # The kit gives M8 and M9 no resistance, which stops the drop analysis. These are its OpenRCX
 # rules' figures at the minimum width of 0.04 um (0.338 and 0.356 ohm a square).
 set_layer_rc -layer M8 -resistance 8.4e-3

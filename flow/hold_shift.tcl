@@ -96,4 +96,7 @@ foreach corner {slow fast} {
     report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
 }
 
+foreach hook $::env(PNR_CLOSE_HOOKS) {
+    source $hook
+}
 write_db $::env(OUT)

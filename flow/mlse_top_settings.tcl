@@ -26,6 +26,7 @@ set pin_layer_vertical M5
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set tile_keep_out_layers {M6 M7} ;# signal routing over the tiles
 
 # POWER
 set supply_top_layer M9
@@ -41,6 +42,7 @@ set place_density 0.60
 
 # CLOCK TREE
 set clock_routing_layers M4-M7
+set clock_spacing {M4:M7 *2} ;# trunk and branch nets, one free track on each side
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

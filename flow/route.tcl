@@ -68,4 +68,7 @@ if {$antennas} {
 }
 puts "antennas: none"
 
+foreach hook $::env(PNR_CLOSE_HOOKS) {
+    source $hook
+}
 write_db $::env(OUT)

@@ -13,7 +13,10 @@ progress = @mkdir -p $(BACKEND) && echo "$$(date +%H:%M) $(1)" >> $(BACKEND)/pro
 TILE_CORNERS = SLOW_LIBS="$(call kit_libs,SS)" FAST_LIBS="$(call kit_libs,FF)"
 TILE_ROUTED := $(TILE)/routed
 TILE_ROUTED_VIEWS := $(TILE_ROUTED)/mlse_tile.lef $(foreach corner,SS TT FF,$(TILE_ROUTED)/mlse_tile_$(corner).lib)
-BACKEND_SCRIPTS := flow/kit.tcl flow/checks.tcl $(PNR_HOOKS)
+BACKEND_SCRIPTS := flow/kit.tcl flow/checks.tcl $(PNR_HOOKS) $(COUPLING_HOOK) $(PNR_CLOSE_HOOKS)
+
+# Repairs at both levels count switching neighbours, and no database keeps that.
+STAGE_HOOKS = PNR_HOOKS="$(PNR_HOOKS) $(COUPLING_HOOK)" PNR_CLOSE_HOOKS="$(PNR_CLOSE_HOOKS)"
 
 # TILE
 $(TILE)/cts.sum: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/cts.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
@@ -21,7 +24,7 @@ $(TILE)/cts.sum: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/cts.tcl flo
 
 $(TILE)/cts.odb: $(TILE)/cts.sum
 	$(call timed,cts,DESIGN=mlse_tile IN=$(TILE)/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
-	    $(TILE_CORNERS) PNR_HOOKS="$(PNR_HOOKS)" CTS_ARGS="$(CTS_OPTIONS_mlse_tile)" OUT=$@ $(PNR_RUN) flow/cts.tcl)
+	    $(TILE_CORNERS) $(STAGE_HOOKS) CTS_ARGS="$(CTS_OPTIONS_mlse_tile)" OUT=$@ $(PNR_RUN) flow/cts.tcl)
 	$(call progress,mlse_tile clock tree: $(TILE)/logs/cts.log)
 
 $(TILE)/route.sum: $(TILE)/cts.odb constraints/mlse_tile.sdc flow/route.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
@@ -29,7 +32,7 @@ $(TILE)/route.sum: $(TILE)/cts.odb constraints/mlse_tile.sdc flow/route.tcl flow
 
 $(TILE)/routed.odb: $(TILE)/route.sum
 	$(call timed,route,DESIGN=mlse_tile IN=$(TILE)/cts.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
-	    $(TILE_CORNERS) PNR_HOOKS="$(PNR_HOOKS)" OUT=$@ $(PNR_RUN) flow/route.tcl)
+	    $(TILE_CORNERS) $(STAGE_HOOKS) OUT=$@ $(PNR_RUN) flow/route.tcl)
 	$(call progress,mlse_tile routed: $(TILE)/logs/route.log)
 
 $(TILE)/final.sum: $(TILE)/routed.odb constraints/mlse_tile.sdc flow/finish.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
@@ -60,7 +63,7 @@ MEMORY_BLACK_BOXES := $(addprefix --black-box ,$(MEMORIES))
 TOP_CORNERS = SLOW_LIBS="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_SS.lib" \
     FAST_LIBS="$(call kit_libs,FF) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_FF.lib"
 TOP_BACKEND_VARS = DESIGN=mlse_top SDC=constraints/mlse_top.sdc BLOCK_LEFS="$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef" \
-    LIB_FILES= $(TOP_CORNERS) PNR_HOOKS="$(PNR_HOOKS)"
+    LIB_FILES= $(TOP_CORNERS) $(STAGE_HOOKS)
 
 $(TOP)/cts.sum: $(TOP)/stitched.odb $(TILE_ROUTED_VIEWS) constraints/mlse_top.sdc flow/cts_top.tcl flow/procs.tcl \
     flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
