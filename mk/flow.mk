@@ -168,6 +168,18 @@ $(TOP)/units/spoiled/growth.txt: $(TOP)/final.def $(TOP)/stitched.def $(TOP)/syn
 .PHONY: cell-growth
 cell-growth: $(TOP)/units/growth.txt $(TOP)/units/spoiled/growth.txt
 
+# EMPTY AREA
+# Core area that holds no cell, macro or keep-out, in bins of one power strap pitch.
+$(TOP)/units/empty_area.txt: $(TOP)/final.odb flow/empty_area.tcl
+	@mkdir -p $(@D)
+	$(call timed,empty_area,DESIGN=mlse_top $(TOP_LAYOUT_VARS) IN=$< BIN=5.4 WINDOW_TILES="u_tile5 u_tile6 u_tile7" \
+	    OUT=$@.new $(PNR_RUN) flow/empty_area.tcl)
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: empty-area
+empty-area: $(TOP)/units/empty_area.txt
+
 TOP_LAYOUT_VARS = BLOCK_LEFS="$(MEMORY_LEFS) $(TILE)/mlse_tile.lef" \
     LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE)/mlse_tile_SS.lib"
 
