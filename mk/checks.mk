@@ -329,3 +329,74 @@ $(CROSSTALK)/spoiled/annotation.txt: $(call crosstalk_inputs_top,func,SS) $(CROS
 .PHONY: crosstalk crosstalk-fail
 crosstalk: $(CROSSTALK)/nets_tile.txt $(CROSSTALK)/nets_top.txt $(CROSSTALK)/nets_flat.txt $(CROSSTALK)/verdict.txt
 crosstalk-fail: $(CROSSTALK)/spoiled/coupling.txt $(CROSSTALK)/spoiled/annotation.txt
+
+# NON-DEFAULT RULE SPACING
+# The routed wires of every net with a non-default rule, measured against the spacing that the
+# DEF's own NONDEFAULTRULES section gives, on each layer where that exceeds the LEF's. The
+# sign-off DRC holds these nets to the LEF's spacing only.
+NDR_SPACING := $(FLOW_BUILD)/checks/ndr_spacing
+NDR_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+NDR_LEFS_mlse_tile = $(KIT_CELL_LEFS)
+NDR_LEFS_mlse_top = $(KIT_CELL_LEFS) $(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef
+NDR_DEF_mlse_tile = $(TILE)/final.def
+NDR_DEF_mlse_top = $(TOP)/final.def
+ndr_spacing = $(FLOW_PYTHON) flow/ndr_spacing.py --tech $(NDR_TECH_LEF) $(addprefix --lef ,$(NDR_LEFS_$(1)))
+
+# The spoiled copies ask 96 nm on M4 and M5 of the level's clock rule, twice what the router was
+# given, and move the rule's M5 to a layer that the LEF does not have.
+# $(call ndr_rules,LEVEL,RULE)
+define ndr_rules
+$(NDR_SPACING)/$(1).txt: $(NDR_DEF_$(1)) $(NDR_LEFS_$(1)) flow/ndr_spacing.py
+	@mkdir -p $$(@D)
+	$$(call ndr_spacing,$(1)) $$< > $$@.new || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
+
+$(NDR_SPACING)/spoiled/$(1)_wide.def: $(NDR_DEF_$(1))
+	@mkdir -p $$(@D)
+	sed '/^ *- $(2)/,/^ *;/s/\(LAYER M[45] WIDTH [0-9]*\) SPACING [0-9]*/\1 SPACING 96/' $$< > $$@
+	@grep -q 'M5 WIDTH [0-9]* SPACING 96' $$@
+
+$(NDR_SPACING)/spoiled/$(1)_layer.def: $(NDR_DEF_$(1))
+	@mkdir -p $$(@D)
+	sed '/^ *- $(2)/,/^ *;/s/LAYER M5 /LAYER M10 /' $$< > $$@
+	@grep -q 'LAYER M10 ' $$@
+
+.INTERMEDIATE: $(NDR_SPACING)/spoiled/$(1)_wide.def $(NDR_SPACING)/spoiled/$(1)_layer.def
+$(NDR_SPACING)/spoiled/$(1)_%.txt: $(NDR_SPACING)/spoiled/$(1)_%.def $(NDR_LEFS_$(1)) flow/ndr_spacing.py
+	@if $$(call ndr_spacing,$(1)) $$< > $$@.new; then \
+	    cat $$@.new; echo "ndr spacing passed $$<"; exit 1; fi
+	@mv $$@.new $$@
+	@grep 'under the need\|FAIL' $$@
+endef
+$(eval $(call ndr_rules,mlse_tile,CTS_NDR_0))
+$(eval $(call ndr_rules,mlse_top,clock_spaced))
+
+.PHONY: ndr-spacing ndr-spacing-fail
+ndr-spacing: $(NDR_SPACING)/mlse_tile.txt $(NDR_SPACING)/mlse_top.txt
+
+NDR_SPOILED := $(foreach level,mlse_tile mlse_top,$(foreach case,wide layer,$(NDR_SPACING)/spoiled/$(level)_$(case).txt))
+ndr-spacing-fail: $(NDR_SPOILED)
+	@grep -q 'places under a rule' $(NDR_SPACING)/spoiled/mlse_tile_wide.txt
+	@grep -q 'places under a rule' $(NDR_SPACING)/spoiled/mlse_top_wide.txt
+	@grep -q 'M10, which is not a routing layer' $(NDR_SPACING)/spoiled/mlse_tile_layer.txt
+	@grep -q 'M10, which is not a routing layer' $(NDR_SPACING)/spoiled/mlse_top_layer.txt
+	@echo "every spoiled DEF failed the ndr spacing check"
+
+# CLOCK TREE REPORT
+# Arrivals of both clocks at the top's registers, tiles and memories, and the tree's wires by
+# layer and rule, one corner a session on the flow's extraction. CLOCK_TREE can point elsewhere,
+# to report on another build's layouts without writing into that build.
+CLOCK_TREE ?= $(FLOW_BUILD)/checks/clock_tree
+$(CLOCK_TREE)/%: THREADS := $(FLOW_THREADS)
+$(CLOCK_TREE)/clock_tree_%.txt: $(TOP)/final.odb $(TOP)/final.spef $(TILE_ROUTED)/mlse_tile_%.lib \
+    $(TILE_ROUTED)/mlse_tile.lef constraints/mlse_top.sdc flow/clock_tree_report.tcl
+	@mkdir -p $(@D)
+	$(call timed,clock_tree_$*,$(TOP_BACKEND_VARS) IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef BLOCK=mlse_tile \
+	    CORNER=$* OUT=$@.new LIB_FILES="$(call kit_libs,$*) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_$*.lib" \
+	    $(PNR_RUN) flow/clock_tree_report.tcl)
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: clock-report
+clock-report: $(CLOCK_TREE)/clock_tree_SS.txt $(CLOCK_TREE)/clock_tree_FF.txt
