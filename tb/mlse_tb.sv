@@ -1170,9 +1170,17 @@ module mlse_tb;
     reg_write_word(ADDR_A_INIT, case_a_init);
   endtask
 
+  // Also runs the tie case, which shares the target, as a new stream after a core reset.
   task automatic test_fullscale();
-    cycle_limit = 8000;
+    cycle_limit = 12000;
     prepare_case("fullscale", '0);
+    run_case(case_inputs, LINK_ALWAYS, LINK_ALWAYS);
+    expect_final_solver(case_inputs);
+
+    // Exact ties
+    in_limit = 0;
+    core_reset(RESET_CYCLES);
+    prepare_case("ties", case_a_init);
     run_case(case_inputs, LINK_ALWAYS, LINK_ALWAYS);
     expect_final_solver(case_inputs);
   endtask

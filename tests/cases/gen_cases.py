@@ -110,9 +110,27 @@ def ambiguous():
     return to_words(symbols[:2000 * 8]), (1023, 0), "alternating runs under a target of (1023, 0)"
 
 
+TIE_BURST = ((63, 63), (63, 63), (-64, -64), (-14, 16))
+
+
+def ties():
+    # Under the target (2047, -2048) the burst saturates every branch metric at its second
+    # symbol, so the four state metrics come out equal. The third gives states 1 and 3 equal
+    # metrics, and at the fourth both reach state 1 over saturated branches, so their candidates
+    # tie exactly and beat those of states 0 and 2. The decisions of the second and third symbols
+    # then rest on the compare of equal sums, which state 1 wins. Each burst lies in the decided
+    # part of its sub-block's window.
+    rng = random.Random(8008)
+    symbols = noisy_symbols(rng, 1440 * 8, 4.0, lambda index: 0.0)
+    for block in range(len(symbols) // 64):
+        start = 64 * block + rng.randint(4, 56)
+        symbols[start:start + len(TIE_BURST)] = TIE_BURST
+    return to_words(symbols), (2047, -2048), "a tie burst in every sub-block, extreme target"
+
+
 CASES = (("workload", workload), ("swap", swap), ("fullscale", fullscale),
          ("zero_error", zero_error), ("short", short), ("target", target),
-         ("ambiguous", ambiguous))
+         ("ambiguous", ambiguous), ("ties", ties))
 
 
 # FILES
