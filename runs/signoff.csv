@@ -15,16 +15,16 @@ mlse_tile,timed_endpoints,22284
 mlse_tile,wire_length_um,113054
 mlse_top,bench_cycles,3415
 mlse_top,bench_decisions_per_cycle,8
-mlse_top,cell_area_um2,5094.38
+mlse_top,cell_area_um2,5227.32
 mlse_top,core_area_um2,149820
 mlse_top,die_area_um2,153390
 mlse_top,excepted_endpoints,298
 mlse_top,exceptions,16
-mlse_top,hold_slack_ns,0.009005
+mlse_top,hold_slack_ns,0.012628
 mlse_top,max_delays_ns,6.25
 mlse_top,period_ns,1.25
-mlse_top,power_mw,176.148
-mlse_top,setup_slack_ns,0.043757
+mlse_top,power_mw,176.4
+mlse_top,setup_slack_ns,0.06837
 mlse_top,synth_cells,22637
 mlse_top,timed_endpoints,34674
-mlse_top,wire_length_um,505493
+mlse_top,wire_length_um,533001
