@@ -14,6 +14,7 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/pictures.mk
 include mk/shiftchain.mk
+include mk/drc.mk
 
 .DEFAULT_GOAL := test
 
@@ -73,6 +74,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff handoff-manifest HANDOFF_BACKEND=
 	$(MAKE) --no-print-directory ir-split long-nets long-nets-fail shift-chain cell-breakdown pictures-plain pictures-routed drop-maps
+	$(MAKE) --no-print-directory ndr-spacing ndr-spacing-fail crosstalk-fail clock-report cell-growth empty-area
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
