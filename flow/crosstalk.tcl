@@ -1,15 +1,9 @@
 # DESIGN
 set level $::env(LEVEL)
-set ::SIGNOFF_MODE $::env(MODE)
 if {$level eq "flat"} {
-    # flat_design.tcl sets the mode to func before it reads the constraints, so a write trace
-    # holds the mode that was asked for.
-    trace add variable ::SIGNOFF_MODE write {apply {{args} {set ::SIGNOFF_MODE $::env(MODE)}}}
     source $::env(FLOW_DIR)/flat_design.tcl
-    if {$::SIGNOFF_MODE ne $::env(MODE)} {
-        error "the flat design was read in $::SIGNOFF_MODE, not in $::env(MODE)"
-    }
 } else {
+    set ::SIGNOFF_MODE $::env(MODE)
     source $::env(FLOW_DIR)/kit.tcl
     read_db $::env(IN)
     set ::clock_tree_built 1
@@ -50,6 +44,67 @@ set sta_gated_clock_checks_enabled 1
 # Setup is timed at the slow corner on late edges, hold at the fast one on early edges.
 set delay [dict get {setup max hold min} $::env(CHECK)]
 set edge [dict get {setup late hold early} $::env(CHECK)]
+
+proc worst_paths {count} {
+    find_timing_paths -path_delay $::delay -sort_by_slack -group_path_count $count -endpoint_path_count 1
+}
+
+proc path_text {path} {
+    format "%s -> %s" [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
+proc summary {} {
+    set paths [worst_paths 1]
+    if {![llength $paths]} {
+        error "no $::env(CHECK) path in $::env(DESIGN)"
+    }
+    with_output_to_variable tns { report_tns -$::delay -digits 1 }
+    list [get_property [lindex $paths 0] slack] [lindex $tns end] [path_text [lindex $paths 0]]
+}
+
+proc write_header {out} {
+    puts $out "$::env(CHECK) at $::env(CORNER) in $::env(MODE), $::level ($::env(DESIGN)), clocks propagated"
+}
+
+# Hold checks take back the common part of their two clock paths, also where late and early
+# parasitics differ.
+set sta_crpr_enabled 1
+
+# CLASSIC BOUND
+# Every coupling counts as ground capacitance, twice on late edges and not at all on early ones,
+# on data and clock paths alike, and nothing else is added.
+if {$::env(BOUND) eq "classic"} {
+    if {$level eq "flat"} {
+        foreach placement $placements {
+            read_spef -path $placement -max -coupling_reduction_factor 2 $::env(BLOCK_SPEF)
+            read_spef -path $placement -min -coupling_reduction_factor 0 $::env(BLOCK_SPEF)
+        }
+        read_spef -max -coupling_reduction_factor 2 $::env(TOP_SPEF)
+        read_spef -min -coupling_reduction_factor 0 $::env(TOP_SPEF)
+    } else {
+        read_spef -max -coupling_reduction_factor 2 $::env(SPEF)
+        read_spef -min -coupling_reduction_factor 0 $::env(SPEF)
+    }
+    lassign [summary] slack tns path
+    set out [open $::env(OUT) w]
+    write_header $out
+    if {$level eq "flat"} {
+        puts $out "coupling: classic bound, $::env(BLOCK_SPEF) in each copy and $::env(TOP_SPEF)"
+    } else {
+        puts $out "coupling: classic bound, $::env(SPEF)"
+    }
+    puts $out [format "%-28s %9s" "" classic]
+    puts $out [format "%-28s %9.1f" "worst slack (ps)" $slack]
+    puts $out [format "%-28s %9.1f" "total negative slack (ps)" $tns]
+    puts $out "worst path, classic:  $path"
+    puts $out "ten worst endpoints under the classic bound (slack, path):"
+    foreach path [lrange [worst_paths 10] 0 9] {
+        puts $out [format "  %8.1f  %s" [get_property $path slack] [path_text $path]]
+    }
+    close $out
+    puts "$::env(CHECK) under the classic bound: [format %.1f $slack] ps"
+    exit
+}
 
 # NETS
 # Each net is named by its driver's net and made of the nets of its driver and loads, which differ
@@ -94,14 +149,14 @@ foreach net $nets {
 set pins [lsort -unique $pins]
 
 # Untimed pins read INF or NaN, and are kept out as an empty arrival.
+proc timed {value} {
+    expr {[string is double -strict $value] && ![regexp -nocase {nan|inf} $value] ? $value : ""}
+}
+
 proc record {name} {
     upvar #0 $name arrivals
     foreach pin $::pins {
-        set value [get_property $pin arrival_$::delay]
-        if {![string is double -strict $value] || [regexp -nocase {nan|inf} $value]} {
-            set value ""
-        }
-        set arrivals($pin) $value
+        set arrivals($pin) [timed [get_property $pin arrival_$::delay]]
     }
 }
 
@@ -140,23 +195,6 @@ proc stage {name driver loads inputs} {
         set input_shift [expr {$now - $was}]
     }
     list $load $load_shift $input_shift [expr {$load_shift - $input_shift}]
-}
-
-proc worst_paths {count} {
-    find_timing_paths -path_delay $::delay -sort_by_slack -group_path_count $count -endpoint_path_count 1
-}
-
-proc path_text {path} {
-    format "%s -> %s" [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
-}
-
-proc summary {} {
-    set paths [worst_paths 1]
-    if {![llength $paths]} {
-        error "no $::env(CHECK) path in $::env(DESIGN)"
-    }
-    with_output_to_variable tns { report_tns -$::delay -digits 1 }
-    list [get_property [lindex $paths 0] slack] [lindex $tns end] [path_text [lindex $paths 0]]
 }
 
 # PLAIN TIMING
@@ -205,9 +243,10 @@ proc margin {before after} {
 endpoint_times plain_ends
 
 # CLOCK NETS BY COUPLING FACTOR
-# The router's timer moves no clock edge for its neighbours, so each clock net is timed again with
-# its couplings doubled for late edges and dropped for early ones, the bounds for neighbours that
-# switch against it or with it, and then set back.
+# The router's timer moves no clock edge for its neighbours, so the clock nets are timed again with
+# the couplings of all of them doubled for late edges and dropped for early ones, the bounds for
+# neighbours that switch against them or with them, and then set back. Data nets keep their
+# extracted couplings.
 set clock_nets {}
 foreach net $nets {
     lassign $net driver
@@ -216,11 +255,99 @@ foreach net $nets {
     }
 }
 set clock_factor [dict get {late 2 early 0} $edge]
+
+# CLOCK SINKS
+# Register clock pins, which include the memories' and, at the top, the tiles', and the clock
+# gates' clock pins. A sink is judged by the worse of its two edges, so that latches and
+# falling-edge registers need no case of their own.
+array set sink {}
+foreach pin [all_registers -clock_pins] {
+    set sink([get_full_name $pin]) $pin
+}
+if {[llength $gates]} {
+    foreach pin [get_pins -of_objects $gates -filter "direction == input && is_clock == 1"] {
+        set sink([get_full_name $pin]) $pin
+    }
+}
+if {![array size sink]} {
+    error "no clock sink in $::env(DESIGN)"
+}
+set clock_pins {}
+array set feeding {}
+foreach net $clock_nets {
+    lassign $net driver loads inputs
+    lappend clock_pins $driver {*}$loads {*}$inputs
+    foreach load $loads {
+        set feeding([get_full_name $load]) [list $driver $inputs]
+    }
+}
+set clock_pins [lsort -unique [concat $clock_pins [lmap {name pin} [array get sink] {set pin}]]]
+
+proc record_edges {name} {
+    upvar #0 $name arrivals
+    foreach pin $::clock_pins {
+        foreach transition {rise fall} {
+            set arrivals($pin,$transition) [timed [get_property $pin arrival_${::delay}_$transition]]
+        }
+    }
+}
+
+proc edge_shift {pin transition} {
+    set before $::plain_edges($pin,$transition)
+    set after $::bounded_edges($pin,$transition)
+    expr {$before ne "" && $after ne "" ? $after - $before : ""}
+}
+
+# The stages on the clock path to a sink, each with its share of the sink's shift: the shift at its
+# load less the shift at the input of its driver that sets the arrival there.
+proc clock_path {pin transition} {
+    set stages {}
+    set seen {}
+    set pick [expr {$::edge eq "late" ? "max" : "min"}]
+    while {[info exists ::feeding([get_full_name $pin])] && $pin ni $seen} {
+        lappend seen $pin
+        lassign $::feeding([get_full_name $pin]) driver inputs
+        set from ""
+        foreach input $inputs {
+            if {[get_property $input clocks] eq ""} {
+                continue
+            }
+            foreach timing_edge [get_timing_edges -from $input -to $driver] {
+                switch [get_property $timing_edge sense] {
+                    positive_unate { set candidates [list $transition] }
+                    negative_unate { set candidates [expr {$transition eq "rise" ? "fall" : "rise"}] }
+                    default { set candidates {rise fall} }
+                }
+                foreach candidate $candidates {
+                    set arrival $::plain_edges($input,$candidate)
+                    if {$arrival ne "" && ($from eq "" || $arrival == [tcl::mathfunc::$pick $arrival $best])} {
+                        lassign [list $input $candidate $arrival] from from_transition best
+                    }
+                }
+            }
+        }
+        set here [edge_shift $pin $transition]
+        set there [expr {$from eq "" ? 0.0 : [edge_shift $from $from_transition]}]
+        if {$here eq "" || $there eq ""} {
+            break
+        }
+        lappend stages [list [get_full_name [get_nets -of_objects $driver]] [expr {$here - $there}]]
+        if {$from eq ""} {
+            break
+        }
+        lassign [list $from $from_transition] pin transition
+    }
+    return $stages
+}
+
+record_edges plain_edges
 if {$level eq "flat"} {
     foreach placement $placements {
         read_spef -path $placement $::env(BLOCK_CLOCK_SPEF)
     }
     read_spef $::env(TOP_CLOCK_SPEF)
+    set clock_files [concat [lmap placement $placements {list $placement $::env(BLOCK_CLOCK_SPEF).plain}] \
+        [list [list "" $::env(TOP_CLOCK_SPEF).plain]]]
 } else {
     set names [lsort -unique [lmap net $clock_nets {get_full_name [get_nets -of_objects [lindex $net 0]]}]]
     set file [open $::env(CLOCK_NETS) w]
@@ -231,8 +358,74 @@ if {$level eq "flat"} {
     exec $::env(FLOW_PYTHON) $::env(FLOW_DIR)/spef_coupling.py --factor 1 --nets $::env(CLOCK_NETS) \
         $::env(SPEF) $::env(CLOCK_SPEF).plain >@ stdout
     read_spef $::env(CLOCK_SPEF)
+    set clock_files [list [list "" $::env(CLOCK_SPEF).plain]]
 }
 record bounded
+record_edges bounded_edges
+
+# CLOCK NETS IN THE CHECKS
+# The clock nets' couplings count twice on late edges and not at all on early ones at once, so a
+# check's launching and capturing edges move apart beyond their common path. Its loss of slack
+# against the plain timing is bounded.
+foreach pair $clock_files {
+    lassign $pair placement file
+    set where [expr {$placement eq "" ? {} : [list -path $placement]}]
+    read_spef {*}$where -max -coupling_reduction_factor 2 $file
+    read_spef {*}$where -min -coupling_reduction_factor 0 $file
+}
+endpoint_times clocked_ends
+set clock_loss {}
+foreach name [array names endpoint] {
+    set before [lindex $plain_ends($name) 0]
+    set after [lindex $clocked_ends($name) 0]
+    if {[timed $before] eq "" || [timed $after] eq ""} {
+        continue
+    }
+    lappend clock_loss [list $name [expr {$before - $after}] $after]
+}
+if {![llength $clock_loss]} {
+    error "no check of $::env(DESIGN) is timed with the clock nets' couplings"
+}
+set clock_loss [lsort -real -decreasing -index 1 $clock_loss]
+lassign [lindex $clock_loss 0] loss_end loss_value loss_slack
+puts [format "clock nets' couplings: %.2f ps lost at %s" $loss_value $loss_end]
+
+# The worse edge is the later one for late edges and the earlier one for early edges.
+set order [expr {$edge eq "late" ? "-decreasing" : "-increasing"}]
+set sink_rows {}
+set untimed 0
+foreach name [lsort [array names sink]] {
+    set moved {}
+    set both {}
+    foreach transition {rise fall} {
+        set value [edge_shift $sink($name) $transition]
+        if {$value ne ""} {
+            lappend moved [list $transition $value $plain_edges($sink($name),$transition)]
+            lappend both [format %.3f $value]
+        } else {
+            lappend both ""
+        }
+    }
+    if {![llength $moved]} {
+        incr untimed
+        continue
+    }
+    lassign [lindex [lsort -real $order -index 1 $moved] 0] transition value arrival
+    lappend sink_rows [list $name $transition $value $arrival {*}$both]
+}
+if {![llength $sink_rows]} {
+    error "no clock sink of $::env(DESIGN) is timed in $::env(MODE)"
+}
+set sink_rows [lsort -real $order -index 2 $sink_rows]
+array set sink_path {}
+foreach row [lrange $sink_rows 0 9] {
+    lassign $row name transition
+    set stages [lsort -real $order -index 1 [clock_path $sink($name) $transition]]
+    set sink_path($name) [join [lmap stage [lrange $stages 0 2] {format "%s %+.2f" {*}$stage}] ", "]
+}
+lassign [lindex $sink_rows 0] worst_sink worst_transition worst_shift
+puts "clock sinks, $edge edges: [format %+.2f $worst_shift] ps at $worst_sink ($worst_transition)"
+
 if {$level eq "flat"} {
     foreach placement $placements {
         read_spef -path $placement $::env(BLOCK_CLOCK_SPEF).plain
@@ -329,7 +522,7 @@ puts "$::env(CHECK) with coupling: [format %.1f $coupled_slack] ps, $coupled_pat
 
 # RESULTS
 set out [open $::env(OUT) w]
-puts $out "$::env(CHECK) at $::env(CORNER) in $::env(MODE), $level ($::env(DESIGN)), clocks propagated"
+write_header $out
 if {$level eq "flat"} {
     puts $out "coupling: each level's delays with coupling from its own layout, $from_levels of $arcs arcs;\
         $computed arcs at the blocks' pins timed here"
@@ -370,7 +563,33 @@ foreach row [lsort -real -index 1 $rows] {
         break
     }
 }
+puts $out [format "clock nets in the checks: worst loss of slack %.2f ps at %s (slack %.1f ps), late couplings\
+    doubled and early ones dropped on all %d clock nets, common path credited" $loss_value $loss_end $loss_slack \
+    [llength $clock_nets]]
+foreach row [lrange $clock_loss 1 4] {
+    lassign $row name value slack
+    puts $out [format "  %.2f ps at %s (slack %.1f ps)" $value $name $slack]
+}
+puts $out "clock sinks: [llength $sink_rows] timed, $untimed untimed, [dict get {late doubled early dropped} $edge]\
+    couplings on all [llength $clock_nets] clock nets"
+puts $out [format "worst sink shift, %s edges: %+.2f ps at %s (%s)" $edge $worst_shift $worst_sink $worst_transition]
+puts $out "  clock nets on its path that move it most: $sink_path($worst_sink)"
+puts $out "ten worst sinks (shift, edge, sink, clock nets on its path that move it most):"
+foreach row [lrange $sink_rows 0 9] {
+    lassign $row name transition value
+    puts $out [format "  %+7.2f %-4s  %s  %s" $value $transition $name $sink_path($name)]
+}
 close $out
+
+set table [open $::env(SINKS) w]
+puts $table "# $level $::env(MODE) $::env(CORNER) $::env(CHECK) $edge"
+puts $table [join {sink edge plain shift rise fall path} \t]
+foreach row $sink_rows {
+    lassign $row name transition value arrival rise fall
+    set path [expr {[info exists sink_path($name)] ? $sink_path($name) : ""}]
+    puts $table [join [list $name $transition [format %.2f $arrival] [format %.3f $value] $rise $fall $path] \t]
+}
+close $table
 
 # PER NET
 # Columns: net, its parts, driver, driver cell, fanout, clock net, worst load, shift there, shift at

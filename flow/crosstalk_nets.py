@@ -12,6 +12,8 @@ from spef_coupling import SpefError, coupling_table
 
 SUPPLY = 0.7  # V, the kit's nominal supply, for the glitch bound in mV
 COPY = re.compile(r"^(u_tile)\d+/")
+LEVELS = ("tile", "top", "flat")
+CHECKS = ("setup", "hold")
 
 
 class InputError(Exception):
@@ -197,46 +199,114 @@ def write_lists(args):
 
 
 # VERDICT
-SLACK = re.compile(r"^worst slack \(ps\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$", re.M)
+SLACK = re.compile(r"^worst slack \(ps\)\s+(-?[\d.]+)(?:\s+(-?[\d.]+))?\s*$", re.M)
+CLOCK_LOSS = re.compile(r"^clock nets in the checks: worst loss of slack (-?[\d.]+) ps at (\S+)", re.M)
 TITLE = re.compile(r"^(setup|hold) at (\w+) in (\w+), (\w+) ")
 
 
+def read_result(path, columns):
+    """(level, mode, check, corner), the worst slacks of one run's result and, for runs with the
+    router's terms, the clock nets' worst loss of a check's slack and its endpoint."""
+    text = Path(path).read_text()
+    title, slack = TITLE.match(text), SLACK.search(text)
+    if not title or not slack or len([value for value in slack.groups() if value is not None]) != columns:
+        raise InputError(f"{path}: no title or no worst slack line of {columns} columns")
+    check, corner, mode, level = title.groups()
+    slacks = [float(value) for value in slack.groups() if value is not None]
+    loss = None
+    if columns == 2:
+        found = CLOCK_LOSS.search(text)
+        if not found:
+            raise InputError(f"{path}: no line of the clock nets' loss in the checks")
+        loss = (float(found.group(1)), found.group(2))
+    return (level, mode, check, corner), slacks, loss
+
+
+def read_sinks(path):
+    """(level, mode, check, corner), the edge and the rows of one run's clock sinks."""
+    with open(path) as source:
+        first = source.readline().split()
+        if len(first) != 6 or first[0] != "#":
+            raise InputError(f"{path}: first line is not '# level mode corner check edge'")
+        rows = list(csv.DictReader(source, delimiter="\t"))
+    if not rows:
+        raise InputError(f"{path} has no clock sinks")
+    for row in rows:
+        if None in row or len(row) != 7 or number(row["shift"]) is None:
+            raise InputError(f"{path}: row not understood: {row.get('sink')}")
+    level, mode, corner, check, edge = first[1:]
+    return (level, mode, check, corner), edge, rows
+
+
+def keyed(paths, reader):
+    table = {}
+    for path in paths or []:
+        key, *rest = reader(path)
+        if key in table:
+            raise InputError(f"{path}: a second run of {' '.join(key)}")
+        table[key] = rest
+    return table
+
+
+PENDING_KEY = "crosstalk_clock_hold_loss"
+
+
+def read_pending(path):
+    """The keys of the pending list, which may be missing or empty."""
+    if not path or not Path(path).exists():
+        return set()
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            keys.add(words[0])
+    return keys
+
+
 def judge(args):
+    results = keyed(args.results, lambda path: read_result(path, 2))
+    classic = keyed(args.classic, lambda path: read_result(path, 1))
+    sinks = keyed(args.sinks, read_sinks)
+    if args.classic and set(classic) != set(results):
+        raise InputError("the classic runs do not match the runs with the router's terms")
+    if set(sinks) != set(results):
+        raise InputError("the clock sink tables do not match the runs")
+
     failures = []
-    lines = []
-    for path in args.results:
-        text = Path(path).read_text()
-        title, slack = TITLE.match(text), SLACK.search(text)
-        if not title or not slack:
-            raise InputError(f"{path}: no title or worst slack line")
-        check, corner, mode, level = title.groups()
-        plain, coupled = float(slack[1]), float(slack[2])
-        lines.append(f"{level:<5} {mode:<6} {check:<6} at {corner}  plain {plain:8.1f} ps  coupled {coupled:8.1f} ps")
+    clock_misses = []
+    lines = [f"{'level':<5} {'mode':<6} {'check':<6} {'at':<3} {'plain':>8} {'router':>8} {'classic':>8}   "
+             f"{'clock loss':>10}   clock sinks (ps), worst sink, clock nets on its path that move it most"]
+    for key in sorted(results, key=lambda key: (LEVELS.index(key[0]), key[1], CHECKS.index(key[2]))):
+        level, mode, check, corner = key
+        (plain, coupled), (loss, loss_end) = results[key]
+        bound = classic[key][0][0] if key in classic else None
+        edge, rows = sinks[key]
+        worst = max(rows, key=lambda row: abs(float(row["shift"])))
+        shift = float(worst["shift"])
+        lines.append(f"{level:<5} {mode:<6} {check:<6} {corner:<3} {plain:8.1f} {coupled:8.1f} "
+                     f"{f'{bound:8.1f}' if bound is not None else '       -'} {loss:10.2f}   {edge:<5} {shift:+6.2f} "
+                     f"{worst['sink']} ({worst['edge']}), {worst['path'] or '-'}")
         if coupled < 0:
-            failures.append(f"{level} {mode}: {check} at {corner} with coupling misses by {-coupled:.1f} ps")
-    for path in args.tables:
-        header, rows = read_table(path)
-        worst = None
-        for row in rows:
-            if row["clock"] != "1":
-                continue
-            for key in ("clock_bound", "delta"):
-                value = number(row[key])
-                if value is not None and (worst is None or abs(value) > abs(worst[0])):
-                    worst = (value, row["net"], key)
-        if worst is None:
-            raise InputError(f"{path} has no timed clock net")
-        value, net, key = worst
-        lines.append(f"{header['level']:<5} {header['mode']:<6} clock nets, {header['edge']} at {header['corner']}: "
-                     f"worst change {value:+.2f} ps on {net}")
-        if abs(value) > args.clock_delta_max:
-            failures.append(f"{header['level']} {header['mode']}: clock net {net} changes by {value:+.2f} ps at "
-                            f"{header['corner']}, over the bound of {args.clock_delta_max:g} ps")
+            failures.append(f"{level} {mode}: {check} at {corner} with the router's terms misses by {-coupled:.1f} ps")
+        if bound is not None and bound < 0:
+            failures.append(f"{level} {mode}: {check} at {corner} under the classic bound misses by {-bound:.1f} ps")
+        if check == "hold" and loss > args.clock_shift_max:
+            clock_misses.append(f"{level} {mode}: the clock nets' couplings take {loss:.2f} ps of hold slack at {corner} "
+                            f"from {loss_end}, over {args.clock_shift_max:g} ps")
+    # A miss of the clock nets' bound that signoff/pending lists with its figure stays open, and a
+    # row with nothing under it is stale.
+    listed = PENDING_KEY in read_pending(args.pending)
+    opened = clock_misses if listed else []
+    if not listed:
+        failures += clock_misses
+    elif not clock_misses:
+        failures.append(f"{args.pending} lists {PENDING_KEY}, but every hold check keeps the clock nets' bound")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
         out.writelines(f"FAIL  {failure}\n" for failure in failures)
-        out.write(f"crosstalk {'fails' if failures else 'passes'}: {len(args.results)} runs, "
-                  f"clock bound {args.clock_delta_max:g} ps\n")
+        out.writelines(f"OPEN  {miss} (listed in {args.pending})\n" for miss in opened)
+        out.write(f"crosstalk {'fails' if failures else 'open' if opened else 'passes'}: {len(results)} runs, "
+                  f"{len(classic)} under the classic bound, clock nets' loss of hold slack bound {args.clock_shift_max:g} ps\n")
     print(Path(args.out).read_text(), end="")
     return 1 if failures else 0
 
@@ -252,9 +322,12 @@ def main():
     lists.add_argument("--out", required=True)
     lists.add_argument("tables", nargs="+")
     check = commands.add_parser("check", help="the verdict over all runs")
-    check.add_argument("--clock-delta-max", type=float, required=True, help="ps")
-    check.add_argument("--results", nargs="+", required=True)
-    check.add_argument("--tables", nargs="+", required=True)
+    check.add_argument("--clock-shift-max", type=float, required=True,
+                       help="ps of hold slack that the clock nets' couplings may take from a check")
+    check.add_argument("--results", nargs="+", required=True, help="the runs with the router's terms")
+    check.add_argument("--classic", nargs="+", help="the same runs under the classic bound")
+    check.add_argument("--sinks", nargs="+", required=True, help="the clock sinks of the runs")
+    check.add_argument("--pending", help="the pending list, whose rows keep a listed miss open")
     check.add_argument("--out", required=True)
     args = parser.parse_args()
 

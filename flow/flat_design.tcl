@@ -51,8 +51,13 @@ if {[llength $bare]} {
 puts "parasitics: every loaded net annotated in [llength $placements] copies of $::env(BLOCK) and the top"
 
 # CONSTRAINTS
-# The SDC propagates the clocks once it is told that the tree is built.
-set ::SIGNOFF_MODE func
+# The SDC propagates the clocks once it is told that the tree is built. The mode is func unless
+# MODE names another.
+if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
+    set ::SIGNOFF_MODE $::env(MODE)
+} else {
+    set ::SIGNOFF_MODE func
+}
 set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc $::env(SDC)
 set_operating_conditions -analysis_type on_chip_variation

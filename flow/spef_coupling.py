@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reads the coupling capacitance of each net from a SPEF, or copies some nets with their couplings scaled."""
+"""Reads the coupling capacitance of each net from a SPEF, or copies it with the couplings of some or all nets scaled or folded into ground capacitance."""
 
 import argparse
 import sys
@@ -108,28 +108,41 @@ def coupling_table(path):
     return table
 
 
-def scaled_net(lines, factor):
-    """The lines of one *D_NET with every coupling scaled by factor and the total made to match."""
+def scaled_net(lines, factor, fold=False):
+    """The lines of one *D_NET with every coupling scaled by factor and the total made to match.
+
+    With fold, each coupling becomes a ground capacitance at this net's own node."""
     body = []
     total = 0.0
     section = None
+    key = lines[0].split()[1]
+    own = set()
     for line in lines[1:]:
         words = line.split()
-        if words and words[0].startswith("*"):
+        if words and words[0].startswith("*") and words[0] not in ("*I", "*P"):
             section = words[0]
+        elif section == "*CONN" and len(words) >= 2:
+            own.add(words[1])
         elif section == "*CAP" and len(words) == 4:
             value = float(words[3]) * factor
             total += value
-            line = f"{words[0]} {words[1]} {words[2]} {value:g}\n"
+            if fold:
+                node = next((node for node in words[1:3] if node in own or node.startswith(key + ":")), None)
+                if node is None:
+                    raise SpefError(f"coupling {words[0]} of {key} touches none of its nodes: {line.strip()}")
+                line = f"{words[0]} {node} {value:g}\n"
+            else:
+                line = f"{words[0]} {words[1]} {words[2]} {value:g}\n"
         elif section == "*CAP" and len(words) == 3:
             total += float(words[2])
         body.append(line)
-    name = lines[0].split()[1]
-    return [f"*D_NET {name} {total:g}\n"] + body
+    return [f"*D_NET {key} {total:g}\n"] + body
 
 
-def copy_nets(source, target, factor, wanted):
-    """Writes the header and the wanted nets (all if wanted is None) with their couplings scaled."""
+def copy_nets(source, target, factor, wanted, fold=False, others=False):
+    """Writes the header and the wanted nets (all if wanted is None) with their couplings scaled.
+
+    With others, the nets that are not wanted are copied too, as they are."""
     written = 0
     nets = []
     header = []
@@ -141,12 +154,16 @@ def copy_nets(source, target, factor, wanted):
             continue
         name = net_name(names, lines[0].split()[1])
         if wanted is None or name in wanted:
-            nets.append(scaled_net(lines, factor))
+            nets.append(scaled_net(lines, factor, fold))
+            written += 1
+        elif others:
+            nets.append(lines)
+    if not written:
+        raise SpefError(f"{source} has no nets to copy")
     with open(target, "w") as out:
         out.writelines(header)
         for lines in nets:
             out.writelines(lines)
-            written += 1
     return written
 
 
@@ -154,6 +171,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--factor", type=float, required=True, help="factor on the coupling capacitances")
     parser.add_argument("--nets", help="file with the names of the nets to copy, one a line; all if not given")
+    parser.add_argument("--fold", action="store_true", help="counts each coupling as ground capacitance at the net's own node")
+    parser.add_argument("--others", action="store_true", help="with --nets, copies the other nets unchanged")
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -162,12 +181,13 @@ def main():
     if args.nets:
         wanted = {line.strip() for line in open(args.nets) if line.strip()}
     try:
-        written = copy_nets(args.source, args.target, args.factor, wanted)
+        written = copy_nets(args.source, args.target, args.factor, wanted, args.fold, args.others)
     except SpefError as error:
         sys.exit(f"spef_coupling.py: {error}")
     if wanted is not None and written != len(wanted):
         sys.exit(f"spef_coupling.py: {args.source} has {written} of the {len(wanted)} nets asked for")
-    print(f"{written} nets with couplings times {args.factor:g} in {args.target}")
+    print(f"{written} nets with couplings {'folded into ground capacitance ' if args.fold else ''}times {args.factor:g} "
+          f"in {args.target}{' with the other nets as they are' if args.others else ''}")
     return 0
 
 

@@ -214,12 +214,16 @@ long-nets: $(LONG_NETS)/long_nets_SS.txt
 long-nets-fail: $(LONG_NETS)/spoiled/annotation.txt
 
 # CROSSTALK
-# Setup at SS and hold at FF in func and shift, at the tile, the top and flat, each timed first by
+# Setup at SS and hold at FF in func and shift, at the tile, the top and flat. Each case is timed by
 # the tables alone and then with the router's crosstalk terms, on the flow's own extraction, which
-# keeps the coupling capacitances. The flat design has no layout, so it takes each level's delays
-# with coupling from that level's run and times only the stages at the tiles' pins itself.
-CROSSTALK := $(FLOW_BUILD)/checks/crosstalk
-CLOCK_DELTA_MAX ?= 10
+# keeps the coupling capacitances, and once more in a session of its own under the classic bound,
+# where every coupling counts as ground capacitance twice on late edges and not at all on early
+# ones. The flat design has no layout, so with the router's terms it takes each level's delays
+# from that level's run and times only the stages at the tiles' pins itself. No hold check may lose
+# more than CLOCK_SHIFT_MAX (ps, half the constraints' hold uncertainty) to the classic bound on the
+# clock nets alone. CROSSTALK can point elsewhere, to check another build's layouts.
+CROSSTALK ?= $(FLOW_BUILD)/checks/crosstalk
+CLOCK_SHIFT_MAX ?= 4
 CROSSTALK_MODES := func shift
 CROSSTALK_CORNERS := SS FF
 CROSSTALK_TILE_SPEF ?= $(TILE)/final.spef
@@ -227,7 +231,7 @@ CROSSTALK_TOP_SPEF ?= $(TOP)/final.spef
 CROSSTALK_SCRIPTS := flow/crosstalk.tcl flow/spef_coupling.py $(COUPLING_HOOK)
 $(CROSSTALK)/%: THREADS := $(FLOW_THREADS)
 
-# $(call crosstalk_LEVEL,MODE,CORNER,SPEF): the session's inputs
+# $(call crosstalk_LEVEL,MODE,CORNER,SPEF): the design of one session; flat takes the top's SPEF and the tile's
 crosstalk_tile = LEVEL=tile DESIGN=mlse_tile IN=$(TILE)/final.odb SPEF=$(3) SDC=constraints/mlse_tile.sdc \
     BLOCK_LEFS= LIB_FILES="$(call kit_libs,$(2))"
 crosstalk_top = LEVEL=top DESIGN=mlse_top IN=$(TOP)/final.odb SPEF=$(3) SDC=constraints/mlse_top.sdc \
@@ -235,31 +239,46 @@ crosstalk_top = LEVEL=top DESIGN=mlse_top IN=$(TOP)/final.odb SPEF=$(3) SDC=cons
     LIB_FILES="$(call kit_libs,$(2)) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_$(2).lib"
 crosstalk_flat = LEVEL=flat DESIGN=mlse_top BLOCK=mlse_tile PLACEMENTS="$(FLAT_PLACEMENTS)" \
     NETLISTS="$(TOP)/final.v $(TILE)/final.v" LIB_FILES="$(call kit_libs,$(2)) $(MEMORY_LIBS)" \
-    TOP_SPEF=$(CROSSTALK_TOP_SPEF) BLOCK_SPEF=$(CROSSTALK_TILE_SPEF) SDC=constraints/mlse_top.sdc CLOCK_TREE=1 \
-    BLOCK_SDF=$(CROSSTALK)/flat/tile_$(1)_$(2).sdf.gz TOP_SDF=$(CROSSTALK)/flat/top_$(1)_$(2).sdf.gz \
+    TOP_SPEF=$(firstword $(3)) BLOCK_SPEF=$(lastword $(3)) SDC=constraints/mlse_top.sdc CLOCK_TREE=1
+crosstalk_design_tile = $(TILE)/final.odb constraints/mlse_tile.sdc
+crosstalk_design_top = $(TOP)/final.odb $(TILE_ROUTED)/mlse_tile.lef $(TILE_ROUTED)/mlse_tile_$(2).lib constraints/mlse_top.sdc
+crosstalk_design_flat = $(TOP)/final.v $(TILE)/final.v $(FLAT_SOURCES)
+
+crosstalk_spef_tile = $(CROSSTALK_TILE_SPEF)
+crosstalk_spef_top = $(CROSSTALK_TOP_SPEF)
+crosstalk_spef_flat = $(CROSSTALK_TOP_SPEF) $(CROSSTALK_TILE_SPEF)
+
+# The flat run with the router's terms reads each level's delays, clock nets and margins.
+crosstalk_levels = BLOCK_SDF=$(CROSSTALK)/flat/tile_$(1)_$(2).sdf.gz TOP_SDF=$(CROSSTALK)/flat/top_$(1)_$(2).sdf.gz \
     BLOCK_CLOCK_SPEF=$(CROSSTALK)/tile_$(1)_$(2).clock.spef TOP_CLOCK_SPEF=$(CROSSTALK)/top_$(1)_$(2).clock.spef \
     BLOCK_MARGINS=$(CROSSTALK)/tile_$(1)_$(2).margins TOP_MARGINS=$(CROSSTALK)/top_$(1)_$(2).margins
-crosstalk_inputs_tile = $(TILE)/final.odb $(CROSSTALK_TILE_SPEF) constraints/mlse_tile.sdc
-crosstalk_inputs_top = $(TOP)/final.odb $(CROSSTALK_TOP_SPEF) $(TILE_ROUTED)/mlse_tile.lef $(TILE_ROUTED)/mlse_tile_$(2).lib \
-    constraints/mlse_top.sdc
-crosstalk_inputs_flat = $(TOP)/final.v $(TILE)/final.v $(CROSSTALK_TOP_SPEF) $(CROSSTALK_TILE_SPEF) $(FLAT_SOURCES) \
-    $(CROSSTALK)/flat/tile_$(1)_$(2).sdf.gz $(CROSSTALK)/flat/top_$(1)_$(2).sdf.gz \
+crosstalk_level_inputs = $(CROSSTALK)/flat/tile_$(1)_$(2).sdf.gz $(CROSSTALK)/flat/top_$(1)_$(2).sdf.gz \
     $(CROSSTALK)/tile_$(1)_$(2).txt $(CROSSTALK)/top_$(1)_$(2).txt
 
-# $(call crosstalk_session,LEVEL,MODE,CORNER,SPEF,STEM): one session's command
-crosstalk_session = $(call crosstalk_$(1),$(2),$(3),$(4)) MODE=$(2) CORNER=$(3) CHECK=$(if $(filter SS,$(3)),setup,hold) \
-    COUPLING_HOOK=$(COUPLING_HOOK) FLOW_PYTHON=$(FLOW_PYTHON) OUT=$(5).txt.new NETS=$(5).nets.tsv \
-    CLOCK_NETS=$(5).clock_nets CLOCK_SPEF=$(5).clock.spef SDF_OUT=$(5).sdf.gz MARGINS=$(5).margins \
-    $(PNR_RUN) flow/crosstalk.tcl
+# $(call crosstalk_session,LEVEL,MODE,CORNER,SPEF,STEM) and $(call classic_session,...): one session's command
+crosstalk_check = MODE=$(1) CORNER=$(2) CHECK=$(if $(filter SS,$(2)),setup,hold)
+crosstalk_session = $(call crosstalk_$(1),$(2),$(3),$(4)) $(if $(filter flat,$(1)),$(call crosstalk_levels,$(2),$(3))) \
+    $(call crosstalk_check,$(2),$(3)) BOUND=router COUPLING_HOOK=$(COUPLING_HOOK) FLOW_PYTHON=$(FLOW_PYTHON) \
+    OUT=$(5).txt.new NETS=$(5).nets.tsv SINKS=$(5).sinks.tsv CLOCK_NETS=$(5).clock_nets CLOCK_SPEF=$(5).clock.spef \
+    SDF_OUT=$(5).sdf.gz MARGINS=$(5).margins $(PNR_RUN) flow/crosstalk.tcl
+classic_session = $(call crosstalk_$(1),$(2),$(3),$(4)) $(call crosstalk_check,$(2),$(3)) BOUND=classic \
+    OUT=$(5).txt.new $(PNR_RUN) flow/crosstalk.tcl
 
 # $(call crosstalk_rules,LEVEL,MODE,CORNER)
 define crosstalk_rules
-$(CROSSTALK)/$(1)_$(2)_$(3).txt: $(call crosstalk_inputs_$(1),$(2),$(3)) $(CROSSTALK_SCRIPTS)
-	$$(call timed,$(1)_$(2)_$(3),$$(call crosstalk_session,$(1),$(2),$(3),$(CROSSTALK_$(if $(filter tile,$(1)),TILE,TOP)_SPEF),$(CROSSTALK)/$(1)_$(2)_$(3)))
+$(CROSSTALK)/$(1)_$(2)_$(3).txt: $(call crosstalk_design_$(1),$(2),$(3)) $(crosstalk_spef_$(1)) \
+    $(if $(filter flat,$(1)),$(call crosstalk_level_inputs,$(2),$(3))) $(CROSSTALK_SCRIPTS)
+	$$(call timed,$(1)_$(2)_$(3),$$(call crosstalk_session,$(1),$(2),$(3),$(crosstalk_spef_$(1)),$(CROSSTALK)/$(1)_$(2)_$(3)))
 	@mv $$@.new $$@
 	@cat $$@
 
-$(CROSSTALK)/$(1)_$(2)_$(3).nets.tsv: $(CROSSTALK)/$(1)_$(2)_$(3).txt ;
+$(CROSSTALK)/$(1)_$(2)_$(3).nets.tsv $(CROSSTALK)/$(1)_$(2)_$(3).sinks.tsv: $(CROSSTALK)/$(1)_$(2)_$(3).txt ;
+
+$(CROSSTALK)/classic/$(1)_$(2)_$(3).txt: $(call crosstalk_design_$(1),$(2),$(3)) $(crosstalk_spef_$(1)) flow/crosstalk.tcl
+	@mkdir -p $$(@D)
+	$$(call timed,$(1)_$(2)_$(3),$$(call classic_session,$(1),$(2),$(3),$(crosstalk_spef_$(1)),$(CROSSTALK)/classic/$(1)_$(2)_$(3)))
+	@mv $$@.new $$@
+	@cat $$@
 endef
 $(foreach level,tile top flat,$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),\
     $(eval $(call crosstalk_rules,$(level),$(mode),$(corner))))))
@@ -290,45 +309,80 @@ $(CROSSTALK)/nets_flat.txt: $(call crosstalk_tables,flat) $(CROSSTALK)/tile_func
 	    --out $@ $(call crosstalk_tables,flat)
 
 # VERDICT
-# Every slack with coupling must be positive, and no clock net may change by more than
-# CLOCK_DELTA_MAX (ps) under the bound of its couplings.
-CROSSTALK_RUNS := $(foreach level,tile top flat,$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),\
-    $(CROSSTALK)/$(level)_$(mode)_$(corner))))
+# Every slack must be positive with the router's terms and under the classic bound, and no clock
+# sink may move by more than CLOCK_SHIFT_MAX (ps) with the couplings of every clock net doubled
+# (late) or dropped (early).
+CROSSTALK_CASES := $(foreach level,tile top flat,$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),\
+    $(level)_$(mode)_$(corner))))
 
-$(CROSSTALK)/verdict.txt: $(addsuffix .txt,$(CROSSTALK_RUNS)) $(addsuffix .nets.tsv,$(CROSSTALK_RUNS)) flow/crosstalk_nets.py
-	$(FLOW_PYTHON) flow/crosstalk_nets.py check --clock-delta-max $(CLOCK_DELTA_MAX) --out $@.new \
-	    --results $(addsuffix .txt,$(CROSSTALK_RUNS)) --tables $(addsuffix .nets.tsv,$(CROSSTALK_RUNS))
+# $(call crosstalk_verdict,OUT,STEMS,CLASSIC_STEMS)
+crosstalk_verdict = $(FLOW_PYTHON) flow/crosstalk_nets.py check --clock-shift-max $(CLOCK_SHIFT_MAX) --out $(1) \
+    --results $(addsuffix .txt,$(2)) --sinks $(addsuffix .sinks.tsv,$(2)) $(if $(3),--classic $(addsuffix .txt,$(3)))
+
+$(CROSSTALK)/verdict.txt: $(foreach case,$(CROSSTALK_CASES),$(CROSSTALK)/$(case).txt $(CROSSTALK)/$(case).sinks.tsv \
+    $(CROSSTALK)/classic/$(case).txt) flow/crosstalk_nets.py
+	$(call crosstalk_verdict,$@.new,$(addprefix $(CROSSTALK)/,$(CROSSTALK_CASES)),$(addprefix $(CROSSTALK)/classic/,$(CROSSTALK_CASES))) \
+	    --pending signoff/pending
 	@mv $@.new $@
 
 # SPOILED COUPLING
-# The tile's extraction with every coupling four times as large must fail the check, and the top's
-# with nine nets in ten taken out must stop the session.
-$(CROSSTALK)/spoiled/mlse_tile_coupling.spef: $(TILE)/final.spef flow/spoil_spef.py
+# The tile's extraction with every coupling four times as large must fail with the router's terms
+# and under the classic bound. The top's with nine nets in ten taken out must stop both sessions,
+# and the top's with its clock nets' couplings eight times as large must fail the clock nets' bound on hold.
+CROSSTALK_SPOILED := $(CROSSTALK)/spoiled
+
+$(CROSSTALK_SPOILED)/coupling/mlse_tile.spef: $(CROSSTALK_TILE_SPEF) flow/spoil_spef.py
 	@mkdir -p $(@D)
 	$(FLOW_PYTHON) flow/spoil_spef.py --coupling 4 $< $@
 
-$(CROSSTALK)/spoiled/mlse_top_thin.spef: $(TOP)/final.spef flow/spoil_spef.py
+$(CROSSTALK_SPOILED)/thin/mlse_top.spef: $(CROSSTALK_TOP_SPEF) flow/spoil_spef.py
 	@mkdir -p $(@D)
 	$(FLOW_PYTHON) flow/spoil_spef.py --keep-every 10 $< $@
 
-$(CROSSTALK)/spoiled/coupling.txt: $(call crosstalk_inputs_tile) $(CROSSTALK)/spoiled/mlse_tile_coupling.spef $(CROSSTALK_SCRIPTS) \
-    flow/crosstalk_nets.py
-	$(call crosstalk_session,tile,func,SS,$(CROSSTALK)/spoiled/mlse_tile_coupling.spef,$(@D)/tile_func_SS) \
-	    > $(@D)/tile_func_SS.log 2>&1 || { tail -5 $(@D)/tile_func_SS.log; exit 1; }
-	@if $(FLOW_PYTHON) flow/crosstalk_nets.py check --clock-delta-max $(CLOCK_DELTA_MAX) --out $(@D)/verdict.txt \
-	    --results $(@D)/tile_func_SS.txt.new --tables $(@D)/tile_func_SS.nets.tsv > /dev/null; then \
-	    cat $(@D)/verdict.txt; echo "the crosstalk check passed a tile with four times its coupling"; exit 1; fi
-	@grep FAIL $(@D)/verdict.txt | tee $@
+$(CROSSTALK_SPOILED)/clock/mlse_top.spef: $(CROSSTALK_TOP_SPEF) $(CROSSTALK)/top_func_FF.txt flow/spef_coupling.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/spef_coupling.py --factor 8 --nets $(CROSSTALK)/top_func_FF.clock_nets --others $< $@
 
-$(CROSSTALK)/spoiled/annotation.txt: $(call crosstalk_inputs_top,func,SS) $(CROSSTALK)/spoiled/mlse_top_thin.spef $(CROSSTALK_SCRIPTS)
-	@if $(call crosstalk_session,top,func,SS,$(CROSSTALK)/spoiled/mlse_top_thin.spef,$(@D)/top_func_SS) \
-	    > $(@D)/top_func_SS.log 2>&1; then \
-	    tail -5 $(@D)/top_func_SS.log; echo "the crosstalk run passed a top with nine nets in ten unannotated"; exit 1; fi
-	@grep -m1 'loaded nets have no parasitics' $(@D)/top_func_SS.log | tee $@
+$(CROSSTALK_SPOILED)/coupling.txt: $(call crosstalk_design_tile) $(CROSSTALK_SPOILED)/coupling/mlse_tile.spef \
+    $(CROSSTALK_SCRIPTS) flow/crosstalk_nets.py
+	$(call crosstalk_session,tile,func,SS,$(@D)/coupling/mlse_tile.spef,$(@D)/coupling/tile_func_SS) \
+	    > $(@D)/coupling/tile_func_SS.log 2>&1 || { tail -5 $(@D)/coupling/tile_func_SS.log; exit 1; }
+	$(call classic_session,tile,func,SS,$(@D)/coupling/mlse_tile.spef,$(@D)/coupling/classic_tile_func_SS) \
+	    > $(@D)/coupling/classic_tile_func_SS.log 2>&1 || { tail -5 $(@D)/coupling/classic_tile_func_SS.log; exit 1; }
+	@mv $(@D)/coupling/tile_func_SS.txt.new $(@D)/coupling/tile_func_SS.txt
+	@mv $(@D)/coupling/classic_tile_func_SS.txt.new $(@D)/coupling/classic_tile_func_SS.txt
+	@if $(call crosstalk_verdict,$(@D)/coupling/verdict.txt,$(@D)/coupling/tile_func_SS,$(@D)/coupling/classic_tile_func_SS) \
+	    > /dev/null; then cat $(@D)/coupling/verdict.txt; echo "the crosstalk check passed a tile with four times its coupling"; exit 1; fi
+	@grep -q "router's terms misses" $(@D)/coupling/verdict.txt || { cat $(@D)/coupling/verdict.txt; \
+	    echo "the router's terms passed a tile with four times its coupling"; exit 1; }
+	@grep -q "classic bound misses" $(@D)/coupling/verdict.txt || { cat $(@D)/coupling/verdict.txt; \
+	    echo "the classic bound passed a tile with four times its coupling"; exit 1; }
+	@grep FAIL $(@D)/coupling/verdict.txt | tee $@
+
+$(CROSSTALK_SPOILED)/annotation.txt: $(call crosstalk_design_top,func,SS) $(CROSSTALK_SPOILED)/thin/mlse_top.spef \
+    $(CROSSTALK_SCRIPTS)
+	@if $(call crosstalk_session,top,func,SS,$(@D)/thin/mlse_top.spef,$(@D)/thin/top_func_SS) \
+	    > $(@D)/thin/top_func_SS.log 2>&1; then \
+	    tail -5 $(@D)/thin/top_func_SS.log; echo "the crosstalk run passed a top with nine nets in ten unannotated"; exit 1; fi
+	@if $(call classic_session,top,func,SS,$(@D)/thin/mlse_top.spef,$(@D)/thin/classic_top_func_SS) \
+	    > $(@D)/thin/classic_top_func_SS.log 2>&1; then \
+	    tail -5 $(@D)/thin/classic_top_func_SS.log; echo "the classic bound passed a top with nine nets in ten unannotated"; exit 1; fi
+	@grep -h -m1 'loaded nets have no parasitics' $(@D)/thin/top_func_SS.log $(@D)/thin/classic_top_func_SS.log | tee $@
+
+$(CROSSTALK_SPOILED)/clock_shift.txt: $(call crosstalk_design_top,func,FF) $(CROSSTALK_SPOILED)/clock/mlse_top.spef \
+    $(CROSSTALK_SCRIPTS) flow/crosstalk_nets.py
+	$(call crosstalk_session,top,func,FF,$(@D)/clock/mlse_top.spef,$(@D)/clock/top_func_FF) \
+	    > $(@D)/clock/top_func_FF.log 2>&1 || { tail -5 $(@D)/clock/top_func_FF.log; exit 1; }
+	@mv $(@D)/clock/top_func_FF.txt.new $(@D)/clock/top_func_FF.txt
+	@if $(call crosstalk_verdict,$(@D)/clock/verdict.txt,$(@D)/clock/top_func_FF) > /dev/null; then \
+	    cat $(@D)/clock/verdict.txt; echo "the crosstalk check passed a top with eight times its clock nets' coupling"; exit 1; fi
+	@grep -q "FAIL.*clock nets' couplings take" $(@D)/clock/verdict.txt || { cat $(@D)/clock/verdict.txt; \
+	    echo "the clock nets' bound passed a top with eight times its clock nets' coupling"; exit 1; }
+	@grep "FAIL.*clock nets' couplings take" $(@D)/clock/verdict.txt | tee $@
 
 .PHONY: crosstalk crosstalk-fail
 crosstalk: $(CROSSTALK)/nets_tile.txt $(CROSSTALK)/nets_top.txt $(CROSSTALK)/nets_flat.txt $(CROSSTALK)/verdict.txt
-crosstalk-fail: $(CROSSTALK)/spoiled/coupling.txt $(CROSSTALK)/spoiled/annotation.txt
+crosstalk-fail: $(CROSSTALK_SPOILED)/coupling.txt $(CROSSTALK_SPOILED)/annotation.txt $(CROSSTALK_SPOILED)/clock_shift.txt
 
 # NON-DEFAULT RULE SPACING
 # The routed wires of every net with a non-default rule, measured against the spacing that the
