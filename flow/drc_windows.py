@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import re
-import statistics
 import sys
 from pathlib import Path
 
 import klayout.db as db
 
 BOUNDARY = (235, 0)
+CUTS = {(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)}  # V1 to V8
 
 
 def window_of(clip, columns, rows):
@@ -15,27 +15,36 @@ def window_of(clip, columns, rows):
     layout.read(str(clip))
     top = layout.top_cell()
     die = None
-    centres = []
+    cuts = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        extent = top.dbbox_per_layer(index)
-        if extent.empty():
-            continue
         if (info.layer, info.datatype) == BOUNDARY:
-            die = extent
-        else:
-            centres.append(extent.center())
-    if die is None or not centres:
-        raise SystemExit(f"{clip}: no die boundary or no shapes")
+            die = top.dbbox_per_layer(index)
+        elif (info.layer, info.datatype) in CUTS:
+            cuts.append(index)
+    if die is None or die.empty():
+        raise SystemExit(f"{clip}: no die boundary")
 
-    # A clip keeps whole shapes that reach into its window, so each layer spreads a little
-    # differently; the middle of the layers' centres lies in the window.
-    x = statistics.median(point.x for point in centres)
-    y = statistics.median(point.y for point in centres)
+    # A clip keeps whole shapes that reach into its window and a margin round it, the same on
+    # every side. Vias are small, so the middle of their span is the window's middle.
+    left = bottom = float("inf")
+    right = top_edge = float("-inf")
+    for index in cuts:
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans())
+            centre = box.center()
+            left, right = min(left, centre.x), max(right, centre.x)
+            bottom, top_edge = min(bottom, centre.y), max(top_edge, centre.y)
+            shapes.next()
+    if left > right:
+        raise SystemExit(f"{clip}: no via in the clip")
+    dbu = layout.dbu
+    x, y = (left + right) / 2 * dbu, (bottom + top_edge) / 2 * dbu
     column = int((x - die.left) / (die.width() / columns))
     row = int((y - die.bottom) / (die.height() / rows))
     if not (0 <= column < columns and 0 <= row < rows):
-        raise SystemExit(f"{clip}: centre ({x:.2f}, {y:.2f}) lies off the die")
+        raise SystemExit(f"{clip}: window ({column}, {row}) lies off the die")
     return column, row
 
 
