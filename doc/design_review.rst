@@ -189,8 +189,9 @@ Findings
 Findings from the routed layouts
 --------------------------------
 
-A reading of the routed layouts and their sign-off runs added A to C. Each
-row gives what was found, what was done, and the run that shows it.
+A reading of the routed layouts and their sign-off runs added A to C, and a
+reading of release 1.0 added D to F. Each row gives what was found, what was
+done, and the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -212,13 +213,16 @@ row gives what was found, what was done, and the run that shows it.
        pins: the shortest way crosses a tile on M6 and M7, since the
        vertical channels are 10.8 um wide.
      - moderate
-     - **Open, listed.** No repeater sites were planned in the channels, and
-       the cure stays off. The longest nets over the tiles are listed with
-       length, layers, driver, slew and slack (``make long-nets``). No
-       coupled-noise analysis was run on them: the project has no tool for
-       it, and no sign-off limit judges it. README and integration notes
-       list it as a known weakness.
-     - ``runs/long-nets.rst``
+     - **Fixed in release 1.1.** A routing obstruction over each tile keeps
+       M6 and M7 there to the power straps, so no top net runs over a tile,
+       and the trunk and branch clock nets carry a rule of twice the LEF's
+       spacing. The repairs of both levels time with the router's crosstalk
+       terms. ``make crosstalk`` judges setup and hold with coupling at
+       both levels and flat, under the router's terms and the classic
+       bound, and all pass. The cure stays off. The bound on the clock
+       nets' share of a hold check is missed and listed in
+       ``signoff/pending``.
+     - ``runs/crosstalk.rst``, ``runs/long-nets.rst``
    * - B
      - The committed layout pictures were placement-density heat maps, from
        which the floorplan could not be read.
@@ -244,3 +248,28 @@ row gives what was found, what was done, and the run that shows it.
        flow (``flow/hold_shift.tcl``).
      - ``doc/plan.rst`` (Register clock in shift); shift-mode hold at
        sign-off (``runs/signoff-top.rst``)
+   * - D
+     - About a tenth of the top's die holds no cell or memory, south of
+       ``u_tile5`` to ``u_tile7``.
+     - minor
+     - **Listed.** The outline stays. ``doc/plan.rst`` (Sizes) gives the
+       empty area, 15,601 um2 or 10.2% of the die (``make empty-area``), what
+       sets the die's height and width, and how a derivative could take it
+       back.
+     - ``doc/plan.rst`` (Sizes)
+   * - E
+     - Placement and the later stages add about 43% to the top's
+       synthesized cells, with no breakdown to aim an area recovery at.
+     - minor
+     - **Fixed.** ``make cell-growth`` counts the added cells by class on
+       the routed top, and ``doc/plan.rst`` (Sizes) gives the table for
+       releases 1.0 and 1.1. The placement repair's buffers are the largest
+       class, then hold buffers on scan paths.
+     - ``doc/plan.rst`` (Sizes)
+   * - F
+     - The sign-off DRC judged 314 of the top's 1,568 windows in each draw.
+     - minor
+     - **Widened, still sampled.** Further draws (``--seed``) ran on the
+       release 1.1 layout, and ``make drc-windows`` counts the distinct
+       windows judged in all (``runs/signoff-top.rst``).
+     - ``runs/signoff-top.rst``

@@ -9,8 +9,8 @@ on its own 200 MHz clock, the clocks, resets and test pins sit on the south
 edge. The function is in ``doc/plan.rst`` and the ports and registers in
 ``doc/interface.rst``.
 
-The block is release 1.0: both levels give SIGNOFF PASS with the release
-bars in one ``make release`` from a clean checkout at commit 12f38e9
+The block is release 1.1: both levels give SIGNOFF PASS with the release
+bars in one ``make release`` from a clean checkout at commit f8e7899
 (``runs/signoff-tile.rst``, ``runs/signoff-top.rst``). Every figure below comes
 from that run unless it names another. The hand-off views that these notes
 describe are built by ``make handoff`` and listed in
@@ -114,78 +114,78 @@ timed flat on the sign-off run's parasitics, setup at SS and hold at FF
      - ``clk``
      - 810 ps in
      - registered: each bit goes straight into a capture flop
-     - +85.1 / +37.1
+     - +74.7 / +30.0
    * - ``sym_ready``
      - ``clk``
      - 810 ps out
      - from a flop
-     - +117.7 / +67.5
+     - +206.2 / +38.4
    * - ``dec_ready``
      - ``clk``
      - 560 ps in
      - unregistered: it enables the output FIFO's pop and the ``dec_valid``
        and ``dec_data`` flops
-     - +212.1 / +43.8
+     - +167.3 / +58.0
    * - ``dec_valid``, ``dec_data``
      - ``clk``
      - 560 ps out
      - from flops
-     - +321.4 / +53.7
+     - +330.1 / +59.4
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2,000 ps in
      - unregistered: decoded into the ``reg_ack``, core request, ``A_INIT``
        and read data flops
-     - +2,248.5 / +9.9
+     - +2,218.5 / +12.9
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 2,000 ps out
      - from flops
-     - +2,783.1 / +47.3
+     - +2,785.0 / +46.5
    * - ``rst_n``, ``scan_en``, ``test_mode``
      - ``clk``
      - 625 ps in, a bound only
      - ``rst_n``: two-flop synchronizer, bypassed in ``test_mode``;
        ``scan_en`` and ``test_mode``: buffered to every scan flop, clock gate
        and reset bypass, never registered
-     - +341.4 / no hold check
+     - +305.5 / no hold check
    * - ``reg_rst_n``
      - ``reg_clk``
      - 2,500 ps in, a bound only
      - two-flop synchronizer, bypassed in ``test_mode``
-     - +2,171.8 / no hold check
+     - +2,157.1 / no hold check
    * - ``scan_in``
      - none in func
      - none
      - the first flop of a tile's chain
-     - +838.4 (bound) / none
+     - +777.2 (bound) / none
    * - ``scan_out``
      - none in func
      - none
      - the last flop of its chain, in the top's segment
-     - +402.7 (bound) / none
+     - +712.5 (bound) / none
 
 ``scan_en`` and ``test_mode`` are static in func (held at 0), and the resets
 are asynchronous, so their bounds keep the block's own wires short and are no
 budget for the chip. In func the block bounds its own wire from a scan pin to
 the first flop, and from the last flop to a scan output, to one period of the
 clock. In shift every port gets half of the 10 ns tester period outside. The
-shift setup slack is +4,137.6 ps at SS and the worst shift hold +9.0 ps at
+shift setup slack is +4,223.7 ps at SS and the worst shift hold +12.6 ps at
 FF (sign-off, ``runs/signoff-top.rst``).
 
 The top's Liberty views, read back as a macro in a wrapper, give every timed
 group within 10 ps of these flat slacks at SS, TT and FF, setup and hold. A
 view cannot carry the flat run's credit for clock reconvergence, so it reads
 hold up to 50 ps worse than flat on the outputs (``reg_ack``, ``reg_rdata``
-+18.8 ps through the FF view against +47.3 flat), which errs on the safe side.
++15.1 ps through the FF view against +46.5 flat), which errs on the safe side.
 
 Clocks
 ------
 
 ``clk`` runs at 800 MHz and ``reg_clk`` at 200 MHz, asynchronous to each other
 in func. The block was timed with 30 ps of setup and 8 ps of hold uncertainty
-on both clocks. Each clock pin drives a single buffer. The top's tree has 467
-buffers on ``clk`` and 6 on ``reg_clk``, whose root carries 16 delay buffers
+on both clocks. Each clock pin drives a single buffer. The top's tree has 425
+buffers on ``clk`` and 6 on ``reg_clk``, whose root carries 18 delay buffers
 so that its registers line up with the core's in shift (``doc/plan.rst``,
 Register clock in shift).
 
@@ -195,25 +195,28 @@ domain, from which the port budgets count (sign-off ``clocks`` check):
 ============= ========= ========= =========
 clock         SS (ps)   TT (ps)   FF (ps)
 ============= ========= ========= =========
-``clk``       428.8     324.5     265.8
-``reg_clk``   450.2     333.3     263.4
+``clk``       474.4     361.7     297.6
+``reg_clk``   499.5     369.4     291.6
 ============= ========= ========= =========
 
-The port registers of ``clk`` lie within 29.1 ps of their mean at SS (limit
-62.5 ps), and the clock slew is 27.7 ps at TT. The chip must tap the block's
+The port registers of ``clk`` lie within 25.3 ps of their mean at SS (limit
+62.5 ps), and the clock slew is 28.3 ps at TT. The tree keeps to the bands
+and channels, and its trunk and branch nets carry twice the LEF's spacing on
+M4 to M7 (``doc/plan.rst``, Clocking). The chip must tap the block's
 ``clk`` pin ahead of its neighbours' registers by this insertion delay, as the
 top does for its tiles, or the link budgets do not hold.
 
 Tile taps
 ~~~~~~~~~
 
-The tree builder counts each tile's own tree (173 ps at SS,
+The tree builder counts each tile's own tree (174 ps at SS,
 ``runs/signoff-tile.rst``) at its clock pin, so the tiles are tapped about
 170 ps ahead of the top's registers. Flat at SS the tile pins see the clock
-at 255.9 to 270.3 ps (``runs/loop-report.rst``), which puts the tiles'
-registers at about 429 to 443 ps, beside the top's port registers. Flat
-timing across the routed top and tiles holds with +52.3 ps at FF into the
-tiles and +37.2 ps out of them (``runs/flat-routed.rst``).
+at 301.5 to 320.8 ps (``make loop-report``), which puts the tiles' registers
+at about 475 to 495 ps, beside the top's port registers. Flat timing across
+the routed top and tiles holds with +51.7 ps at FF into the tiles and +40.1
+ps out of them, and setup with +279.9 and +343.4 ps at SS
+(``runs/release-1.1.rst``).
 
 Memory branch
 ~~~~~~~~~~~~~
@@ -221,17 +224,17 @@ Memory branch
 The twelve SRAM clock pins are not balanced with the registers. Each has a
 ``BUFx8_ASAP7_75t_L`` beside it, fed from the tree net that reaches it about
 80 ps ahead of the registers' mean, to cover the memories' 50 ps input hold
-at FF. By the clock tree stage's estimate the memories see the clock 23 to
-104 ps ahead of the registers at SS (``build/mlse_top/logs/cts.log``), and
-hold into them is met at sign-off, where the top's worst hold at FF is +9.0
-ps.
+at FF. On the routed top the memories see the clock 64.8 to 121.5 ps ahead
+of the registers' mean at SS and 34.2 ps or more at FF (``make
+clock-report``), and hold into them is met at sign-off, where the top's worst
+hold at FF is +12.6 ps.
 
 Shift
 ~~~~~
 
 Both clock pins carry the tester's clock at 100 MHz, in phase, and the block
 times the paths between them as paths of one clock. The crossing holds by
-+56.1 ps from ``reg_clk`` to ``clk`` and +31.7 ps from ``clk`` to ``reg_clk`` at
++75.3 ps from ``reg_clk`` to ``clk`` and +42.0 ps from ``clk`` to ``reg_clk`` at
 FF (flow extraction, ``doc/plan.rst``), so the chip must keep the skew
 between the two pins in shift well inside 30 ps.
 
@@ -316,18 +319,18 @@ fails on a wrong length. No test patterns have been generated.
 Power
 -----
 
-The top draws 176.2 mW at the typical corner on the bench run ``workload`` at
+The top draws 176.4 mW at the typical corner on the bench run ``workload`` at
 1.25 ns (sign-off ``power`` check). The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 ========================================= ========== ========================================
 part                                      mW         source
 ========================================= ========== ========================================
-eight tiles at 12.04 mW each              96.3       tile sign-off
-top's own cells and clock tree            16.3       top sign-off
+eight tiles at 12.05 mW each              96.4       tile sign-off
+top's own cells and clock tree            16.4       top sign-off
 twelve SRAMs, the kit's timing views      27.6       top sign-off
 twelve SRAMs, assumed figures             36.0       ``signoff/mlse_top.limits.toml``
-total                                     176.2      top sign-off
+total                                     176.4      top sign-off
 ========================================= ========== ========================================
 
 The assumed SRAM figures are 4 mW per 256x128, 2.5 mW per 256x64, 2 mW per
@@ -382,32 +385,32 @@ tile:
      - limit
    * - top
      - VDD
-     - 2.13% (14.9 mV)
-     - ``clkbuf_leaf_38_clk``, (493.6, 204.4) um
+     - 2.16% (15.1 mV)
+     - ``g_lane[5].u_lane.shifter[97]``, (82.5, 121.2) um
      - 2.5%
    * - top
      - VSS
-     - 2.12% (14.9 mV)
-     - ``clkbuf_leaf_50_clk``, (10.0, 190.1) um
+     - 2.02% (14.1 mV)
+     - ``u_tile5``, (241.2, 125.8) um
      - 2.5%
    * - tile
      - VDD
-     - 0.30% (2.09 mV)
+     - 0.30% (2.13 mV)
      - (80.7, 76.4) um in the tile
      - 0.5%
    * - tile
      - VSS
-     - 0.28% (1.99 mV)
-     - a survivor flop, (86.2, 21.6) um
+     - 0.28% (1.96 mV)
+     - a clock buffer, (74.8, 77.2) um
      - 0.5%
    * - sum
      - VDD
-     - 2.43% (17.0 mV)
+     - 2.46% (17.2 mV)
      -
      - 3.0%
    * - sum
      - VSS
-     - 2.40% (16.9 mV)
+     - 2.30% (16.1 mV)
      -
      - 3.0%
 
@@ -474,17 +477,21 @@ What the chip provides
 Known weaknesses
 ----------------
 
-- Crosstalk on the top is neither repaired nor analyzed. The router's
-  crosstalk cure is off at both levels, and the top's long nets over the
-  tiles run unbuffered for up to 200 um on M6 and M7, with load slews up to
-  111 ps at SS (``runs/long-nets.rst``). No coupled-noise analysis was run.
+- Crosstalk is judged by timing (``runs/crosstalk.rst``). With coupling
+  counted, every setup and hold check holds at both levels and flat, by
+  +2.4 ps at the least under the classic bound. The clock nets' couplings
+  alone take up to 33.1 ps from a hold check at the top, against the
+  project's 4 ps bound, on checks whose slack covers it (listed in
+  ``signoff/pending``). No analysis gives glitches on quiet nets, and the
+  couplings between the top's wires and the tiles' own are in neither
+  extraction. No top net runs over a tile.
 - SRAM timing, power and drop are estimates from typical abstract views, and
   the memories have no layout in the GDS.
 - Power leaves out glitches, and it counts the SRAMs both by their kit views
   and by the assumed figures.
 - The sign-off command's DRC checks a sample of the 10 um windows, 314 of the
-  top's 1,568 and 36 of the tile's 81 in the release run, and 314 more top
-  windows in a second draw. The router's own check covers the whole die and
+  top's 1,568 and 36 of the tile's 81 in the release run; with two more draws
+  600 of the top's windows have been judged. The router's own check covers the whole die and
   found no violation at either level.
 - The kit has no LVS deck and no antenna rules. LVS traced the metal to the
   cells' pins and extracted no device, and one set of RC rules serves SS and
@@ -494,12 +501,12 @@ Known weaknesses
 - The crossings check is structural. Gray coding, pulse widths and data
   stability are left to the bench, and the crossing from ``scan_in`` into the
   tiles' scan inputs is taken as static on its reason.
-- The equivalence and RTL checks compare func only. In the tile, 78 of
+- The equivalence and RTL checks compare func only. In the tile, 79 of
   16,693 compare points of the RTL check rest on 20,000 random cycles instead
-  of a proof, and two of 30 mutants survive (``runs/signoff-tile.rst``).
+  of a proof, and one of 30 mutants survives (``runs/signoff-tile.rst``).
 - ``dec_ready`` is unregistered inside the block, so its 560 ps budget is
   the tightest input budget on ``clk``.
-- The register port's input hold at FF is +9.9 ps, the block's smallest port
+- The register port's input hold at FF is +12.9 ps, the block's smallest port
   margin, because ``reg_clk``'s delay chain delays its capture registers.
 - The Liberty views carry func timing only; shift is not in the hand-off
   views, and they read output hold up to 50 ps worse than flat timing.

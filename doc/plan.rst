@@ -575,8 +575,10 @@ Floorplan
 - Tile pins by interface: symbol streams and constants on the west edge,
   decisions and records on the east edge, clock, reset, step and test on the
   south edge. Tiles route on M1 to M5 and show their power pins on M5. The
-  top routes on M1 to M7 and crosses the tiles on M6 and M7; M8 and M9 carry
-  the power mesh.
+  top routes its signals on M2 to M7 in the bands and channels only. Over
+  each tile a routing obstruction keeps M6 and M7 to the power straps, so no
+  top net, the clock tree included, runs over a tile. M8 and M9 carry the
+  power mesh.
 - The SRAM pins all lie on one edge (M4); that edge faces the logic that uses
   them, with room for hold buffers.
 
@@ -599,6 +601,48 @@ The width this leaves is more than the bands need side by side: west band
 spread into the east band. The west band's height, three 84 um symbol
 buffers with 4.32 um gaps (260.6 um), fits under the core height.
 
+The south band needs its full depth only under ``u_tile4`` and ``u_tile5``,
+where the target tables, the record memories and the solver sit. Below
+``u_tile5`` to ``u_tile7`` it holds almost nothing: on the routed top,
+15,601 um2 (10.2% of the die) there carries no cell, macro or keep-out
+(``make empty-area``, bins of 5.4 um). The die's height is set by the west
+band's three stacked symbol buffers (260.6 um) and by the centre column, and
+the width by the bands side by side, so this area is left over. A derivative
+could take it back by moving the south band's logic under ``u_tile4`` and
+``u_tile5`` and making the tile array's lower row the die's south edge east
+of them, which would need the symbol buffers in two columns of two.
+
+Placement and the later stages add cells to the top's netlist. The table
+counts them by class on the routed top (``make cell-growth``), for the release
+1.0 layout and for release 1.1. The repair buffers that timing-driven
+placement puts on long and heavily loaded nets are the largest class, then
+hold buffers on scan paths and behind the symbol inputs. An area recovery
+should start with the first.
+
+==========================================  ===============  ===============
+class                                       1.0 cells (um2)  1.1 cells (um2)
+==========================================  ===============  ===============
+placement repair (``rebuffer``)             4,556 (380.2)    5,616 (465.5)
+placement repair (``load_slew``,            211 (17.5)       827 (76.5)
+``max_length``)
+setup repair from the clock tree on         1,485 (118.4)    1,381 (90.7)
+hold, scan paths (SI pins)                  1,600 (137.2)    1,631 (138.3)
+hold, flop D pins behind input ports        810 (66.0)       731 (60.0)
+hold, register port paths                   183 (14.9)       253 (19.7)
+hold, other flop D pins                     84 (6.8)         413 (33.0)
+hold, memory inputs and resets              10 (0.8)         38 (2.9)
+clock tree, delay chain, memory branches    501 (115.0)      461 (98.1)
+input port buffers                          153 (11.4)       153 (14.2)
+tie cells, lockup latch                     104 (4.7)        104 (4.7)
+rebuilt logic, net                          -4 (1.8)         -29 (-1.3)
+together                                    9,693 (874.5)    11,579 (1,002.3)
+==========================================  ===============  ===============
+
+The areas leave out the 523 um2 that the scan flops add in place of the
+synthesized flops, and the sizing of synthesized cells (14 to 16 um2), which
+add no cells. Release 1.1 routes no signal over the tiles, and placement then
+repairs more of the nets that cross from the south band to the upper row.
+
 Clocking
 --------
 
@@ -607,6 +651,16 @@ ahead of the top's registers by the tile's own insertion delay, taken from its
 timing view, so that tile and top registers are balanced. The SRAM clock pins
 are on their own early branch, ahead of the registers that drive their inputs
 by enough to cover the macros' input hold at the fast corner.
+
+The trunk and branch nets of the core tree, the memory branches and the
+register port's tree carry a routing rule of twice the LEF's spacing on M4 to
+M7 (``clock_spaced``), which leaves a free track on each side. The leaf nets at
+the registers keep the default rule, since they are short and lie among the
+logic. The rule keeps the default width. The longest ruled net (245 um) has
+11.5 ps of wire delay at SS, and the LEF's next legal width on M4 and M5,
+0.12 um, would take five tracks. The sign-off DRC holds ruled nets to the
+LEF's spacing only, so ``make ndr-spacing`` measures the rule's spacing on the
+routed wires.
 
 Register clock in shift
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,24 +676,62 @@ func. The paths from ``clk`` to ``reg_clk`` keep a
 70 ps hold margin in the flow, since routing speeds the core tree by about
 60 ps at SS and leaves the chain as it is.
 
-Cost and effect, on the routed top of the release run (``make shift-chain``,
+Cost and effect, on the routed top of the release 1.1 run (``make shift-chain``,
 flow extraction, power at TT on the bench run ``workload``):
 
 ================================================= ============== ==============================
 figure                                            with chain     without
 ================================================= ============== ==============================
-delay buffers                                     16             0
-chain delay at SS / FF (ps, late)                 417.8 / 242.5  0
-``reg_clk`` insertion at SS / FF (ps, late mean)  479.2 / 279.6  61.5 / 37.1
-chain power at TT                                 7.9 uW         0
-chain area                                        1.63 um2       0
-func hold of the ``reg_*`` inputs at SS / FF (ps) +46.4 / +9.9   +92.1 / +35.8
+delay buffers                                     18             0
+chain delay at SS / FF (ps, late)                 469.7 / 272.4  0
+``reg_clk`` insertion at SS / FF (ps, late mean)  531.2 / 309.2  61.4 / 36.7
+chain power at TT                                 8.9 uW         0
+chain area                                        1.84 um2       0
+func hold of the ``reg_*`` inputs at SS / FF (ps) +53.5 / +12.9  +104.8 / +41.9
 func setup and hold of the rest                   unchanged      unchanged
-shift hold, ``reg_clk`` to ``clk``, SS / FF (ps)  +164.4 / +56.1 -207.6 / -160.5 (77 endpoints)
-shift hold, ``clk`` to ``reg_clk``, SS / FF (ps)  +68.9 / +31.7  +486.7 / +274.2
+shift hold, ``reg_clk`` to ``clk``, SS / FF (ps)  +207.6 / +75.3 -210.9 / -168.2 (77 endpoints)
+shift hold, ``clk`` to ``reg_clk``, SS / FF (ps)  +86.5 / +42.0  +556.2 / +314.5
 ================================================= ============== ==============================
 
-The chain costs under 0.05% of the power of the top's own cells (16.3 mW)
+The chain costs under 0.06% of the power of the top's own cells (16.4 mW)
 and moves the register port's func timing only at its inputs, whose hold
 budget counts from the later arrival. The port's input and output budgets
 already count from the registers' mean arrival, so the chip sees no change.
+
+Crosstalk
+---------
+
+Sign-off times by tables alone, with each coupling capacitance counted once as
+ground capacitance. We hold the routed layouts to a limit of our own, checked
+by ``make crosstalk`` on the flow's extraction of both levels.
+
+- Setup at SS and hold at FF, in func and in shift, stay non-negative at the
+  tile, at the top and flat with all eight tiles, when switching neighbours
+  are counted. Two models are judged. The router's crosstalk terms slow late
+  edges and speed early ones by each net's share of wire and by the
+  neighbours whose timing windows meet it (``tools/README.rst``). The classic
+  bound counts every coupling capacitance twice on late edges and not at all
+  on early ones, with no timing windows, on data and clock paths alike, and
+  credits the common part of a check's two clock paths.
+- The router's terms never move a clock edge, so the clock nets get a bound
+  of their own. The constraints give every hold check 8 ps of clock
+  uncertainty for what the tables do not see. With the couplings of the clock
+  nets alone doubled on late edges and dropped on early ones, a hold check
+  loses the later capturing edge and the earlier launching edge beyond their
+  common path at once. We allow crosstalk half of the uncertainty: no hold
+  check may lose more than 4 ps (``CLOCK_SHIFT_MAX``).
+- Neither model computes glitches on quiet nets, and the kit's Liberty gives
+  no noise immunity to hold them against. ``make crosstalk`` lists the
+  charge-sharing figure of the nets into D, SI and SE pins, clock-gate enables
+  and memory pins (coupling over total capacitance, the fraction of the supply
+  that a victim whose driver did not hold it could reach), and nothing judges
+  it.
+
+The top keeps its nets off the tiles (Floorplan) and spaces its clock trunk
+(Clocking), and the repairs of both levels time with the router's terms, so
+the layout meets the first limit, by 2.4 ps at the least (hold at the top
+under the classic bound). The clock bound is missed at both levels, by up to
+7.3 ps in the tile and 33.1 ps at the top, on checks whose launching and
+capturing registers part near the root of the tree and whose slack covers the
+loss. It is listed in ``signoff/pending`` with its figure
+(``runs/crosstalk.rst``).

@@ -92,3 +92,27 @@ The sign-off command read 2.13% on VDD and 2.12% on VSS (14.9 mV each) in
 the release run (``runs/signoff-top.rst``). The drop maps of the passing run
 are ``doc/pictures/mlse_top_drop_VDD.png``
 and ``doc/pictures/mlse_top_drop_VSS.png`` (``make drop-maps``).
+
+Release 1.1
+-----------
+
+``make ir-split`` in the release 1.1 run (f8e7899), on the layout whose M6 and
+M7 over the tiles carry no signal::
+
+    VDD: worst 12.19 mV (1.74%) at u_tile1
+      bumps into M9 and M8       3.62 mV
+      M7                         1.66 mV
+      M6                         6.16 mV
+      M5 and the block pins      0.74 mV
+      M4 and below               0.00 mV
+    VSS: worst 13.68 mV (1.96%) at u_tile5
+      bumps into M9 and M8       3.33 mV
+      M7                         1.89 mV
+      M6                         5.78 mV
+      M5 and the block pins      2.68 mV
+      M4 and below               0.00 mV
+
+The sign-off command read 2.16% on VDD (15.1 mV at a lane register in the
+west band) and 2.02% on VSS (14.1 mV at ``u_tile5``). The grid is unchanged;
+the worst VDD point moved with the placement. The split is taken at the
+analysis's own worst point of each rail, which differs from the command's.

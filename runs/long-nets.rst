@@ -1,6 +1,22 @@
 Long nets over the tiles
 ========================
 
+Release 1.1
+-----------
+
+Run: ``make long-nets`` on the routed top of the release run at f8e7899.
+A routing obstruction on M6 and M7 over each tile keeps every top net off the
+tiles, so none has any wire over one. The 30 nets that the listing still
+shows are the wires into the tiles' pins, which end on the tiles' edges and
+count 0.0 um over them. The clock tree has none either (``make clock-report``:
+547.6 um over the tiles on release 1.0, 0.0 um on release 1.1). The nets that
+crossed ``u_tile4`` now run up the channels on either side of it, and global
+route found no overflow (M6 7.5% and M7 6.5% used outside the tiles).
+Coupling on all the top's nets is judged in ``runs/crosstalk.rst``.
+
+Release 1.0
+-----------
+
 Run: ``make long-nets`` on the routed top that the release run built
 (12f38e9), timed at SS in func on the flow's
 extraction. Each net is ranked by the routed length of its wires over a tile

@@ -219,3 +219,60 @@ noted. A dash is a figure the stage does not give.
      - \-
      - \-
      - \-
+   * - `crosstalk, release 1.0 layouts <crosstalk.rst>`_
+     - e2d1211
+     - tile, top, flat
+     - routed, ``make crosstalk``: FAIL (top setup with the router's terms,
+       shift hold under the classic bound)
+     - -70.9 (router, top)
+     - -566.6
+     - -11.6 (classic, flat shift)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `tile sign-off, release 1.1 <signoff-tile.rst>`_
+     - f8e7899
+     - tile
+     - ``make release``, clean checkout: SIGNOFF PASS with the release bars
+     - +111.6
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 26,021 synthesized, 27,974 placed
+     - 4,494
+   * - `top sign-off, release 1.1 <signoff-top.rst>`_
+     - f8e7899
+     - top
+     - ``make release``, clean checkout: SIGNOFF PASS with the release bars
+     - +68.4
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 22,637 synthesized, 34,216 placed
+     - 5,227
+   * - `flat timing and loops, release 1.1 <release-1.1.rst>`_
+     - f8e7899
+     - top with eight tiles
+     - routed, own checks
+     - +76.3 (loops +122.9)
+     - 0
+     - +9.7 (FF)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `crosstalk, release 1.1 <crosstalk.rst>`_
+     - f8e7899
+     - tile, top, flat
+     - routed, ``make crosstalk``: pass, clock nets' hold bound open
+       (33.1 ps against 4 ps)
+     - +11.1 (classic, top)
+     - 0
+     - +2.4 (classic, top and flat)
+     - 0
+     - \-
+     - \-
+     - \-

@@ -1,6 +1,66 @@
 Top sign-off, release run
 =========================
 
+Release 1.1
+-----------
+
+Run: ``make release`` at commit f8e7899 from a clean checkout with an empty
+``build/``. After the tile's SIGNOFF PASS (``runs/signoff-tile.rst``) it built
+the top from its RTL to GDS in about 2 minutes and ran ``signoff run
+signoff/mlse_top.toml -j 4 --release``, 42 minutes, most of it in DRC.
+``runs/signoff.csv`` had been renewed beforehand on the same layout
+(``--record`` with every check but DRC, committed as 07fc237).
+
+Verdict::
+
+    PASS  lock, size, structure, placement, design, equiv, crossings, grid,
+          rtl, lvs, electrical, parasitics, slack, corners, constrained,
+          clocks, exceptions, sdc, power, bench, coverage, macros, routing,
+          gatesim, ir, mutants, drc, levels, goals, record
+    PASS  ir           drop/VDD: 2.1591 % (at most 2.5), 15.1 mV at g_lane[5].u_lane.shifter[97]
+                       drop/VSS: 2.0167 % (at most 2.5), 14.1 mV at u_tile5 (241.176, 125.832)
+    PASS  drc          note: the deck ran on 314 of the die's 1568 windows; --seed draws others
+    PASS  routing      note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    SIGNOFF PASS mlse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============================== =================================================
+figure                          value
+=============================== =================================================
+setup slack, func at SS         +68.4 ps
+hold slack, func at FF          +12.6 ps (+33.5 ps at SS, +22.6 ps at TT)
+shift setup / hold              +4,223.7 ps at SS / +12.6 ps at FF
+clock insertion, port registers ``clk`` 474.4 / 361.7 / 297.6 ps, ``reg_clk`` 499.5 /
+at SS / TT / FF                 369.4 / 291.6 ps
+port skew at SS                 25.3 ps
+clock slew                      28.3 ps at TT (limit 60)
+cells of the top's own          22,637 synthesized, 34,216 placed, SLVT 4.5%
+die / core                      153,390 um2 / 149,820 um2
+wire length                     533,001 um, router violations 0
+power at TT, bench ``workload`` 176.4 mW: tiles 96.4, SRAMs 63.6 (estimate), top's
+                                own cells and clock tree 16.4
+static drop                     2.16% VDD (15.1 mV), 2.02% VSS (14.1 mV), limit 2.5%
+DRC                             0 judged violations on the 314 windows drawn
+coverage by the bench           98.5% of lines, 98.0% of branches
+mutants caught                  100%
+=============================== =================================================
+
+The routing check's note stands for the clock rule's spacing, which the
+command does not hold the ruled nets to. ``make ndr-spacing`` measures it on
+the routed wires of both levels: no place of a ruled net lies under its rule
+(the closest at the rule's 48 nm on M4), and raising the rule to 96 nm in a
+copy of the DEF fails with 2,221 places at the top.
+
+The command's DRC judges a drawn fifth of the 10 um windows. Further draws on
+the same layout (``signoff run signoff/mlse_top.toml --only drc --seed N -j
+6``, 20 to 22 minutes each) passed with no judged violation, and ``make
+drc-windows`` counts the distinct windows judged in all: 314 in the release
+run, 475 with ``--seed 2``, 600 with ``--seed 3`` (38.3% of 1,568). The draws
+overlap more than independent ones would. The router's own check over the
+whole die found no violation.
+
+Release 1.0
+-----------
+
 Run: ``make release`` at commit 12f38e9 from a clean checkout with an empty
 ``build/``. After the tile's SIGNOFF PASS (``runs/signoff-tile.rst``) it built
 the top from its RTL to GDS (synthesis, floorplan, scan, placement, stitch,
