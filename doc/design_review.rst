@@ -269,7 +269,8 @@ done, and the run that shows it.
    * - F
      - The sign-off DRC judged 314 of the top's 1,568 windows in each draw.
      - minor
-     - **Widened, still sampled.** Further draws (``--seed``) ran on the
-       release 1.1 layout, and ``make drc-windows`` counts the distinct
-       windows judged in all (``runs/signoff-top.rst``).
+     - **Widened, still sampled.** Three further draws (``--seed`` 2 to 4)
+       on the release 1.1 top passed, and ``make drc-windows`` counts 694 of
+       the 1,568 windows judged in all (66 of the tile's 81 over three
+       draws). Each draw adds fewer new windows.
      - ``runs/signoff-top.rst``

@@ -490,8 +490,8 @@ Known weaknesses
 - Power leaves out glitches, and it counts the SRAMs both by their kit views
   and by the assumed figures.
 - The sign-off command's DRC checks a sample of the 10 um windows, 314 of the
-  top's 1,568 and 36 of the tile's 81 in the release run; with two more draws
-  600 of the top's windows have been judged. The router's own check covers the whole die and
+  top's 1,568 and 36 of the tile's 81 in the release run; with further draws
+  694 of the top's windows and 66 of the tile's have been judged. The router's own check covers the whole die and
   found no violation at either level.
 - The kit has no LVS deck and no antenna rules. LVS traced the metal to the
   cells' pins and extracted no device, and one set of RC rules serves SS and

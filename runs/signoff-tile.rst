@@ -43,7 +43,9 @@ which the lookahead term of the modulo compare decides, and the stuck term
 (survivor 12 of release 1.0) now fails ``fullscale``. The reset value of
 ``acc_valid`` still survives. It only differs from the tile's reset until its
 first step, while ``acc_data`` is zero or the south band has already closed
-its capture, so no port of the top can see it. In the RTL check, 79 of 16,693
+its capture, so no port of the top can see it. Two further DRC draws on the same layout (``--seed 2`` and ``3``, about 5
+minutes each) passed with no judged violation, and ``make drc-windows`` counts
+57 and then 66 of the 81 windows judged in all. In the RTL check, 79 of 16,693
 compare points rest on 20,000 random cycles instead of a proof (78 in release
 1.0).
 

@@ -54,7 +54,8 @@ The command's DRC judges a drawn fifth of the 10 um windows. Further draws on
 the same layout (``signoff run signoff/mlse_top.toml --only drc --seed N -j
 6``, 20 to 22 minutes each) passed with no judged violation, and ``make
 drc-windows`` counts the distinct windows judged in all: 314 in the release
-run, 475 with ``--seed 2``, 600 with ``--seed 3`` (38.3% of 1,568). The draws
+run, 475 with ``--seed 2``, 600 with ``--seed 3`` and 694 with ``--seed 4``
+(44.3% of 1,568). The draws
 overlap more than independent ones would. The router's own check over the
 whole die found no violation.
 
