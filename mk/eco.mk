@@ -1,0 +1,188 @@
+# TARGET FREEZE ECO
+# Release 1.2 adds the target freeze to the routed 1.1 top as a functional ECO. The RTL and bench
+# changes are patches in eco/, applied to a copy of the sources in $(ECO)/tree; the 1.1 sources,
+# their flow and their layouts stay as they are. The ECO works on the routed 1.1 top in steps,
+# each with a database of its own, and each redone only when its inputs' content changes.
+ECO := $(FLOW_BUILD)/eco
+ECO_EDIT := $(ECO)/edit
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := design.json $(shell git ls-files rtl tb model tests 2>/dev/null | grep -v '\.hex$$')
+ECO_CHAINS := $(ECO_EDIT)/mlse_top.chains
+$(ECO)/%: THREADS := $(FLOW_THREADS)
+
+# PATCHED COPY
+$(ECO)/tree.sum: $(ECO_PATCHES) $(ECO_SOURCES) flow/eco_tree.py FORCE
+	$(call input_sum,$(filter-out FORCE,$^),)
+
+$(ECO)/design.json: $(ECO)/tree.sum
+	$(FLOW_PYTHON) flow/eco_tree.py --out $(ECO)/tree --design $@ $(ECO_PATCHES) > $(ECO)/tree.log
+
+$(ECO)/rtl.f: $(ECO)/design.json
+	@$(FLOW_PYTHON) -c "import json; print('\n'.join(f for f in json.load(open('$<'))['files'] \
+	    if '/rtl/tile/' not in f))" > $@
+
+# RESYNTHESIS
+# The patched RTL synthesized as the 1.1 top was, against the tile's placed slow view. Equivalence
+# and the RTL check of the ECO's sign-off prove the edited layout against it.
+$(ECO)/synth.sum: $(ECO)/rtl.f constraints/mlse_top.sdc $(SYNTH_SCRIPT) $(TILE)/mlse_tile_SS.lib FORCE
+	$(call input_sum,$(filter-out FORCE,$^) $(shell cat $(ECO)/rtl.f 2>/dev/null),$(SYNTH_LIBS))
+
+$(ECO)/synth.v: private SYNTH_LIBS += $(TILE)/mlse_tile_SS.lib
+$(ECO)/synth.v: $(ECO)/synth.sum
+	$(call timed,synth,$(call synthesize,mlse_top,$(ECO)/rtl.f,constraints/mlse_top.sdc,$@,))
+
+# ECO LOGIC
+# The logic that the ECO adds, written against the 1.1 layout's registers and synthesized alone
+# with the libraries and barred cells of the 1.1 top.
+$(ECO)/logic.sum: flow/eco_freeze_logic.sv flow/eco_freeze_logic.sdc $(SYNTH_SCRIPT) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(SYNTH_LIBS))
+
+$(ECO)/logic.v: $(ECO)/logic.sum
+	@echo flow/eco_freeze_logic.sv > $(ECO)/logic.f
+	$(call timed,logic,$(call synthesize,mlse_freeze_eco,$(ECO)/logic.f,flow/eco_freeze_logic.sdc,$@,))
+
+# EDITS
+# The layout's netlist and places, the ECO's logic and the patched RTL's register names give the
+# edit script, the list of nets whose pins change and the ECO's chain list. The tile's files are
+# summed here, before the ECO's first step.
+$(ECO_EDIT)/edit.sum: $(TOP)/final.v $(TOP)/final.def $(ECO)/logic.v $(ECO)/synth.v $(TOP)/stitched.chains \
+    flow/eco_freeze.py FORCE
+	$(call input_sum,$(filter-out FORCE,$^),)
+
+$(ECO_EDIT)/edits.tcl $(ECO_EDIT)/nets.txt $(ECO_EDIT)/report.json $(ECO_CHAINS) &: $(ECO_EDIT)/edit.sum
+	$(FLOW_PYTHON) flow/tile_unchanged.py sums --tile $(TILE) --out $(ECO)/tile_before.sha256
+	$(FLOW_PYTHON) flow/eco_freeze.py --layout-netlist $(TOP)/final.v --layout-def $(TOP)/final.def \
+	    --logic $(ECO)/logic.v --synth $(ECO)/synth.v --chains $(TOP)/stitched.chains \
+	    --tcl $(ECO_EDIT)/edits.tcl --nets $(ECO_EDIT)/nets.txt --report $(ECO_EDIT)/report.json \
+	    --chains-out $(ECO_CHAINS) | tee $(ECO_EDIT)/edits.log
+
+# PLACES
+# New cells in free sites beside the logic that they join; every layout cell stays where it is.
+$(ECO)/place.sum: $(TOP)/final.odb $(ECO_EDIT)/edits.tcl $(ECO_EDIT)/nets.txt flow/eco_place.tcl \
+    flow/mlse_top_settings.tcl $(TILE_ROUTED_VIEWS) $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(ECO)/placed.odb: $(ECO)/place.sum
+	$(call timed,eco_place,$(TOP_BACKEND_VARS) IN=$(TOP)/final.odb EDITS=$(ECO_EDIT)/edits.tcl NETS=$(ECO_EDIT)/nets.txt \
+	    OUT=$@ $(PNR_RUN) flow/eco_place.tcl)
+
+# ROUTE AND REPAIR
+# The changed nets are routed, and the touched paths repaired by sizing and buffers.
+$(ECO)/route.sum: $(ECO)/placed.odb $(ECO_EDIT)/nets.txt flow/eco_route.tcl flow/mlse_top_settings.tcl \
+    $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(ECO)/routed.odb: $(ECO)/route.sum
+	$(call timed,eco_route,$(TOP_BACKEND_VARS) IN=$(ECO)/placed.odb NETS=$(ECO_EDIT)/nets.txt OUT=$@ \
+	    $(PNR_RUN) flow/eco_route.tcl)
+
+# FILL, EXTRACTION AND GDS
+# The 1.1 top's own finishing stage and stream, on the ECO's routed database. The tile's files are
+# summed again once the GDS is written, and must not have changed.
+$(ECO)/final.sum: $(ECO)/routed.odb flow/finish.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),)
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/final.sum
+	$(call timed,eco_finish,$(TOP_BACKEND_VARS) IN=$(ECO)/routed.odb OUT=$(ECO)/final.odb $(PNR_RUN) flow/finish.tcl)
+
+$(ECO)/stream.sum: $(ECO)/final.def $(TILE)/final.def $(TILE_ROUTED)/mlse_tile.lef flow/stream.py FORCE
+	$(call input_sum,$(filter-out FORCE,$^),)
+
+$(ECO)/final.gds: $(ECO)/stream.sum
+	$(call timed,eco_stream,$(STREAM) --lef $(TILE_ROUTED)/mlse_tile.lef $(addprefix --lef ,$(MEMORY_LEFS)) \
+	    $(addprefix --merge ,$(KIT_GDS) $(TILE)/final.gds) $(MEMORY_BLACK_BOXES) --top mlse_top $(ECO)/final.def $@)
+	$(FLOW_PYTHON) flow/tile_unchanged.py sums --tile $(TILE) --out $(ECO)/tile_after.sha256
+	$(FLOW_PYTHON) flow/tile_unchanged.py compare $(ECO)/tile_before.sha256 $(ECO)/tile_after.sha256 \
+	    | tee $(ECO)/tile_unchanged.txt
+
+# The ECO's figures, and the check that it wrote no tile file, seen to fail on a list with one sum
+# altered.
+$(ECO)/tile_spoiled.sha256: $(ECO)/final.gds
+	sed '\#/final\.gds$$#s/^[0-9a-f]\{8\}/00000000/' $(ECO)/tile_after.sha256 > $@
+	@if cmp -s $(ECO)/tile_after.sha256 $@; then echo "no final.gds sum to alter"; exit 1; fi
+
+$(ECO)/tile_spoiled.txt: $(ECO)/tile_spoiled.sha256 flow/tile_unchanged.py
+	@if $(FLOW_PYTHON) flow/tile_unchanged.py compare $(ECO)/tile_before.sha256 $< > $@.log 2>&1; then \
+	    cat $@.log; echo "the tile compare passed a tile GDS whose sum changed"; exit 1; fi
+	@grep -m1 FAIL $@.log | tee $@
+
+# SIZE AND PICTURE
+# The cells that the ECO added, against the 1.1 layout; the count fails on a moved or removed cell.
+$(ECO)/added.txt: $(ECO)/final.def $(TOP)/final.def flow/eco_added.py
+	$(FLOW_PYTHON) flow/eco_added.py $(TOP)/final.def $< -o $@ | tee $(ECO)/added_summary.txt
+
+# The routed ECO top with the added cells marked, whole and around the south band's logic.
+ECO_PICTURE_AREA := 100 0 260 60
+$(ECO)/final.png: $(ECO)/final.def $(ECO)/added.txt flow/eco_picture.tcl
+	IN=$< OUT=$(abspath $@) WIDTH=1200 CELLS=$(ECO)/added.txt AREA="$(ECO_PICTURE_AREA)" \
+	    BLOCK_LEFS="$(MEMORY_LEFS) $(TILE)/mlse_tile.lef" LIB_FILES= \
+	    $(OPENROAD_RUN) flow/eco_picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+# SCAN
+# The ECO's chain list is the 1.1 stitch report with the counts of the chains that took new flops
+# raised. The routed ECO netlist is shifted through every chain with it, and must fail when one
+# chain is expected a flop longer.
+SCAN_ECO_NETLISTS := $(ECO)/final_logic.v $(TILE)/stitched.v $(wildcard tb/models/fakeram*.sv)
+
+$(ECO)/final_logic.v: $(ECO)/final.v flow/logic_netlist.py
+	$(FLOW_PYTHON) flow/logic_netlist.py $< $@
+
+$(SCAN_SIM)/eco.lengths: $(ECO_CHAINS) $(TILE)/stitched.chains tests/scan/expected.py
+	$(FLOW_PYTHON) tests/scan/expected.py $< --block $(TILE)/stitched.chains -o $@
+
+$(SCAN_SIM)/broken/eco.lengths: $(ECO_CHAINS) $(TILE)/stitched.chains tests/scan/expected.py
+	$(FLOW_PYTHON) tests/scan/expected.py $< --block $(TILE)/stitched.chains --lengthen 1 -o $@
+
+$(SCAN_SIM)/eco.txt: $(SCAN_SIM)/eco.lengths $(SCAN_CELLS) $(SCAN_ECO_NETLISTS) $(SCAN_BENCH) tests/scan/scan_top_tb.sv
+	$(call scan_sim,top,$(SCAN_ECO_NETLISTS),$<) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep -q 'scan shift passed' $@.log || { tail -20 $@.log; exit 1; }
+	@grep '^chain\|passed' $@.log | tee $@
+
+$(SCAN_SIM)/broken/eco.txt: $(SCAN_SIM)/broken/eco.lengths $(SCAN_CELLS) $(SCAN_ECO_NETLISTS) $(SCAN_BENCH) tests/scan/scan_top_tb.sv
+	@if $(call scan_sim,top,$(SCAN_ECO_NETLISTS),$<) > $@.log 2>&1; then \
+	    tail -20 $@.log; echo "scan simulation passed a chain of the wrong length"; exit 1; fi
+	@grep -m1 'scan mismatches' $@.log | tee $@
+
+# SIGN-OFF OF THE ECO TOP
+# Its record rows are copies of the 1.1 top's and are never renewed, so that the record check holds
+# the ECO to release 1.1: --record is refused here.
+ECO_SIGNOFF_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
+signoff-eco: eco-backend
+	@if echo " $(SIGNOFF_FLAGS) " | grep -q -- ' --record '; then \
+	    echo "the ECO top's record rows are copies of release 1.1's and are not renewed"; fi
+	$(SIGNOFF) run signoff/mlse_top_freeze.toml -j $(FLOW_THREADS) $(ECO_SIGNOFF_FLAGS)
+
+# The project's own checks on the ECO top, in folders of their own: flat timing and loops on the
+# ECO's sign-off netlist and parasitics, layout limits, crosstalk, and the four-state reset run of
+# the patched RTL. The ECO's layouts are taken as they stand.
+ECO_SIGNOFF_RUN := $(SIGNOFF_BUILD)/mlse_top_freeze
+ECO_CHECK_VARS = CHECK_STAGE=final TOP=$(ECO) CHECKS=$(FLOW_BUILD)/checks_eco/final \
+    CROSSTALK=$(FLOW_BUILD)/checks_eco/crosstalk FOUR_STATE=$(FLOW_BUILD)/checks_eco/rtl \
+    FLAT_NETLIST_mlse_top=$(ECO_SIGNOFF_RUN)/layout/final.v \
+    FLAT_SPEF_mlse_top_SS=$(ECO_SIGNOFF_RUN)/parasitics/SS.spef FLAT_SPEF_mlse_top_FF=$(ECO_SIGNOFF_RUN)/parasitics/FF.spef \
+    FOUR_STATE_FILES="$(ECO_RTL) $(wildcard tb/models/*.sv) tests/four_state/reset_x_tb.sv"
+ECO_RTL = $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO)/design.json'))['files']))" \
+    2>/dev/null)
+ECO_AS_BUILT := $(addprefix -o ,$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.sum)
+
+eco-checks: $(ECO)/final.gds $(ECO)/rtl.f
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_AS_BUILT) own-checks
+
+eco-checks-fail: $(ECO)/final.gds $(ECO)/rtl.f $(ECO)/tile_spoiled.txt $(SCAN_SIM)/broken/eco.txt
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_AS_BUILT) own-checks-fail
+
+# TARGETS
+.PHONY: eco-tree eco-synth eco-place eco-route eco-final eco-backend eco-picture scan-sim-eco scan-sim-eco-fail \
+    signoff-eco eco-checks eco-checks-fail
+eco-tree: $(ECO)/design.json
+eco-synth: $(ECO)/synth.v
+eco-place: $(ECO)/placed.odb
+eco-route: $(ECO)/routed.odb
+eco-final: $(ECO)/final.def
+eco-backend: $(ECO)/final.gds
+eco-picture: $(ECO)/final.png
+	mkdir -p doc/pictures
+	cp $< doc/pictures/mlse_top_eco.png
+	cp $(ECO)/final_area.png doc/pictures/mlse_top_eco_south.png
+scan-sim-eco: $(SCAN_SIM)/eco.txt
+scan-sim-eco-fail: $(SCAN_SIM)/broken/eco.txt
