@@ -7,17 +7,21 @@ HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_SPOILED := $(HANDOFF)/spoiled
 HANDOFF_FAILS := $(HANDOFF_SPOILED)/ports_SS.txt $(HANDOFF_SPOILED)/mlse_top_moved_gds.txt \
     $(HANDOFF_SPOILED)/mlse_top_cut_gds.txt $(HANDOFF_SPOILED)/mlse_tile_scan.txt
-HANDOFF_BACKEND ?= tile-backend top-backend
+HANDOFF_BACKEND ?= tile-backend eco-backend
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_TOLERANCE := 10
 $(HANDOFF)/%: THREADS := $(FLOW_THREADS)
 
+# Release 1.2 hands off the ECO top (mk/eco.mk), whose chains are the ECO's own list.
+HANDOFF_TOP_LAYOUT = $(ECO)
+HANDOFF_TOP_CHAINS = $(ECO_CHAINS)
 SNAPSHOT := $(HANDOFF)/layouts
-SNAP_TOP := $(SNAPSHOT)/mlse_top
+SNAP_TOP = $(SNAPSHOT)/$(patsubst $(FLOW_BUILD)/%,%,$(HANDOFF_TOP_LAYOUT))
+SNAP_TOP_CHAINS = $(SNAPSHOT)/$(patsubst $(FLOW_BUILD)/%,%,$(HANDOFF_TOP_CHAINS))
 SNAP_TILE := $(SNAPSHOT)/mlse_tile
-HANDOFF_SOURCES := $(foreach level,$(TOP) $(TILE),$(addprefix $(level)/final.,gds def odb v spef) $(level)/stitched.chains) \
-    $(TILE_ROUTED_VIEWS)
+HANDOFF_SOURCES = $(addprefix $(HANDOFF_TOP_LAYOUT)/final.,gds def odb v spef) $(HANDOFF_TOP_CHAINS) \
+    $(addprefix $(TILE)/final.,gds def odb v spef) $(TILE)/stitched.chains $(TILE_ROUTED_VIEWS)
 TOP_VIEW_LEFS := $(MEMORY_LEFS) $(HANDOFF)/mlse_tile/mlse_tile.lef
 SCAN_LEFS := $(KIT_CELL_LEFS) $(MEMORY_LEFS)
 
@@ -96,7 +100,7 @@ $(HANDOFF)/mlse_top/mlse_top_scan_chains.csv $(HANDOFF)/mlse_top/mlse_top_scan_o
     flow/handoff_scan.py
 	$(call handoff_timed,mlse_top_scan,$(FLOW_PYTHON) flow/handoff_scan.py $< --module mlse_top \
 	    $(addprefix --lef ,$(SCAN_LEFS) $(HANDOFF)/mlse_tile/mlse_tile.lef) \
-	    --block mlse_tile=$(HANDOFF)/mlse_tile/mlse_tile_scan_chains.csv --expect $(SNAP_TOP)/stitched.chains \
+	    --block mlse_tile=$(HANDOFF)/mlse_tile/mlse_tile_scan_chains.csv --expect $(SNAP_TOP_CHAINS) \
 	    --chains $(@D)/mlse_top_scan_chains.csv --order $(@D)/mlse_top_scan_order.csv)
 
 # The top's timing views come from the flat design, the top's netlist with every tile's, each on
@@ -160,7 +164,9 @@ $(HANDOFF_CHECK)/mlse_top_fresh.gds: $(HANDOFF)/layouts.sum $(HANDOFF)/mlse_tile
 GDS_CHECK_mlse_tile :=
 GDS_CHECK_mlse_top := --block mlse_tile --copies $(words $(FLAT_PLACEMENTS))
 # $(call gds_check,LEVEL,GDS,OUT)
-gds_check = $(FLOW_PYTHON) flow/handoff_gds.py $(2) $(HANDOFF_CHECK)/$(1)_fresh.gds --def $(SNAPSHOT)/$(1)/final.def \
+SNAP_mlse_top = $(SNAP_TOP)
+SNAP_mlse_tile = $(SNAP_TILE)
+gds_check = $(FLOW_PYTHON) flow/handoff_gds.py $(2) $(HANDOFF_CHECK)/$(1)_fresh.gds --def $(SNAP_$(1))/final.def \
     --lef $(HANDOFF)/$(1)/$(1).lef --top $(1) $(GDS_CHECK_$(1)) --threads $(FLOW_THREADS) -o $(3)
 
 define gds_rule
