@@ -572,6 +572,111 @@ module mlse_tb;
     end
   end
 
+  // TILE RECORD PROTOCOL
+  // No port of the top shows a tile's acc_valid and the bench stays outside dut, so a tile of the bench's own
+  // gets the sequence that the top gives each tile and is held to the record protocol at its ports.
+  logic tile_rst = 1'b1;
+  logic tile_step = 1'b0;
+  logic tile_take = 1'b0;
+  wire [3:0] tile_dec;
+  wire tile_acc_valid;
+  wire [31:0] tile_acc_data;
+  wire [3:0] tile_scan_out;
+
+  mlse_tile u_tile (
+    .clk        (clk),
+    .rst        (tile_rst),
+    .step       (tile_step),
+    .sym_a      (14'd0),
+    .start_a    (1'b0),
+    .sym_b      (14'd0),
+    .start_b    (1'b0),
+    .cst_i      (64'd0),
+    .cst_q      (64'd0),
+    .cst_load_a (1'b0),
+    .cst_load_b (1'b0),
+    .acc_take   (tile_take),
+    .dec        (tile_dec),
+    .acc_valid  (tile_acc_valid),
+    .acc_data   (tile_acc_data),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (4'd0),
+    .scan_out   (tile_scan_out)
+  );
+
+  // Expected beats: the tile registers rst and acc_take, then drives acc_valid for the four steps after it took the pulse.
+  logic tile_reset_seen = 1'b0;
+  logic [4:0] tile_beats = '0;
+  bit tile_judged = 1'b0;
+  bit tile_taken = 1'b0;
+  bit tile_sequence_done = 1'b0;
+  int tile_records = 0;
+
+  always @(posedge clk) begin
+    tile_reset_seen <= tile_rst;
+    if (tile_reset_seen) begin
+      tile_beats <= '0;
+      tile_judged <= 1'b1;
+      tile_taken <= 1'b0;
+    end else if (tile_step) begin
+      tile_beats <= {tile_beats[3:0], tile_take};
+      if (tile_take) tile_taken <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (tile_judged) begin
+      if (!tile_taken && tile_acc_valid) begin
+        fail("tile acc_valid high after a reset, before any acc_take");
+      end else if (tile_acc_valid != |tile_beats[4:1]) begin
+        fail($sformatf("tile acc_valid %b, expected %b (beats %05b)", tile_acc_valid, |tile_beats[4:1], tile_beats));
+      end
+      if (tile_acc_valid && tile_beats[4]) tile_records++;
+    end
+  end
+
+  // Steps stall on a fixed pattern; acc_take is a one-step pulse, at most one every eight steps.
+  task automatic tile_run(input int steps, input bit take_first);
+    int done;
+    done = 0;
+    while (done < steps) begin
+      @(negedge clk);
+      tile_step = (cycle % 5) != 2;
+      tile_take = tile_step && take_first && done == 0;
+      if (tile_step) done++;
+    end
+    @(negedge clk);
+    tile_step = 1'b0;
+    tile_take = 1'b0;
+  endtask
+
+  task automatic tile_reset(input int cycles);
+    @(negedge clk);
+    tile_step = 1'b0;
+    tile_take = 1'b0;
+    tile_rst = 1'b1;
+    repeat (cycles) @(negedge clk);
+    tile_rst = 1'b0;
+  endtask
+
+  // Reset with no step, idle, steps, two records, a reset two beats into a record, then steps and a record again.
+  initial begin
+    tile_reset(4);
+    repeat (8) @(negedge clk);
+    tile_run(24, 1'b0);
+    tile_run(10, 1'b1);
+    tile_run(10, 1'b1);
+    tile_run(3, 1'b1);
+    tile_reset(3);
+    repeat (6) @(negedge clk);
+    tile_run(16, 1'b0);
+    tile_run(10, 1'b1);
+    repeat (4) @(negedge clk);
+    if (tile_records != 3) fail($sformatf("the bench's tile returned %0d records of acc_valid, 3 expected", tile_records));
+    tile_sequence_done = 1'b1;
+  end
+
   // RESETS
   task automatic core_reset(input int cycles);
     @(posedge clk);
@@ -1251,6 +1356,7 @@ module mlse_tb;
       "ambiguous": test_ambiguous();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (!tile_sequence_done) fail("the record sequence of the bench's tile did not finish");
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
