@@ -54,7 +54,8 @@ $(ECO_EDIT)/edits.tcl $(ECO_EDIT)/nets.txt $(ECO_EDIT)/report.json $(ECO_CHAINS)
 	$(FLOW_PYTHON) flow/eco_freeze.py --layout-netlist $(TOP)/final.v --layout-def $(TOP)/final.def \
 	    --logic $(ECO)/logic.v --synth $(ECO)/synth.v --chains $(TOP)/stitched.chains \
 	    --tcl $(ECO_EDIT)/edits.tcl --nets $(ECO_EDIT)/nets.txt --report $(ECO_EDIT)/report.json \
-	    --chains-out $(ECO_CHAINS) | tee $(ECO_EDIT)/edits.log
+	    --chains-out $(ECO_CHAINS) > $(ECO_EDIT)/edits.log || { cat $(ECO_EDIT)/edits.log; exit 1; }
+	@cat $(ECO_EDIT)/edits.log
 
 # PLACES
 # New cells in free sites beside the logic that they join; every layout cell stays where it is.
@@ -93,7 +94,8 @@ $(ECO)/final.gds: $(ECO)/stream.sum
 	    $(addprefix --merge ,$(KIT_GDS) $(TILE)/final.gds) $(MEMORY_BLACK_BOXES) --top mlse_top $(ECO)/final.def $@)
 	$(FLOW_PYTHON) flow/tile_unchanged.py sums --tile $(TILE) --out $(ECO)/tile_after.sha256
 	$(FLOW_PYTHON) flow/tile_unchanged.py compare $(ECO)/tile_before.sha256 $(ECO)/tile_after.sha256 \
-	    | tee $(ECO)/tile_unchanged.txt
+	    > $(ECO)/tile_unchanged.txt || { cat $(ECO)/tile_unchanged.txt; exit 1; }
+	@cat $(ECO)/tile_unchanged.txt
 
 # The ECO's figures, and the check that it wrote no tile file, seen to fail on a list with one sum
 # altered.
@@ -109,14 +111,21 @@ $(ECO)/tile_spoiled.txt: $(ECO)/tile_spoiled.sha256 flow/tile_unchanged.py
 # SIZE AND PICTURE
 # The cells that the ECO added, against the 1.1 layout; the count fails on a moved or removed cell.
 $(ECO)/added.txt: $(ECO)/final.def $(TOP)/final.def flow/eco_added.py
-	$(FLOW_PYTHON) flow/eco_added.py $(TOP)/final.def $< -o $@ | tee $(ECO)/added_summary.txt
+	$(FLOW_PYTHON) flow/eco_added.py $(TOP)/final.def $< -o $@ > $(ECO)/added_summary.txt || \
+	    { cat $(ECO)/added_summary.txt; rm -f $@; exit 1; }
+	@cat $(ECO)/added_summary.txt
 
 # The routed ECO top with the added cells marked, whole and around the south band's logic.
+# Highlights and labels are drawn only by the GUI, so the script runs in it, off screen. A picture
+# that could not be written is only a warning there, hence the test for both files.
 ECO_PICTURE_AREA := 100 0 260 60
 $(ECO)/final.png: $(ECO)/final.def $(ECO)/added.txt flow/eco_picture.tcl
+	@rm -f $@ $(ECO)/final_area.png
 	IN=$< OUT=$(abspath $@) WIDTH=1200 CELLS=$(ECO)/added.txt AREA="$(ECO_PICTURE_AREA)" \
 	    BLOCK_LEFS="$(MEMORY_LEFS) $(TILE)/mlse_tile.lef" LIB_FILES= \
-	    $(OPENROAD_RUN) flow/eco_picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	    $(OPENROAD_RUN) -gui flow/eco_picture.tcl > $@.log 2>&1 || { tail $@.log; rm -f $@; exit 1; }
+	@test -s $@ && test -s $(ECO)/final_area.png || \
+	    { tail $@.log; rm -f $@; echo "$@ or its close-up was not written"; exit 1; }
 
 # SCAN
 # The ECO's chain list is the 1.1 stitch report with the counts of the chains that took new flops
