@@ -48,13 +48,17 @@ trial: $(foreach n,1 2 3,$(TRIAL)/tile_engines$(n).v)
 	@grep -H 'cells,' $^ /dev/null $(addsuffix .log,$^) | sed 's/^.*tile_engines/ENGINES /'
 
 # SIGN-OFF COMMAND
-.PHONY: function function-eco early early-tile early-top
+.PHONY: function function-eco vectors-check-eco early early-tile early-top
 function:
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants
 
-# The ECO top's configuration, design and bench on the patched copy of the sources.
+# The ECO top's configuration, design and bench on the patched copy of the sources, and the
+# patched generator's check of every vector case, the freeze case included.
 function-eco: eco-tree
 	$(SIGNOFF) run signoff/mlse_top_freeze.toml --only lock,design,bench
+
+vectors-check-eco: eco-tree
+	$(PYTHON) $(FLOW_BUILD)/eco/tree/tests/cases/gen_cases.py --check --out tests/cases
 
 early: early-tile early-top
 
@@ -77,9 +81,14 @@ signoff: signoff-tile signoff-top signoff-eco
 # From a clean checkout: every level signed off with the release bars, which compare the main
 # figures with runs/signoff.csv, then every result that the documents quote, on the same layouts.
 # Release 1.2 is the tile with the ECO top, whose hand-off views and manifest are made.
+# The ECO top has a row open in signoff/pending, which the release bars do not admit, so its run in
+# the release is the plain one, and its verdict is SIGNOFF OPEN.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff-tile signoff-top SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
+	$(MAKE) --no-print-directory eco-checks scan-sim-eco tile-unchanged-views tile-unchanged-gds
 	$(MAKE) --no-print-directory handoff handoff-manifest HANDOFF_BACKEND=
 	$(MAKE) --no-print-directory ir-split long-nets long-nets-fail shift-chain cell-breakdown pictures-plain pictures-routed drop-maps
 	$(MAKE) --no-print-directory ndr-spacing ndr-spacing-fail crosstalk-fail clock-report cell-growth empty-area
@@ -87,7 +96,7 @@ release:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-TEST_STEPS = model-test schedule schedule-clash vectors-check unit function function-eco tile-place tile-equiv \
+TEST_STEPS = model-test schedule schedule-clash vectors-check vectors-check-eco unit function function-eco tile-place tile-equiv \
 	early-tile early-top tile-check tile-checks-fail scan-sim-tile scan-sim-top scan-sim-fail
 
 .PHONY: test

@@ -152,6 +152,33 @@ $(SCAN_SIM)/broken/eco.txt: $(SCAN_SIM)/broken/eco.lengths $(SCAN_CELLS) $(SCAN_
 	    tail -20 $@.log; echo "scan simulation passed a chain of the wrong length"; exit 1; fi
 	@grep -m1 'scan mismatches' $@.log | tee $@
 
+# EXCEPTIONS
+# Endpoints under the constraints' exceptions in func, on the 1.1 top and on the ECO top. The ECO
+# may add only the FREEZE register, which takes the written bit and address that the register
+# domain holds; the compare must fail when that endpoint is not expected.
+ECO_EXCEPTIONS := $(ECO)/exceptions
+ECO_NEW_EXCEPTED := reg_clk_to_clk u_south.u_access.freeze$$_DFFE_PP_/D
+eco_exception_list = $(TOP_BACKEND_VARS) LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_SS.lib" \
+    IN=$(1) OUT=$(2) $(PNR_RUN) flow/eco_exceptions.tcl
+
+$(ECO_EXCEPTIONS)/release-1.1.txt: $(TOP)/final.odb constraints/mlse_top.sdc flow/eco_exceptions.tcl
+	@mkdir -p $(@D)
+	$(call eco_exception_list,$<,$@) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(ECO_EXCEPTIONS)/eco.txt: $(ECO)/final.odb constraints/mlse_top.sdc flow/eco_exceptions.tcl
+	@mkdir -p $(@D)
+	$(call eco_exception_list,$<,$@) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(ECO_EXCEPTIONS)/compare.txt: $(ECO_EXCEPTIONS)/release-1.1.txt $(ECO_EXCEPTIONS)/eco.txt flow/eco_exceptions.py
+	$(FLOW_PYTHON) flow/eco_exceptions.py $(ECO_EXCEPTIONS)/release-1.1.txt $(ECO_EXCEPTIONS)/eco.txt --new '$(ECO_NEW_EXCEPTED)' > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(ECO_EXCEPTIONS)/spoiled.txt: $(ECO_EXCEPTIONS)/release-1.1.txt $(ECO_EXCEPTIONS)/eco.txt flow/eco_exceptions.py
+	@if $(FLOW_PYTHON) flow/eco_exceptions.py $(ECO_EXCEPTIONS)/release-1.1.txt $(ECO_EXCEPTIONS)/eco.txt > $@.log 2>&1; then \
+	    cat $@.log; echo "the compare passed an endpoint that nobody expected"; exit 1; fi
+	@grep -m1 FAIL $@.log | tee $@
+
 # SIGN-OFF OF THE ECO TOP
 # Its record rows are copies of the 1.1 top's and are never renewed, so that the record check holds
 # the ECO to release 1.1: --record is refused here.
@@ -174,10 +201,10 @@ ECO_RTL = $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open(
     2>/dev/null)
 ECO_AS_BUILT := $(addprefix -o ,$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.sum)
 
-eco-checks: $(ECO)/final.gds $(ECO)/rtl.f
+eco-checks: $(ECO)/final.gds $(ECO)/rtl.f $(ECO)/added.txt $(ECO_EXCEPTIONS)/compare.txt
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_AS_BUILT) own-checks
 
-eco-checks-fail: $(ECO)/final.gds $(ECO)/rtl.f $(ECO)/tile_spoiled.txt $(SCAN_SIM)/broken/eco.txt
+eco-checks-fail: $(ECO)/final.gds $(ECO)/rtl.f $(ECO)/tile_spoiled.txt $(SCAN_SIM)/broken/eco.txt $(ECO_EXCEPTIONS)/spoiled.txt
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_AS_BUILT) own-checks-fail
 
 # TARGETS
