@@ -17,10 +17,13 @@ def components(path):
             elif line.startswith("END COMPONENTS"):
                 return found
             elif inside:
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", line)
-                if match:
-                    name, master, _, x, y, orient = match.groups()
-                    found[name.replace("\\", "")] = (master, int(x), int(y), orient)
+                if not line.lstrip().startswith("- "):
+                    continue
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", line)
+                if not match:
+                    sys.exit(f"{path}: a component that is not placed or not read: {line.strip()}")
+                name, master, _, x, y, orient = match.groups()
+                found[name.replace("\\", "")] = (master, int(x), int(y), orient)
     sys.exit(f"{path}: no END COMPONENTS, the file is cut short")
 
 

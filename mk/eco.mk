@@ -115,6 +115,17 @@ $(ECO)/added.txt: $(ECO)/final.def $(TOP)/final.def flow/eco_added.py
 	    { cat $(ECO)/added_summary.txt; rm -f $@; exit 1; }
 	@cat $(ECO)/added_summary.txt
 
+# The count must fail on a layout where one cell of the 1.1 top has moved.
+$(ECO)/spoiled/moved.def: $(ECO)/final.def
+	@mkdir -p $(@D)
+	sed '0,/\(^    - u_south\.u_const_gen\.a_r[^(]*PLACED ( \)\([0-9]*\)/s//\11\2/' $< > $@
+	@if cmp -s $< $@; then echo "no cell to move in $<"; exit 1; fi
+
+$(ECO)/spoiled/added.txt: $(ECO)/spoiled/moved.def $(TOP)/final.def flow/eco_added.py
+	@if $(FLOW_PYTHON) flow/eco_added.py $(TOP)/final.def $< -o $(@D)/added_list.txt > $@.log 2>&1; then \
+	    cat $@.log; echo "the count passed a layout with a moved cell"; exit 1; fi
+	@grep -m1 'changed:' $@.log | tee $@
+
 # The routed ECO top with the added cells marked, whole and around the south band's logic.
 # Highlights and labels are drawn only by the GUI, so the script runs in it, off screen. A picture
 # that could not be written is only a warning there, hence the test for both files.
@@ -204,7 +215,8 @@ ECO_AS_BUILT := $(addprefix -o ,$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v
 eco-checks: $(ECO)/final.gds $(ECO)/rtl.f $(ECO)/added.txt $(ECO_EXCEPTIONS)/compare.txt
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_AS_BUILT) own-checks
 
-eco-checks-fail: $(ECO)/final.gds $(ECO)/rtl.f $(ECO)/tile_spoiled.txt $(SCAN_SIM)/broken/eco.txt $(ECO_EXCEPTIONS)/spoiled.txt
+eco-checks-fail: $(ECO)/final.gds $(ECO)/rtl.f $(ECO)/tile_spoiled.txt $(SCAN_SIM)/broken/eco.txt $(ECO_EXCEPTIONS)/spoiled.txt \
+    $(ECO)/spoiled/added.txt
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_AS_BUILT) own-checks-fail
 
 # TARGETS
