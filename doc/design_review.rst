@@ -189,8 +189,9 @@ Findings
 Findings from the routed layouts
 --------------------------------
 
-A reading of the routed layouts and their sign-off runs added A to C, and a
-reading of release 1.0 added D to F. Each row gives what was found, what was
+A reading of the routed layouts and their sign-off runs added A to C, a
+reading of release 1.0 added D to F, and a reading of release 1.1 added G
+and H. Each row gives what was found, what was
 done, and the run that shows it.
 
 .. list-table::
@@ -274,3 +275,85 @@ done, and the run that shows it.
        the 1,568 windows judged in all (66 of the tile's 81 over three
        draws). Each draw adds fewer new windows.
      - ``runs/signoff-top.rst``
+   * - G
+     - The worst hold under the classic crosstalk bound (+2.4 ps) and the
+       clock nets' 33.1 ps loss both sit on a scan hop from the west band
+       (``g_lane[3]``) into the south band (``step_tile[2]`` SI), and the top
+       has 1,631 scan hold buffers. The stitch orders the chains by place,
+       not by clock branch.
+     - minor
+     - **Listed.** Ordering the chains by clock branch moves the base layout,
+       which release 1.2 keeps, so it stays a known weakness with these
+       figures.
+     - ``README.rst`` (Known weaknesses), ``runs/crosstalk.rst``
+   * - H
+     - The tile's ``acc_valid`` reset-value mutant survives: it only differs
+       from the tile's reset until the first record, which no top port
+       shows.
+     - minor
+     - **Fixed, bench only.** ``doc/interface.rst`` (Tile ports) now states
+       that a reset clears ``acc_valid`` and that it stays low until the
+       record that the next ``acc_take`` asks for. The bench drives a tile of
+       its own as the top drives each tile (reset with no step, stalls, three
+       takes, a reset in mid-record) and asserts that protocol at its ports
+       in every run. A tile whose ``acc_valid`` resets to 1 fails all 12
+       runs, and the tile's mutants are now 30 of 30.
+     - ``tb/mlse_tb.sv``, ``runs/signoff-tile.rst``
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan's release 1.2 section was read against the requirements, the
+interface, the specification, the top's south-band RTL and the sign-off
+command's frozen and record checks. No fault was found in the freeze function
+itself: only a reset's copy or the solver's result loads the constant
+generator, period P-1's table writes end by step 512P + 1344 before period
+P's solve, and the written bit, taken like ``core_addr``, is stable while the
+core serves the write. Three faults lay in how the ECO is checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A target "tile GDS byte-identical to 1.1's" fails on every rebuild,
+       since the GDS writer stamps the time into the header; read against
+       the tile built in the same run it proves nothing.
+     - serious
+     - The ECO stage is shown to write no tile file: the tile's files are
+       summed before its first step and after its last, and compared. The
+       tile's text views are compared with the 1.1 hand-off manifest
+       (``eco/tile-1.1.sha256``), and its GDS with the 1.1 tile's, built from
+       the release commit, by a layout XOR of every layer.
+     - ``build/eco/tile_unchanged.txt`` (``make eco-backend``),
+       ``make tile-unchanged-views tile-unchanged-gds``, each failing on a
+       spoiled input (``make tile-unchanged-fail``,
+       ``build/eco/tile_spoiled.txt``)
+   * - E2
+     - The ECO adds flops to a top chain and one ``reg_clk`` flop. The scan
+       shift simulation and the hand-off scan trace take their lengths from
+       the 1.1 stitch report, so they would expect the chain shorter, and with
+       inverting scan flops an odd count inverts every expected bit.
+     - serious
+     - The ECO writes its own chain list, the 1.1 list with the counts of
+       the chains that took flops raised, and the ECO top's shift simulation
+       and hand-off scan trace read it. The ``reg_clk`` flop goes into chain
+       15's ``reg_clk`` tail behind its lockup latch.
+     - ``make scan-sim-eco`` (all 16 chains on the routed ECO netlist) and
+       ``make scan-sim-eco-fail`` (one chain expected a flop longer fails)
+   * - E3
+     - The ECO configuration needs a name of its own, since a run empties
+       its folder, and the record check reads only rows under that name: the
+       first run fails with no row, and ``--record`` would compare the ECO
+       with itself.
+     - serious
+     - ``signoff/mlse_top_freeze.toml``. Its rows in ``runs/signoff.csv`` are
+       copies of the 1.1 top's and are never recorded over; ``make
+       signoff-eco`` drops ``--record``.
+     - The record check of the ECO's run in ``make signoff``
+       (``runs/eco-freeze.rst``)

@@ -66,7 +66,9 @@ In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) top chain k runs from
 k div 2, then through a segment of about 449 top flops, to ``scan_out[k]``:
 3,224 or 3,225 flops. The RTL joins the tile chains to ``scan_in``, and the
 top segments are stitched in after placement. Chain 15 ends on the ``reg_clk``
-flops behind a lockup latch. A tile's four chains hold 1,388 flops each. Every scan
+flops behind a lockup latch. In release 1.2 the ECO's 50 core flops lie on
+chain 1 (3,274 flops) and its ``reg_clk`` flop in chain 15's ``reg_clk`` tail
+(3,226 flops); the ECO's chain list gives the counts. A tile's four chains hold 1,388 flops each. Every scan
 flop has an inverting output, so a chain passes its data inverted once per
 flop. In ``func`` the scan inputs are ignored and the scan outputs carry no
 defined value.
@@ -84,12 +86,19 @@ address           type content
 0x001 ``A_INIT``  RW   bits 11..0 A_r, bits 27..16 A_i of the target for
                        generations 0 to 2; reset 0 by ``reg_rst_n`` only
 0x002 ``TARGET``  RO   bits 11..0 A_r, bits 27..16 A_i of the last target that
-                       the solver computed (0 after a core reset)
-0x003 ``STATUS``  RO   bit 0 table initialization done; bits 31..16 number
-                       of targets computed since the core reset (wraps)
+                       the solver computed, held or not (0 after a core reset)
+0x003 ``STATUS``  RO   bit 0 table initialization done; bit 1 ``HELD``, the
+                       last period solved was held (release 1.2); bits 31..16
+                       number of targets computed since the core reset (wraps)
 0x004 ``R0``      RO   R0 of the last period solved (0 after a core reset)
 0x005 ``R1R``     RO   R1R of the last period solved
 0x006 ``R1I``     RO   R1I of the last period solved
+0x007 ``CONTROL`` RW   bit 0 ``FREEZE``; other bits read 0; reset 0 by
+                       ``rst_n`` (release 1.2)
+0x008 ``WRITTEN`` RO   bits 11..0 A_r, bits 27..16 A_i of the target of the
+                       last generation written into the tables, by the
+                       initialization or the solver; 0 until the
+                       initialization is done (release 1.2)
 0x400 to 0x5FF    RO   table I: word w (0 to 63), bits 32k+31..32k at
                        0x400 + 8w + k
 0x600 to 0x7FF    RO   table Q, laid out alike
@@ -98,6 +107,33 @@ address           type content
 0x900 to 0x9FF    RO   autocorrelation memory 1: S1R at 0x900 + 2w, S1I at
                        0x900 + 2w + 1
 ================= ==== ======================================================
+
+Target freeze
+~~~~~~~~~~~~~
+
+Release 1.2 lets the controller hold the adapted target, for example while the
+upstream equalizer retrains or the line is lost, and let adaptation go on
+afterwards. The solver keeps summing, dividing and updating ``R0``, ``R1R``,
+``R1I``, ``TARGET`` and the count in ``STATUS`` in every period. In the cycle in
+which it hands period P's target to the constant generator, ``FREEZE`` as it
+stands decides:
+
+- 0: generation P+3 gets the computed target, as in release 1.1;
+- 1: the constant generator keeps its present target and the solver writes it
+  into set (P+1) mod 2 of the tables, so generation P+3 has the target of
+  generation P+2, and ``HELD`` reads 1.
+
+Generations 0 to 2 always take the ``A_INIT`` copy, and a frozen period 0
+makes generation 3 keep it too. The tables are written once a period, so
+every engine of every tile has the same target in each generation.
+
+With no stall the hand-over falls in the cycle of step 512P + 1552; stalls
+bring it to an earlier step, never before the cycle after step 512P + 1443
+(``doc/plan.rst``, Target freeze). A write of ``CONTROL`` whose ``reg_ack``
+has risen by step 512P + 1443 always counts for period P. A write whose
+``reg_ack`` rises after step 512P + 1568 never does, and counts from period
+P+1 on. Between the two either outcome is allowed. Steps are numbered from the
+first step after the core reset (``doc/plan.rst``, Step).
 
 Colliding requests
 ~~~~~~~~~~~~~~~~~~
@@ -132,6 +168,25 @@ register-port reset during an access        ``reg_ack`` falls within 3 ``reg_clk
                                             is lost (``A_INIT`` is cleared)
 core and register resets together           both sides restart; ``A_INIT`` is 0 and the
                                             tables are initialized with it
+write of ``CONTROL`` inside the window of a ``FREEZE`` decides period P with the old or
+period                                      the new value, order free; either way every engine
+                                            has one target in generation P+3
+write of ``CONTROL`` during the table       ``FREEZE`` takes the new value at once; the
+initialization                              initialization still writes the ``A_INIT`` copy,
+                                            and ``FREEZE`` first decides at period 0
+write of ``CONTROL`` during the solver's    the writes already carry the target decided at
+table writes                                the hand-over; the new value decides from the
+                                            next period on
+core reset with ``FREEZE`` set              ``FREEZE`` and ``HELD`` read 0; generations 0 to
+                                            2 take the ``A_INIT`` copy and generation 3 the
+                                            target computed from period 0
+register-port reset in the middle of a      ``reg_ack`` falls within 3 ``reg_clk`` cycles; a
+write of ``CONTROL``                        write that the core has already served has set
+                                            ``FREEZE``, otherwise it is lost and ``FREEZE``
+                                            keeps its value
+``FREEZE`` in ``shift`` and capture         its flop is a scan flop and shifts with the
+                                            chain; after test mode its value is undefined
+                                            until a core reset clears it
 =========================================== =================================================
 
 Tile ports
@@ -140,7 +195,9 @@ Tile ports
 ``mlse_tile`` has ENGINES engine pairs (2). Every data input is registered
 inside the tile near its pin, and every output comes from a flop. All data
 ports are on ``clk`` and change only at steps. ``acc_take`` is a one-step
-pulse, and ``acc_valid`` is high for the four beats of a record.
+pulse, and ``acc_valid`` is high for the four beats of a record. A reset
+clears ``acc_valid``, and it stays low until the four beats of the record that
+the next ``acc_take`` asks for.
 
 ================ ===== ===== =====================================================
 port             dir   width meaning

@@ -735,3 +735,149 @@ under the classic bound). The clock bound is missed at both levels, by up to
 capturing registers part near the root of the tree and whose slack covers the
 loss. It is listed in ``signoff/pending`` with its figure
 (``runs/crosstalk.rst``).
+
+Release 1.2: target freeze
+--------------------------
+
+The line card's controller must be able to hold the adapted target while the
+upstream equalizer retrains or the line is lost, and let adaptation go on
+afterwards. Release 1.1's outline, pins and placement are fixed by the chip's
+floorplan, so the change is made as a functional ECO on the routed 1.1 top.
+The tiles are not touched. Register ``CONTROL`` and the outcome of each
+collision are in ``doc/interface.rst``.
+
+Function
+~~~~~~~~
+
+``FREEZE`` (``CONTROL`` bit 0) lives in the core domain and is cleared by a
+core reset. A write reaches it through the core-side access path: the
+register domain takes bit 0 of the write data with the address at the start of
+the core access and holds it while the request is up, and the core writes
+``FREEZE`` in the cycle that raises its acknowledge. The written bit is
+qualified by the request's synchronizer, as the address is, so the ECO adds
+no synchronizer.
+
+The solver runs as before. In the cycle in which it hands period P's target
+to the constant generator, ``FREEZE`` decides whether the generator loads it.
+While the generator keeps its target, the solver's table writes of set
+(P+1) mod 2 repeat it, so generation P+3 has the target of generation P+2.
+Three registers show the result: ``TARGET`` the target that the solver last
+computed, now from storage of its own; ``WRITTEN`` the target of the last
+generation written into the tables; and ``STATUS`` bit 1 (``HELD``) whether the
+last period solved was held.
+
+Point of decision
+~~~~~~~~~~~~~~~~~
+
+The solver starts in the cycle after step 512P + 1443, when the last record of
+period P is written (Records and statistics store). Without stalls every cycle
+is a step:
+
+- it reads the 64 records in the steps from 512P + 1445, and the record
+  writes of period P+1 at steps 512P + 1451 + 8k take nine of those cycles, so
+  the last read is granted at step 512P + 1517;
+- the read, the capture, the ready flag and the sum take four cycles more, so
+  the sums are complete in step 512P + 1522;
+- the divider takes 15 cycles for each component, and the target is handed
+  over in the cycle of step 512P + 1552.
+
+The hand-over thus comes 109 cycles after step 512P + 1443, as the bench
+measures in every period. A stall cycle holds no record write, so stalls only
+bring the hand-over to an earlier step. The write of ``FREEZE`` and the rise of
+``reg_ack`` are at most 16 ``clk`` cycles apart: two synchronizer stages, one
+``reg_clk`` edge lost to metastability and the acknowledge flop, four
+``reg_clk`` cycles of 5 ns. At most one step falls in each cycle, so a write
+whose ``reg_ack`` rises after step 512P + 1552 + 16 = 512P + 1568 wrote
+``FREEZE`` after the hand-over. A write whose ``reg_ack`` rose by step
+512P + 1443 wrote it before the solver started. The window for period P is
+therefore steps 512P + 1444 to 512P + 1568, in which either outcome is
+allowed. The figures hold for the
+specified clocks (800 MHz and 200 MHz); a slower ``reg_clk`` widens the window
+by 4 steps for each 1.25 ns added to its period.
+
+Generations 0 to 2 take the ``A_INIT`` copy whatever ``FREEZE`` is, since only
+a reset's copy and the solver's result load the generator. The table writes of
+period P-1 end by step 512P + 1344, before period P's hand-over, and those of
+period P begin after step 512P + 1784, after it, so the writes of one period
+always carry one target.
+
+Implementation as an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/``, the constraints and the flow stay as in release 1.1, and make still
+rebuilds the 1.1 databases from them. The RTL change is the patch
+``eco/freeze_1_rtl.patch`` and the bench and model change
+``eco/freeze_2_bench.patch``; ``flow/eco_tree.py`` applies both to a copy of the
+sources in ``build/eco/tree``. The ECO itself is a set of stages on the
+routed 1.1 top (``mk/eco.mk``), each with a database of its own and redone
+only when its inputs' content changes:
+
+#. The patched RTL is synthesized as the 1.1 top was. Its netlist is what
+   equivalence and the RTL check of the ECO's sign-off prove the edited
+   layout against, and it names the new registers.
+#. The logic that the ECO adds is written once more against the 1.1
+   layout's registers (``flow/eco_freeze_logic.sv``): its inputs are the
+   outputs of the layout's scan flops, the input buffers of the register
+   port and the present D nets of the registers whose function changes,
+   and its outputs drive those D pins. It holds the 51 new registers, the
+   hand-over's decode, a copy of the divider's rounding for the computed
+   ``A_i``, the gate on the constant generator's load and the new read
+   data. Nothing that the 1.1 logic computes is removed, so no cell dies.
+   It is synthesized alone with the 1.1 top's libraries and barred cells.
+#. ``flow/eco_freeze.py`` joins it to the layout's netlist and writes the
+   edit script: new cells and nets, the D pins of the 24 target registers of
+   the constant generator and of 24 bits of the port's read data moved to
+   the new logic, new flops as scan flops (``SDFHx1``) under the names of the
+   patched RTL's netlist. Each new cell gets a first place at the mean of the
+   cells that it shares a net with. A new flop takes the clock leaf and the
+   scan enable of the nearest layout flop of its clock whose leaf has room
+   (no leaf above the most sinks that one already has). The 50 core flops go
+   into the top chain with the clk flop nearest to them, as one run ordered
+   by place, and the ``reg_clk`` flop into chain 15's ``reg_clk`` tail behind
+   its lockup latch. The script writes the ECO's chain list, the 1.1 stitch
+   report with those chains' counts raised.
+#. ``flow/eco_place.tcl`` locks every cell of the layout, applies the edits
+   and legalizes the new cells into free sites; the wires of every net whose
+   pins changed are removed and the nets routed globally again.
+#. ``flow/eco_route.tcl`` routes those nets in detail, extracts, and repairs
+   the touched paths on the extracted wires: only new nets and nets whose
+   pins changed may be buffered, and only new cells and the drivers of those
+   nets sized. Rounds of repair, placement of the new cells, routing and
+   extraction go on until setup and hold are met.
+#. The 1.1 top's own finishing stage fills, extracts and writes the views,
+   and its stream merges the 1.1 tile's GDS.
+
+The ECO's sign-off configuration, ``signoff/mlse_top_freeze.toml``, has a
+name of its own, includes the same locked limits and keeps in ``[frozen]``
+the 1.1 top's ports, pins, pin order, outline, placement and clock tree, with
+the new flops as the tree's only new sinks. The logic, the netlist and the
+base layers change by the ECO's nature, as the configuration says for each.
+Its record rows in ``runs/signoff.csv`` are copies of the 1.1 top's and are
+never recorded over, so the record check holds the ECO to release 1.1 within
+the command's tolerance.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's size was estimated from its logic before the first run: 369 cells,
+51 of them registers, and the nets of their pins, 583 of which the layout
+already has. Repair and the router's neighbours come on top of that.
+``runs/eco-freeze.rst`` gives how each was measured.
+
+================================ ========================== ==========================
+target                           limit                      release 1.2
+================================ ========================== ==========================
+cells added                      at most 400                378 (369 and 9 repair
+                                                            buffers)
+cells removed, cells moved       0                          0, 0
+nets rerouted                    at most 1,000              739
+1.1 figures                      within the record's        all but the count of
+                                 tolerance                  endpoints under
+                                                            exceptions (300 against
+                                                            298), listed
+tile files across the ECO stage  unchanged                  63 of 63 unchanged
+tile text views                  equal to the 1.1 hand-off  12 of 12 equal
+                                 manifest
+tile GDS                         no XOR difference from     none on 32 layers
+                                 1.1's
+================================ ========================== ==========================
