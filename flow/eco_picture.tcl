@@ -7,11 +7,15 @@ set centres {}
 set cells [open $::env(CELLS) r]
 foreach line [split [string trim [read $cells]] "\n"] {
     set name [lindex [split $line "\t"] 0]
+    # The layout keeps a register's brackets escaped, as its DEF writes them.
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL"} {
         error "no cell $name in the layout"
     }
-    gui::highlight_inst $name 3
+    gui::highlight_inst [$inst getName] 3
     set box [$inst getBBox]
     lappend centres [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
