@@ -276,3 +276,28 @@ noted. A dash is a figure the stage does not give.
      - \-
      - \-
      - \-
+   * - `ECO top sign-off, release 1.2 <eco-freeze.rst>`_
+     - 02d9bdc
+     - ECO top (target freeze)
+     - ``make release``, clean checkout: SIGNOFF OPEN, record's excepted
+       endpoints 300 against 298 (listed); 378 cells added, 0 moved or
+       removed, 739 nets rerouted
+     - +68.4
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 22,886 synthesized, 34,594 placed
+     - 5,276
+   * - `ECO own checks, release 1.2 <eco-freeze.rst>`_
+     - 02d9bdc
+     - ECO top with eight tiles
+     - routed, ``make eco-checks``: flat timing, loops, four-state run,
+       layout limits, crosstalk (clock nets' hold bound open as in 1.1)
+     - +76.1 (classic +11.1, top)
+     - 0
+     - +9.7 (FF); +2.4 (classic, top), +1.0 (classic, flat shift)
+     - \-
+     - \-
+     - \-
+     - \-
