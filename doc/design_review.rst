@@ -354,6 +354,46 @@ core serves the write. Three faults lay in how the ECO is checked.
      - serious
      - ``signoff/mlse_top_freeze.toml``. Its rows in ``runs/signoff.csv`` are
        copies of the 1.1 top's and are never recorded over; ``make
-       signoff-eco`` drops ``--record``.
+       signoff-eco`` drops ``--record``. Revised after release 1.2 (below).
      - The record check of the ECO's run in ``make signoff``
        (``runs/eco-freeze.rst``)
+
+E3 revised after release 1.2
+----------------------------
+
+Release 1.2 ended with the ECO top at SIGNOFF OPEN on one record row, so the
+fix of E3 could never give the release bars on the ECO top. The revision
+below replaced it in release 1.2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E3 (revised)
+     - The copied rows hold the 1.1 top's count of endpoints under
+       exceptions, which the record compares exactly. The FREEZE register is
+       by design one more endpoint under the register port's crossing
+       exceptions (298 to 300, setup and hold), so the ECO top can only
+       reach SIGNOFF OPEN and the release bars never apply to it. The record
+       holds one design's figures from run to run and keeps its exceptions
+       from growing unseen. It is not the place to compare two designs.
+     - serious
+     - The comparison with release 1.1 is the ECO's own check
+       (``flow/eco_compare.py``). It reads the ECO top's sign-off figures
+       against the 1.1 top's recorded rows, each within the record's
+       tolerance or named as a designed difference with its change and cause
+       (``eco/freeze_differences.csv``), and fails on any other difference.
+       Once it passed, the ECO top's rows were recorded from its own run. The
+       tile's and the 1.1 top's rows are never recorded over. ``make
+       signoff-eco`` passes ``--record`` and ``--release`` on like the other
+       levels.
+     - ``make eco-checks`` (the compare, and the 1.1 rows against release
+       1.1's file), ``make eco-checks-fail`` (a difference that is not named,
+       a missing figure, a report cut in half and a changed 1.1 row each
+       fail), and SIGNOFF PASS with the release bars on the ECO top in
+       ``make release`` (``runs/eco-freeze.rst``)

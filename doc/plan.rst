@@ -852,9 +852,18 @@ name of its own, includes the same locked limits and keeps in ``[frozen]``
 the 1.1 top's ports, pins, pin order, outline, placement and clock tree, with
 the new flops as the tree's only new sinks. The logic, the netlist and the
 base layers change by the ECO's nature, as the configuration says for each.
-Its record rows in ``runs/signoff.csv`` are copies of the 1.1 top's and are
-never recorded over, so the record check holds the ECO to release 1.1 within
-the command's tolerance.
+Its record rows in ``runs/signoff.csv`` are its own. The record holds one
+design's figures from run to run and keeps its exceptions from growing
+unseen, so it cannot compare two designs: with the 1.1 top's rows copied, the
+FREEZE register's new endpoint under the crossing exceptions left the ECO top
+open for good. The comparison with release 1.1 is the ECO's own check
+(``flow/eco_compare.py`` in ``make eco-checks``). It reads every main figure
+of the ECO top's sign-off report against the 1.1 top's recorded rows, and
+each must lie within the record's tolerance or be named in
+``eco/freeze_differences.csv`` with its change and cause, and then match that
+change. The ECO top's rows were recorded from its own run once this compare
+passed (release 1.2.1). The tile's and the 1.1 top's rows are never recorded
+over, and ``make eco-checks`` compares them with release 1.1's file.
 
 ECO targets
 ~~~~~~~~~~~
@@ -871,10 +880,9 @@ cells added                      at most 400                378 (369 and 9 repai
                                                             buffers)
 cells removed, cells moved       0                          0, 0
 nets rerouted                    at most 1,000              739
-1.1 figures                      within the record's        all but the count of
-                                 tolerance                  endpoints under
-                                                            exceptions (300 against
-                                                            298), listed
+1.1 figures                      within the record's        10 within, 5 designed
+                                 tolerance, or a designed   differences as named
+                                 difference as named
 tile files across the ECO stage  unchanged                  63 of 63 unchanged
 tile text views                  equal to the 1.1 hand-off  12 of 12 equal
                                  manifest

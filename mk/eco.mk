@@ -191,13 +191,70 @@ $(ECO_EXCEPTIONS)/spoiled.txt: $(ECO_EXCEPTIONS)/release-1.1.txt $(ECO_EXCEPTION
 	@grep -m1 FAIL $@.log | tee $@
 
 # SIGN-OFF OF THE ECO TOP
-# Its record rows are copies of the 1.1 top's and are never renewed, so that the record check holds
-# the ECO to release 1.1: --record is refused here.
-ECO_SIGNOFF_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
+# The record holds the ECO top's own figures from run to run, as it holds every design's.
 signoff-eco: eco-backend
-	@if echo " $(SIGNOFF_FLAGS) " | grep -q -- ' --record '; then \
-	    echo "the ECO top's record rows are copies of release 1.1's and are not renewed"; fi
-	$(SIGNOFF) run signoff/mlse_top_freeze.toml -j $(FLOW_THREADS) $(ECO_SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/mlse_top_freeze.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
+
+# AGAINST RELEASE 1.1
+# Every main figure of the ECO top's sign-off report against the 1.1 top's recorded rows: within
+# the record's tolerance, or a designed difference named with its change and cause in
+# eco/freeze_differences.csv. The 2% is the record's tolerance (a slack: of the period).
+ECO_COMPARE := $(ECO)/compare
+ECO_REPORT := $(SIGNOFF_BUILD)/mlse_top_freeze/report.json
+ECO_COMPARE_PERCENT := 2
+eco_compare = $(FLOW_PYTHON) flow/eco_compare.py --report $(1) --design mlse_top_freeze --record runs/signoff.csv \
+    --reference mlse_top --differences eco/freeze_differences.csv --percent $(ECO_COMPARE_PERCENT)
+
+$(ECO_COMPARE)/compare.txt: $(ECO_REPORT) runs/signoff.csv eco/freeze_differences.csv flow/eco_compare.py
+	@mkdir -p $(@D)
+	$(call eco_compare,$<) --table $(ECO_COMPARE)/compare.rst > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# Each spoiled report must fail with its own reason: a difference that is not named (power 5% up),
+# a missing figure (no timed endpoints) and a report cut in half.
+ECO_COMPARE_SPOILS := unnamed:'not named' missing:'missing from the report' broken:'unreadable report'
+$(ECO_COMPARE)/spoiled.txt: $(ECO_REPORT) runs/signoff.csv eco/freeze_differences.csv flow/eco_compare.py
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@for spoil in $(ECO_COMPARE_SPOILS); do \
+	    kind=$${spoil%%:*}; reason=$${spoil#*:}; \
+	    $(FLOW_PYTHON) flow/eco_compare.py --report $< --spoil $$kind --spoiled $(ECO_COMPARE)/$$kind.json || exit 1; \
+	    if $(call eco_compare,$(ECO_COMPARE)/$$kind.json) > $(ECO_COMPARE)/$$kind.log 2>&1; then \
+	        cat $(ECO_COMPARE)/$$kind.log; echo "the compare passed the $$kind report"; exit 1; fi; \
+	    grep -m1 "FAIL:.*$$reason" $(ECO_COMPARE)/$$kind.log >> $@.new || { cat $(ECO_COMPARE)/$$kind.log; \
+	        echo "the $$kind report failed for another reason"; exit 1; }; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+# RECORD OF RELEASE 1.1
+# The tile's and the 1.1 top's rows stay exactly as release 1.1 (f8e7899) recorded them.
+RECORD_RELEASE := f8e7899
+RECORD_KEPT := mlse_tile mlse_top
+record_rows = grep -E '^($(subst $(space),|,$(RECORD_KEPT))),' $(1)
+space := $(subst ,, )
+
+$(ECO_COMPARE)/record-1.1.csv: FORCE
+	@mkdir -p $(@D)
+	git show $(RECORD_RELEASE):runs/signoff.csv > $@
+
+$(ECO_COMPARE)/record.txt: $(ECO_COMPARE)/record-1.1.csv runs/signoff.csv
+	@$(call record_rows,$<) > $(ECO_COMPARE)/kept-1.1.csv
+	@$(call record_rows,runs/signoff.csv) > $(ECO_COMPARE)/kept.csv
+	@test -s $(ECO_COMPARE)/kept-1.1.csv || { echo "no rows of $(RECORD_KEPT) at $(RECORD_RELEASE)"; exit 1; }
+	@diff $(ECO_COMPARE)/kept-1.1.csv $(ECO_COMPARE)/kept.csv || { echo "rows of $(RECORD_KEPT) differ from $(RECORD_RELEASE)'s"; exit 1; }
+	@echo "$$(wc -l < $(ECO_COMPARE)/kept.csv) rows of $(RECORD_KEPT) equal those of $(RECORD_RELEASE)" | tee $@
+
+# One 1.1 top row changed in its last digit must fail.
+$(ECO_COMPARE)/record-spoiled.txt: $(ECO_COMPARE)/record-1.1.csv runs/signoff.csv
+	@sed -E '0,/^mlse_top,setup_slack_ns,/s/^(mlse_top,setup_slack_ns,.*)[0-9]$$/\19/' runs/signoff.csv > $(ECO_COMPARE)/spoiled.csv
+	@! cmp -s runs/signoff.csv $(ECO_COMPARE)/spoiled.csv || { echo "the record was not spoiled"; exit 1; }
+	@$(call record_rows,$<) > $(ECO_COMPARE)/kept-1.1.csv
+	@$(call record_rows,$(ECO_COMPARE)/spoiled.csv) > $(ECO_COMPARE)/kept-spoiled.csv
+	@if diff $(ECO_COMPARE)/kept-1.1.csv $(ECO_COMPARE)/kept-spoiled.csv > /dev/null; then \
+	    echo "the compare passed a changed row"; exit 1; fi
+	@echo "a changed mlse_top,setup_slack_ns row fails the compare" | tee $@
 
 # The project's own checks on the ECO top, in folders of their own: flat timing and loops on the
 # ECO's sign-off netlist and parasitics, layout limits, crosstalk, and the four-state reset run of
@@ -212,11 +269,12 @@ ECO_RTL = $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open(
     2>/dev/null)
 ECO_AS_BUILT := $(addprefix -o ,$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/final.sum)
 
-eco-checks: $(ECO)/final.gds $(ECO)/rtl.f $(ECO)/added.txt $(ECO_EXCEPTIONS)/compare.txt
+eco-checks: $(ECO)/final.gds $(ECO)/rtl.f $(ECO)/added.txt $(ECO_EXCEPTIONS)/compare.txt $(ECO_COMPARE)/compare.txt \
+    $(ECO_COMPARE)/record.txt
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_AS_BUILT) own-checks
 
 eco-checks-fail: $(ECO)/final.gds $(ECO)/rtl.f $(ECO)/tile_spoiled.txt $(SCAN_SIM)/broken/eco.txt $(ECO_EXCEPTIONS)/spoiled.txt \
-    $(ECO)/spoiled/added.txt
+    $(ECO)/spoiled/added.txt $(ECO_COMPARE)/spoiled.txt $(ECO_COMPARE)/record-spoiled.txt
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_AS_BUILT) own-checks-fail
 
 # TARGETS
