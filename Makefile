@@ -17,6 +17,7 @@ include mk/shiftchain.mk
 include mk/drc.mk
 include mk/eco.mk
 include mk/tile_unchanged.mk
+include mk/eco_release.mk
 
 .DEFAULT_GOAL := test
 
@@ -70,8 +71,9 @@ early-top: $(TOP)/stitched.def $(TILE_VIEWS)
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the ECO top included, the sign-off command on each, then
-# the project's own checks on the routed layouts of the 1.1 top and of the ECO top, and the checks
-# that the ECO left the tile as release 1.1 had it.
+# the project's own checks on the routed layouts of the 1.1 top and of the ECO top, the ECO's
+# figures against the 1.1 top's recorded rows, and the checks that the ECO left the tile as release
+# 1.1 had it.
 .PHONY: signoff
 signoff: signoff-tile signoff-top signoff-eco
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
@@ -80,19 +82,19 @@ signoff: signoff-tile signoff-top signoff-eco
 # RELEASE
 # From a clean checkout: every level signed off with the release bars, which compare the main
 # figures with runs/signoff.csv, then every result that the documents quote, on the same layouts.
-# Release 1.2 is the tile with the ECO top, whose hand-off views and manifest are made.
-# The ECO top has a row open in signoff/pending, which the release bars do not admit, so its run in
-# the release is the plain one, and its verdict is SIGNOFF OPEN.
+# Release 1.2.1 is the tile with the ECO top, whose hand-off views and manifest are made. It signs
+# off the layout of release 1.2, which the same-layout checks compare with a build of that release.
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff-tile signoff-top SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-tile signoff-top signoff-eco SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final
 	$(MAKE) --no-print-directory eco-checks scan-sim-eco tile-unchanged-views tile-unchanged-gds
+	$(MAKE) --no-print-directory eco-same-layout eco-same-figures
 	$(MAKE) --no-print-directory handoff handoff-manifest HANDOFF_BACKEND=
+	$(MAKE) --no-print-directory eco-same-manifest
 	$(MAKE) --no-print-directory ir-split long-nets long-nets-fail shift-chain cell-breakdown pictures-plain pictures-routed drop-maps
 	$(MAKE) --no-print-directory ndr-spacing ndr-spacing-fail crosstalk-fail clock-report cell-growth empty-area
-	$(MAKE) --no-print-directory eco-checks-fail scan-sim-eco-fail tile-unchanged-fail eco-picture
+	$(MAKE) --no-print-directory eco-checks-fail scan-sim-eco-fail tile-unchanged-fail eco-same-layout-fail eco-picture
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
