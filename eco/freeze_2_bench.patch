@@ -61,7 +61,7 @@ diff -ruN a/model/mlse_model.py b/model/mlse_model.py
      _extend_targets(result, a_init, len(result.periods) + SOLVER_DELAY)
 diff -ruN a/tb/mlse_tb.sv b/tb/mlse_tb.sv
 --- a/tb/mlse_tb.sv	2026-12-24 01:40:24.664623451 +0000
-+++ b/tb/mlse_tb.sv	2026-12-24 02:34:40.118773118 +0000
++++ b/tb/mlse_tb.sv	2026-12-24 07:14:27.255156694 +0000
 @@ -10,6 +10,8 @@
    localparam logic [11:0] ADDR_R0 = 12'h004;
    localparam logic [11:0] ADDR_R1R = 12'h005;
@@ -552,7 +552,14 @@ diff -ruN a/tb/mlse_tb.sv b/tb/mlse_tb.sv
    endtask
  
    // Each word may still hold the record of the same address two periods earlier.
-@@ -1064,7 +1399,7 @@
+@@ -1059,12 +1394,13 @@
+     expect_final_solver(case_inputs);
+   endtask
+ 
+-  // Core reset in every reg_clk cycle of a table read, then once in mid-traffic.
++  // Core reset in every reg_clk cycle of a table read, then once in mid-traffic, and at the end in every clk
++  // cycle of a record read.
+   task automatic test_core_reset();
      int length;
      int reset_word;
      logic [31:0] data;
@@ -561,7 +568,7 @@ diff -ruN a/tb/mlse_tb.sv b/tb/mlse_tb.sv
      prepare_case("short", '0);
      reg_expect(ADDR_TABLE_Q + 12'(8 * 5 + 7), table_part(case_a_init, 1'b1, 7), "table Q word 5 part 7");
      length = reg_cycles_last;
-@@ -1094,13 +1429,37 @@
+@@ -1094,13 +1430,120 @@
      if (data != table_part(case_a_init, 1'b1, 0)) fail($sformatf("table Q word 63 part 0 right after a core reset: read %08h", data));
      wait_outputs(case_inputs);
      expect_quiet(300);
@@ -589,6 +596,89 @@ diff -ruN a/tb/mlse_tb.sv b/tb/mlse_tb.sv
 +
 +    // The last period's table writes fall after the last step.
 +    reg_expect(ADDR_WRITTEN, target_words[targets_after(3000) - 2][31:0], "WRITTEN of the last period whose tables were written");
++    test_record_reset(3000);
++  endtask
++
++  function automatic logic [11:0] record_address(input int block, input int index);
++    int address;
++    address = 64 * ((block / 64) % 2) + block % 64;
++    return (index < 2 ? ADDR_RECORDS_0 : ADDR_RECORDS_1) + 12'(2 * address + index % 2);
++  endfunction
++
++  function automatic logic [31:0] record_part(input int block, input int index);
++    case (index)
++      0: return record_s0i[block];
++      1: return record_s0q[block];
++      2: return record_s1r[block];
++      default: return record_s1i[block];
++    endcase
++  endfunction
++
++  // Core reset in every clk cycle of a record read, each followed at once by a read of another record.
++  // The memories keep their records through a core reset and no step runs, so both reads return the
++  // case's records whether the first was answered before the reset or served again after it.
++  task automatic test_record_reset(input int steps_done);
++    int blocks [2];
++    int found;
++    int length;
++    int allowed;
++    int delayed;
++    int slowest_cut;
++    int slowest_next;
++    in_limit = 0;
++    activity = "core resets during record reads";
++
++    // Two settled records that differ in every word
++    found = 0;
++    for (int attempt = 0; attempt < 256 && found < 2; attempt++) begin
++      int block;
++      bit differs;
++      block = random_range(3, 0, record_count - 1);
++      differs = 1'b1;
++      if (found == 1) for (int index = 0; index < 4; index++) differs &= record_part(block, index) != record_part(blocks[0], index);
++      if (differs && record_write_step(block) + 128 < steps_done && record_write_step(block + 128) > steps_done + 128) begin
++        blocks[found] = block;
++        found++;
++      end
++    end
++    if (found < 2) begin
++      fail($sformatf("no two settled records that differ after %0d steps", steps_done));
++      return;
++    end
++
++    reg_expect(record_address(blocks[0], 0), record_part(blocks[0], 0), $sformatf("S0I of sub-block %0d before the core resets", blocks[0]));
++    length = reg_cycles_last;
++
++    // The reset, its four flops to the south band and the access guard hold a read back by at most
++    // 28 clk cycles, 7 reg_clk cycles; one more covers where the crossings fall.
++    allowed = length + (RESET_CYCLES + 4 + 16) / 4 + 1;
++    delayed = 0;
++    slowest_cut = 0;
++    slowest_next = 0;
++    for (int offset = 0; offset <= 4 * length; offset++) begin
++      int index;
++      index = offset % 4;
++      fork
++        reg_expect(record_address(blocks[0], index), record_part(blocks[0], index),
++                   $sformatf("record word %0d of sub-block %0d with a core reset %0d clk cycles into the read", index, blocks[0], offset));
++        begin
++          @(negedge reg_clk);
++          repeat (offset) @(posedge clk);
++          core_reset(RESET_CYCLES);
++        end
++      join
++      if (reg_cycles_last > length) delayed++;
++      if (reg_cycles_last > slowest_cut) slowest_cut = reg_cycles_last;
++      if (reg_cycles_last > allowed) fail($sformatf("record read with a core reset %0d clk cycles into it took %0d reg_clk cycles", offset, reg_cycles_last));
++      reg_expect(record_address(blocks[1], index), record_part(blocks[1], index),
++                 $sformatf("record word %0d of sub-block %0d right after a core reset %0d clk cycles into a read", index, blocks[1], offset));
++      if (reg_cycles_last > slowest_next) slowest_next = reg_cycles_last;
++      if (reg_cycles_last > allowed) fail($sformatf("record read right after a core reset took %0d reg_clk cycles", reg_cycles_last));
++    end
++    $display("record reads under a core reset in %0d clk cycles: %0d served again, %0d and %0d reg_clk cycles at most (%0d alone, %0d allowed)",
++             4 * length + 1, delayed, slowest_cut, slowest_next, length, allowed);
++    if (delayed == 0) fail("no record read was served again after a core reset");
++    wait_sym_ready();
    endtask
  
    // Register-port reset in every reg_clk cycle of an access, while traffic runs.
@@ -600,7 +690,7 @@ diff -ruN a/tb/mlse_tb.sv b/tb/mlse_tb.sv
      prepare_case("short", '0);
      reg_expect(ADDR_STATUS, 32'h0000_0001, "STATUS before traffic");
      length = reg_cycles_last;
-@@ -1133,6 +1492,64 @@
+@@ -1133,6 +1576,64 @@
      wait_outputs(case_inputs);
      expect_quiet(300);
      expect_final_solver(case_inputs);
@@ -665,7 +755,7 @@ diff -ruN a/tb/mlse_tb.sv b/tb/mlse_tb.sv
    endtask
  
    // Random traffic and register activity, then both resets at their minimum lengths.
-@@ -1207,7 +1624,9 @@
+@@ -1207,7 +1708,9 @@
      expect_status(0);
      reg_expect(ADDR_TARGET, '0, "TARGET after reset");
      reg_expect(ADDR_R0, '0, "R0 after reset");
@@ -676,7 +766,7 @@ diff -ruN a/tb/mlse_tb.sv b/tb/mlse_tb.sv
      reg_expect(12'h3FF, '0, "unlisted address 3FF");
      reg_expect(12'hA00, '0, "unlisted address A00");
      reg_expect(12'hFFF, '0, "unlisted address FFF");
-@@ -1228,6 +1647,27 @@
+@@ -1228,6 +1731,27 @@
      expect_table_word(1'b0, 42, case_a_init);
      expect_status(0);
  
