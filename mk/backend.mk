@@ -120,14 +120,16 @@ top-backend: top-gds
 # SIGN-OFF
 # A whole run takes many minutes and much memory: run one at a time, the tile first, since the top's
 # run judges the tile's.
-# SIGNOFF_FLAGS adds options to both runs: --release for a release, or --record to renew
-# runs/signoff.csv (not both in one run).
+# SIGNOFF_FLAGS adds options to every run: --release for a release, or --record to renew
+# runs/signoff.csv (not both in one run). The sign-off's figures do not depend on its thread count,
+# which the flow's does, so it has a count of its own.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 8
 signoff-tile: tile-backend
-	$(SIGNOFF) run signoff/mlse_tile.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-backend
-	$(SIGNOFF) run signoff/mlse_top.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # PICTURES OF THE ROUTED LEVELS
 $(TILE)/final.png: $(TILE)/final.def flow/picture.tcl

@@ -193,7 +193,7 @@ $(ECO_EXCEPTIONS)/spoiled.txt: $(ECO_EXCEPTIONS)/release-1.1.txt $(ECO_EXCEPTION
 # SIGN-OFF OF THE ECO TOP
 # The record holds the ECO top's own figures from run to run, as it holds every design's.
 signoff-eco: eco-backend
-	$(SIGNOFF) run signoff/mlse_top_freeze.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/mlse_top_freeze.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # AGAINST RELEASE 1.1
 # Every main figure of the ECO top's sign-off report against the 1.1 top's recorded rows: within

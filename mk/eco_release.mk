@@ -1,7 +1,8 @@
 # SAME LAYOUT AS RELEASE 1.2
 # Release 1.2.1 signs off the layout of release 1.2 again. The ECO top is compared with a build of
-# the 1.2 commit: its DEF as text with comment lines left out, and its GDS by layout XOR, since the
-# GDS carries its write time. ECO_RELEASE_BUILD may name the eco folder of an existing 1.2 build.
+# the 1.2 commit, which makes the tile's GDS that the ECO's stream merges and then the ECO top: its
+# DEF as text with comment lines left out, and its GDS by layout XOR, since the GDS carries its
+# write time. ECO_RELEASE_BUILD may name the eco folder of an existing 1.2 build.
 ECO_RELEASE_COMMIT := 02d9bdc
 ECO_RELEASE := $(FLOW_BUILD)/release-1.2
 ECO_RELEASE_BUILD ?= $(ECO_RELEASE)/build/eco
@@ -15,7 +16,7 @@ $(ECO_RELEASE)/src/Makefile:
 
 $(ECO_RELEASE)/build/eco/final.gds: $(ECO_RELEASE)/src/Makefile
 	@start=$$(date +%s); \
-	$(MAKE) -C $(ECO_RELEASE)/src --no-print-directory FLOW_BUILD=$(abspath $(ECO_RELEASE)/build) eco-backend \
+	$(MAKE) -C $(ECO_RELEASE)/src --no-print-directory FLOW_BUILD=$(abspath $(ECO_RELEASE)/build) tile-gds eco-backend \
 	    > $(ECO_RELEASE)/eco-backend.log 2>&1 || { tail -30 $(ECO_RELEASE)/eco-backend.log; exit 1; }; \
 	echo "release 1.2 ECO top built in $$(( $$(date +%s) - start )) s" | tee $(ECO_RELEASE)/time.txt
 
