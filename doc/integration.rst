@@ -9,15 +9,15 @@ on its own 200 MHz clock, the clocks, resets and test pins sit on the south
 edge. The function is in ``doc/plan.rst`` and the ports and registers in
 ``doc/interface.rst``.
 
-The block is release 1.2: the release 1.1 tile under the 1.1 top with the
-target freeze added by a functional ECO (``doc/plan.rst``, Release 1.2). The
+The block is release 1.2.1: the release 1.1 tile under the 1.1 top with the
+target freeze added by a functional ECO (``doc/plan.rst``, Release 1.2). Its
+layout is release 1.2's, signed off with the release bars at every level. The
 outline, pins, pin order, placement and clock tree of release 1.1 stay, and
-so do the tile's views (``runs/eco-freeze.rst``). The ECO top gives SIGNOFF
-OPEN with one listed row, the exact count of endpoints under exceptions, which
-the new register raises by one (``signoff/pending``). Release 1.1's figures
+so do the tile's views (``runs/eco-freeze.rst``). Release 1.1's figures
 come from its ``make release`` at commit f8e7899 (``runs/signoff-tile.rst``,
 ``runs/signoff-top.rst``), and the figures below are that run's unless they
-name another; ``runs/eco-freeze.rst`` gives release 1.2's beside them. The hand-off views that these notes
+name another; the release 1.2.1 run at 3add435 gave the same. ``runs/eco-freeze.rst``
+gives the ECO top's beside them. The hand-off views that these notes
 describe are built by ``make handoff`` and listed in
 ``runs/handoff-manifest.rst``.
 
@@ -518,10 +518,10 @@ Known weaknesses
 - The equivalence and RTL checks compare func only. In the tile, 79 of
   16,693 compare points of the RTL check rest on 20,000 random cycles instead
   of a proof.
-- The ECO top's record holds the count of endpoints under exceptions exactly,
-  and the FREEZE register adds one, so its sign-off is OPEN on that row and
-  was run without the release bars. The ECO's logic was placed where the
-  south band had room, up to 23 um from its first place.
+- The ECO's logic was placed where the south band had room, up to 23 um from
+  its first place. One mutant of its control logic, the statistics port's
+  capture strobe without its reset, survives as equivalent at every port
+  under the block's reset (``README.rst``, Known weaknesses).
 - ``dec_ready`` is unregistered inside the block, so its 560 ps budget is
   the tightest input budget on ``clk``.
 - The register port's input hold at FF is +12.9 ps, the block's smallest port

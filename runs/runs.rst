@@ -301,3 +301,77 @@ noted. A dash is a figure the stage does not give.
      - \-
      - \-
      - \-
+   * - `ECO top record run, release 1.2.1 <eco-freeze.rst>`_
+     - 5b0bfdd
+     - ECO top (target freeze)
+     - ``signoff run ... --record`` on release 1.2's layout after the
+       compare with release 1.1 passed: SIGNOFF PASS, 30 passed; the ECO
+       top's own 15 record rows
+     - +68.4
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 22,886 synthesized, 34,594 placed
+     - 5,276
+   * - `tile sign-off, release 1.2.1 <eco-freeze.rst>`_
+     - 3add435
+     - tile
+     - ``make release``, clean checkout: SIGNOFF PASS with the release
+       bars; every figure equal to release 1.2's
+     - +111.6
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 26,021 synthesized, 27,974 placed
+     - 4,494
+   * - `top sign-off, release 1.2.1 <eco-freeze.rst>`_
+     - 3add435
+     - 1.1 top
+     - ``make release``, clean checkout: SIGNOFF PASS with the release
+       bars; every figure equal to release 1.2's
+     - +68.4
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 22,637 synthesized, 34,216 placed
+     - 5,227
+   * - `ECO top sign-off, release 1.2.1 <eco-freeze.rst>`_
+     - 3add435
+     - ECO top (target freeze)
+     - ``make release``, clean checkout: SIGNOFF PASS with the release bars,
+       record 17 of 17 on its own rows; DEF and GDS equal to a build of
+       02d9bdc, every figure equal to release 1.2's
+     - +68.4
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 22,886 synthesized, 34,594 placed
+     - 5,276
+   * - `ECO own checks, release 1.2.1 <eco-freeze.rst>`_
+     - 3add435
+     - ECO top with eight tiles
+     - routed, ``make eco-checks``: against release 1.1 15 figures, 10 within
+       tolerance, 5 designed; hand-off sums equal 1.2's but the two GDS
+     - +76.1 (classic +11.1, top)
+     - 0
+     - +9.7 (FF); +2.4 (classic, top), +1.0 (classic, flat shift)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `ECO top DRC draws, release 1.2.1 <eco-freeze.rst>`_
+     - 3add435
+     - ECO top
+     - ``--only drc --seed 2, 3, 4``: each PASS; 719 of 1,568 windows judged
+       with the release run's draw
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
