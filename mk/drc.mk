@@ -5,10 +5,8 @@
 DRC_WINDOWS := $(FLOW_BUILD)/checks/drc_windows
 DRC_DRAWS_mlse_tile ?= release=$(SIGNOFF_BUILD)/mlse_tile/drc
 DRC_DRAWS_mlse_top ?= release=$(SIGNOFF_BUILD)/mlse_top/drc
-DRC_DRAWS_mlse_top_freeze ?= release=$(SIGNOFF_BUILD)/mlse_top_freeze/drc
 DRC_GRID_mlse_tile := --columns 9 --rows 9
 DRC_GRID_mlse_top := --columns 56 --rows 28
-DRC_GRID_mlse_top_freeze := $(DRC_GRID_mlse_top)
 
 $(DRC_WINDOWS)/%.txt: flow/drc_windows.py FORCE
 	@mkdir -p $(@D)
@@ -17,4 +15,4 @@ $(DRC_WINDOWS)/%.txt: flow/drc_windows.py FORCE
 	@cat $@
 
 .PHONY: drc-windows
-drc-windows: $(DRC_WINDOWS)/mlse_tile.txt $(DRC_WINDOWS)/mlse_top.txt $(DRC_WINDOWS)/mlse_top_freeze.txt
+drc-windows: $(DRC_WINDOWS)/mlse_tile.txt $(DRC_WINDOWS)/mlse_top.txt

@@ -7,15 +7,14 @@ HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_SPOILED := $(HANDOFF)/spoiled
 HANDOFF_FAILS := $(HANDOFF_SPOILED)/ports_SS.txt $(HANDOFF_SPOILED)/mlse_top_moved_gds.txt \
     $(HANDOFF_SPOILED)/mlse_top_cut_gds.txt $(HANDOFF_SPOILED)/mlse_tile_scan.txt
-HANDOFF_BACKEND ?= tile-backend eco-backend
+HANDOFF_BACKEND ?= tile-backend top-backend
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_TOLERANCE := 10
 $(HANDOFF)/%: THREADS := $(FLOW_THREADS)
 
-# Release 1.2 hands off the ECO top (mk/eco.mk), whose chains are the ECO's own list.
-HANDOFF_TOP_LAYOUT = $(ECO)
-HANDOFF_TOP_CHAINS = $(ECO_CHAINS)
+HANDOFF_TOP_LAYOUT = $(TOP)
+HANDOFF_TOP_CHAINS = $(TOP)/stitched.chains
 SNAPSHOT := $(HANDOFF)/layouts
 SNAP_TOP = $(SNAPSHOT)/$(patsubst $(FLOW_BUILD)/%,%,$(HANDOFF_TOP_LAYOUT))
 SNAP_TOP_CHAINS = $(SNAPSHOT)/$(patsubst $(FLOW_BUILD)/%,%,$(HANDOFF_TOP_CHAINS))

@@ -238,7 +238,8 @@ class PeriodResult:
     r0: int
     r1r: int
     r1i: int
-    target: tuple
+    target: tuple  # as computed, whether or not it was held
+    held: bool = False  # generation index + 3 kept the target of index + 2
 
 
 @dataclass
@@ -273,11 +274,23 @@ def _extend_targets(result, a_init, generations):
         g = len(result.generation_targets)
         if g < SOLVER_DELAY:
             result.generation_targets.append(tuple(a_init))
+        elif result.periods[g - SOLVER_DELAY].held:
+            result.generation_targets.append(result.generation_targets[g - 1])
         else:
             result.generation_targets.append(result.periods[g - SOLVER_DELAY].target)
 
 
-def run(words, a_init=(0, 0)):
+def detect_sub_block(samples_i, samples_q, j, target):
+    first = SUB_BLOCK * j - WARM_UP
+    lead = max(0, -first)
+    window_i = [0] * lead + samples_i[first + lead:first + WINDOW]
+    window_q = [0] * lead + samples_q[first + lead:first + WINDOW]
+    return detect_window(window_i, window_q, target)
+
+
+def run(words, a_init=(0, 0), freeze=()):
+    # freeze[P] true: FREEZE was set when period P was handed over, so generation P + 3 keeps the
+    # target of generation P + 2. Periods past the end of freeze are not held.
     if isinstance(a_init, int):
         a_init = unpack_target(a_init)
     symbols = words_to_symbols(words)
@@ -291,11 +304,7 @@ def run(words, a_init=(0, 0)):
         _extend_targets(result, a_init, generation + 1)
         target = result.generation_targets[generation]
 
-        first = SUB_BLOCK * j - WARM_UP
-        lead = max(0, -first)
-        window_i = [0] * lead + samples_i[first + lead:first + WINDOW]
-        window_q = [0] * lead + samples_q[first + lead:first + WINDOW]
-        decisions, record = detect_window(window_i, window_q, target)
+        decisions, record = detect_sub_block(samples_i, samples_q, j, target)
         result.sub_blocks.append(SubBlockRecord(j, generation, target, record, decisions))
 
         for k in range(0, SUB_BLOCK, SYMBOLS_PER_WORD):
@@ -305,7 +314,8 @@ def run(words, a_init=(0, 0)):
             period = j // SUB_BLOCKS_PER_PERIOD
             records = [b.record for b in result.sub_blocks[-SUB_BLOCKS_PER_PERIOD:]]
             r0, r1r, r1i, solved = solve(records)
-            result.periods.append(PeriodResult(period, r0, r1r, r1i, solved))
+            held = period < len(freeze) and bool(freeze[period])
+            result.periods.append(PeriodResult(period, r0, r1r, r1i, solved, held))
 
     # every generation whose target is known
     _extend_targets(result, a_init, len(result.periods) + SOLVER_DELAY)

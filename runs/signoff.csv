@@ -28,18 +28,3 @@ mlse_top,setup_slack_ns,0.06837
 mlse_top,synth_cells,22637
 mlse_top,timed_endpoints,34674
 mlse_top,wire_length_um,533001
-mlse_top_freeze,bench_cycles,3415
-mlse_top_freeze,bench_decisions_per_cycle,8
-mlse_top_freeze,cell_area_um2,5275.76
-mlse_top_freeze,core_area_um2,149820
-mlse_top_freeze,die_area_um2,153390
-mlse_top_freeze,excepted_endpoints,300
-mlse_top_freeze,exceptions,16
-mlse_top_freeze,hold_slack_ns,0.012198
-mlse_top_freeze,max_delays_ns,6.25
-mlse_top_freeze,period_ns,1.25
-mlse_top_freeze,power_mw,176.469
-mlse_top_freeze,setup_slack_ns,0.068358
-mlse_top_freeze,synth_cells,22886
-mlse_top_freeze,timed_endpoints,34878
-mlse_top_freeze,wire_length_um,537477

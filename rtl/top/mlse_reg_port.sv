@@ -15,6 +15,7 @@ module mlse_reg_port (
   output logic        core_req,
   output logic [11:0] core_addr,
   output logic        core_write,
+  output logic        core_wbit,     // bit 0 of the write data
   input  logic        core_ack,      // from the core domain
   input  logic [31:0] core_rdata,    // held by the core while its acknowledge is up
   // A_INIT copy
@@ -89,12 +90,13 @@ module mlse_reg_port (
     end
   end
 
-  // Address and write flag stay put after a reset, so that a request the core has already seen
-  // keeps a consistent address.
+  // Address, write flag and written bit stay put after a reset, so that a request the core has
+  // already seen keeps a consistent address.
   always_ff @(posedge reg_clk) begin
     if (start_core) begin
       core_addr <= reg_addr;
       core_write <= reg_write;
+      core_wbit <= reg_wdata[0];
     end
   end
 

@@ -80,6 +80,7 @@ module mlse_south (
   logic        core_req;
   logic [11:0] core_addr;
   logic        core_write;
+  logic        core_wbit;
   logic        core_ack;
   logic [31:0] core_rdata;
   logic        copy_req;
@@ -99,6 +100,7 @@ module mlse_south (
     .core_req   (core_req),
     .core_addr  (core_addr),
     .core_write (core_write),
+    .core_wbit  (core_wbit),
     .core_ack   (core_ack),
     .core_rdata (core_rdata),
     .copy_req   (copy_req),
@@ -177,6 +179,24 @@ module mlse_south (
     .solved       (solved)
   );
 
+  // TARGET FREEZE
+  // FREEZE decides in the cycle that the solver hands over its target: while it is set, the
+  // constant generator keeps its target, and the solver's table writes repeat it.
+  logic        freeze;
+  logic        held;
+  logic [11:0] computed_r;
+  logic [11:0] computed_i;
+  logic [11:0] written_r;
+  logic [11:0] written_i;
+
+  always_ff @(posedge clk) begin
+    if (target_load) begin
+      computed_r <= solve_r;
+      computed_i <= solve_i;
+      held <= freeze;
+    end
+  end
+
   // CONSTANT GENERATOR
   // Loaded from the A_INIT copy after a reset and from the solver once a period; its outputs are
   // the write data of both tables.
@@ -187,7 +207,7 @@ module mlse_south (
 
   mlse_const_gen u_const_gen (
     .clk      (clk),
-    .load     (copy_take || target_load),
+    .load     (copy_take || (target_load && !freeze)),
     .load_a_r (copy_take ? copy_value[11:0] : solve_r),
     .load_a_i (copy_take ? copy_value[23:12] : solve_i),
     .a_r      (target_r),
@@ -212,16 +232,21 @@ module mlse_south (
     .request      (core_req_sync),
     .addr         (core_addr),
     .write        (core_write),
+    .wbit         (core_wbit),
     .ack          (core_ack),
     .rdata        (core_rdata),
     .init_done    (init_done),
     .solved       (solved),
-    .target_r     (target_r),
-    .target_i     (target_i),
+    .held         (held),
+    .computed_r   (computed_r),
+    .computed_i   (computed_i),
+    .written_r    (written_r),
+    .written_i    (written_i),
     .solved_count (solved_count),
     .r0           (r0),
     .r1r          (r1r),
     .r1i          (r1i),
+    .freeze       (freeze),
     .table_req    (table_port_req),
     .table_grant  (table_port_grant),
     .table_ready  (table_port_ready),
@@ -269,6 +294,14 @@ module mlse_south (
     .word_i       (bus_i),
     .word_q       (bus_q)
   );
+
+  // Every table write carries the generator's target, so the last one written is kept for the port.
+  always_ff @(posedge clk) begin
+    if (table_we) begin
+      written_r <= target_r;
+      written_i <= target_i;
+    end
+  end
 
   mlse_sram_64x256 u_table_i (
     .clk      (clk),

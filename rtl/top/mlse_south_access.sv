@@ -5,17 +5,22 @@ module mlse_south_access (
   input  logic         request,        // synchronized
   input  logic [11:0]  addr,           // held by the register domain while the request is up
   input  logic         write,
+  input  logic         wbit,           // bit 0 of the write data, held with the address
   output logic         ack,
   output logic [31:0]  rdata,          // held while ack is up
   // core registers
   input  logic         init_done,
   input  logic         solved,
-  input  logic [11:0]  target_r,
-  input  logic [11:0]  target_i,
+  input  logic         held,
+  input  logic [11:0]  computed_r,
+  input  logic [11:0]  computed_i,
+  input  logic [11:0]  written_r,
+  input  logic [11:0]  written_i,
   input  logic [15:0]  solved_count,
   input  logic [31:0]  r0,
   input  logic [31:0]  r1r,
   input  logic [31:0]  r1i,
+  output logic         freeze,
   // tables
   output logic         table_req,
   input  logic         table_grant,
@@ -53,13 +58,15 @@ module mlse_south_access (
 
   always_comb begin
     register_value = '0;
-    if (addr[9:3] == '0) begin
-      case (addr[2:0])
-        3'd2: register_value = solved ? {4'b0000, target_i, 4'b0000, target_r} : '0;
-        3'd3: register_value = {solved_count, 15'd0, init_done};
-        3'd4: register_value = r0;
-        3'd5: register_value = r1r;
-        3'd6: register_value = r1i;
+    if (addr[9:4] == '0) begin
+      case (addr[3:0])
+        4'd2: register_value = solved ? {4'b0000, computed_i, 4'b0000, computed_r} : '0;
+        4'd3: register_value = {solved_count, 14'd0, solved && held, init_done};
+        4'd4: register_value = r0;
+        4'd5: register_value = r1r;
+        4'd6: register_value = r1i;
+        4'd7: register_value = {31'd0, freeze};
+        4'd8: register_value = init_done ? {4'b0000, written_i, 4'b0000, written_r} : '0;
         default: register_value = '0;
       endcase
     end
@@ -158,6 +165,16 @@ module mlse_south_access (
 
   assign table_req = state == TABLE_REQ;
   assign stats_req = state == STATS_REQ;
+
+  // CONTROL
+  // FREEZE is written in the cycle that acknowledges the write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      freeze <= 1'b0;
+    end else if (state == IDLE && request && guard == '0 && write && addr == 12'h007) begin
+      freeze <= wbit;
+    end
+  end
 
   // READ DATA
   // Not reset: after a core reset the register domain may still be sampling it.

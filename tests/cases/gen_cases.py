@@ -133,6 +133,110 @@ CASES = (("workload", workload), ("swap", swap), ("fullscale", fullscale),
          ("ambiguous", ambiguous), ("ties", ties))
 
 
+# TARGET FREEZE
+
+FREEZE_CORRELATIONS = (0.7, -0.6, 0.6j, -0.55j, 0.45 + 0.45j, -0.5 + 0.3j, 0.35 - 0.55j,
+                       -0.3 - 0.5j, 0.55 - 0.2j, -0.65 + 0.1j)
+
+# FREEZE at the hand-over of periods 0 to 9 in the run with exact writes.
+FREEZE_PERIODS = (1, 1, 1, 0, 1, 0, 0, 1, 0, 1)
+
+
+def freeze():
+    # Strong noise whose correlation changes every period, so that any two of the targets give
+    # different decisions in every engine pair of every lane in each generation.
+    rng = random.Random(9009)
+
+    def correlation(index):
+        return FREEZE_CORRELATIONS[(index // 4096) % len(FREEZE_CORRELATIONS)]
+
+    symbols = noisy_symbols(rng, 6144 * 8, 7.5, correlation)
+    return to_words(symbols), (300, -200), "strong noise, correlation changing every period"
+
+
+def generation_candidates(a_init, targets, generation):
+    # Generation G runs on A_INIT or on a target of periods 0 to G - 3, by the FREEZE history.
+    return [tuple(a_init)] + list(targets[:max(0, generation - mlse_model.SOLVER_DELAY + 1)])
+
+
+def pair_outputs(decisions, first_block):
+    # Decisions of each engine pair (lane, pair) over one generation. Both tables are written at
+    # one address in one cycle, so the two engines of a pair always share a target.
+    pairs = {}
+    for offset, block in enumerate(decisions):
+        j = first_block + offset
+        pairs.setdefault(((j // 8) % 8, j % 2), []).append(block)
+    return pairs
+
+
+def render_freeze():
+    name = "freeze"
+    words, a_init, description = freeze()
+    inputs = len(words)
+    outputs = schedule.output_words_after(inputs)
+    periods = schedule.periods_solved_after(inputs)
+    held = mlse_model.run(words, a_init, FREEZE_PERIODS)
+    targets = [p.target for p in held.periods[:periods]]
+    if outputs > len(held.output_words) or periods > len(held.periods) or len(FREEZE_PERIODS) > periods:
+        raise RuntimeError(f"{name}: the model decides less than the schedule delivers")
+
+    # Output words of each generation under each target it may run on
+    symbols = mlse_model.words_to_symbols(words)
+    samples_i = [symbol[0] for symbol in symbols]
+    samples_q = [symbol[1] for symbol in symbols]
+    per_generation = mlse_model.SUB_BLOCKS_PER_PERIOD * mlse_model.SUB_BLOCK // mlse_model.SYMBOLS_PER_WORD
+    alternatives = []
+    for generation in range((outputs + per_generation - 1) // per_generation):
+        first_word = generation * per_generation
+        count = min(per_generation, outputs - first_word)
+        first_block = first_word * mlse_model.SYMBOLS_PER_WORD // mlse_model.SUB_BLOCK
+        words_per_block = mlse_model.SUB_BLOCK // mlse_model.SYMBOLS_PER_WORD
+        blocks = range(first_block, first_block + (count + words_per_block - 1) // words_per_block)
+        outcomes = []
+        for target in generation_candidates(a_init, targets, generation):
+            decisions = [mlse_model.detect_sub_block(samples_i, samples_q, j, target)[0] for j in blocks]
+            packed = [mlse_model.pack_decisions(block[k:k + mlse_model.SYMBOLS_PER_WORD])
+                      for block in decisions for k in range(0, mlse_model.SUB_BLOCK, mlse_model.SYMBOLS_PER_WORD)]
+            alternatives += packed[:count]
+            outcomes.append(pair_outputs(decisions, first_block))
+        if count == per_generation:
+            for first in range(len(outcomes)):
+                for second in range(first + 1, len(outcomes)):
+                    alike = [key for key in outcomes[first] if outcomes[first][key] == outcomes[second][key]]
+                    if alike:
+                        raise RuntimeError(f"{name}: generation {generation} decides alike under two targets in lane and pair {alike[0]}")
+
+    # The held run picks its words from the alternatives.
+    picked = []
+    offset = 0
+    for generation in range((outputs + per_generation - 1) // per_generation):
+        count = min(per_generation, outputs - generation * per_generation)
+        choices = generation_candidates(a_init, targets, generation)
+        index = choices.index(held.generation_targets[generation])
+        picked += alternatives[offset + index * count:offset + (index + 1) * count]
+        offset += len(choices) * count
+    if picked != held.output_words[:outputs]:
+        raise RuntimeError(f"{name}: the held run disagrees with the words of its targets")
+
+    pattern = "".join(str(bit) for bit in FREEZE_PERIODS)
+    files = {
+        f"{name}.in.hex": [f"{mlse_model.pack_word(word):028x}" for word in words],
+        f"{name}.out.hex": [f"{word:08x}" for word in held.output_words[:outputs]],
+        f"{name}.reg.hex": [f"{mlse_model.pack_target(*target):08x}" for target in targets],
+        f"{name}.alt.hex": [f"{word:08x}" for word in alternatives],
+    }
+    files = {path: "\n".join([HEADER] + lines) + "\n" for path, lines in files.items()}
+    files["freeze.txt"] = "\n".join([
+        HEADER,
+        "// name inputs outputs a_init freeze description",
+        "// freeze: FREEZE at the hand-over of periods 0, 1, ... in out.hex",
+        "// alt.hex: for each generation G, its output words under A_INIT, then under the targets of",
+        "// periods 0 to G - 3",
+        f"{name} {inputs} {outputs} {mlse_model.pack_target(*a_init):08x} {pattern} {description}",
+    ]) + "\n"
+    return files
+
+
 # FILES
 
 def render(name, build):
@@ -169,6 +273,7 @@ def generate():
         lines.append(line)
         summary.append((line, targets))
     files["cases.txt"] = "\n".join(lines) + "\n"
+    files.update(render_freeze())
     return files, summary
 
 

@@ -203,5 +203,55 @@ class DetectorTest(unittest.TestCase):
         self.assertEqual(model.window_statistics(samples_i, samples_q), (4, 0, 10, -6))
 
 
+class FreezeTest(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        rng = random.Random(9)
+
+        def sample():
+            return max(-64, min(63, rng.choice(model.LEVELS) + round(rng.gauss(0.0, 6.0))))
+
+        words = [[(sample(), sample()) for _ in range(8)] for _ in range(2100)]
+        cls.words = words
+        cls.a_init = (200, -100)
+        cls.loaded = model.run(words, cls.a_init)
+        cls.held = model.run(words, cls.a_init, (1, 0, 1))
+
+    def test_four_periods_solved(self):
+        self.assertEqual(len(self.loaded.periods), 4)
+
+    def test_solver_ignores_freeze(self):
+        for loaded, held in zip(self.loaded.periods, self.held.periods):
+            self.assertEqual((loaded.r0, loaded.r1r, loaded.r1i, loaded.target), (held.r0, held.r1r, held.r1i, held.target))
+        self.assertEqual([p.held for p in self.held.periods], [True, False, True, False])
+        self.assertEqual([p.held for p in self.loaded.periods], [False] * 4)
+
+    def test_held_generation_keeps_the_one_before(self):
+        targets = [p.target for p in self.loaded.periods]
+        self.assertNotIn(self.a_init, targets)
+        self.assertNotEqual(targets[1], targets[3])
+        self.assertEqual(self.loaded.generation_targets[:7], [self.a_init] * 3 + targets)
+        self.assertEqual(self.held.generation_targets[:7],
+                         [self.a_init] * 4 + [targets[1], targets[1], targets[3]])
+
+    def test_decisions_follow_the_generation(self):
+        symbols = model.words_to_symbols(self.words)
+        samples_i = [s[0] for s in symbols]
+        samples_q = [s[1] for s in symbols]
+        for block in self.held.sub_blocks:
+            target = self.held.generation_targets[block.generation]
+            self.assertEqual(block.target, target)
+            if block.index % 37 == 0 or block.generation == 3:
+                decisions, _ = model.detect_sub_block(samples_i, samples_q, block.index, target)
+                self.assertEqual(block.decisions, decisions)
+        first = 3 * 64 * 8
+        self.assertEqual(self.held.output_words[:first], self.loaded.output_words[:first])
+        self.assertNotEqual(self.held.output_words[first:first + 512], self.loaded.output_words[first:first + 512])
+
+    def test_no_freeze_is_the_release(self):
+        self.assertEqual(model.run(self.words, self.a_init, (0, 0, 0, 0)).output_words, self.loaded.output_words)
+
+
 if __name__ == "__main__":
     unittest.main()
