@@ -16,6 +16,7 @@ include mk/pictures.mk
 include mk/shiftchain.mk
 include mk/drc.mk
 include mk/rollin.mk
+include mk/compare.mk
 
 .DEFAULT_GOAL := test
 

@@ -1,9 +1,12 @@
-"""Compare the ECO top's sign-off figures with the 1.1 top's recorded rows.
+"""Compare a design's main sign-off figures with the recorded rows of another run.
 
-Every figure that the sign-off report marks as recorded must have a 1.1 row, and every 1.1 row a
-figure. A figure lies within the record's tolerance of its 1.1 row, or it is named in the list of
-designed differences with its change and cause, and then lies within the tolerance of the 1.1
-value plus that change (a count must equal it).
+The reference rows are read from a record file (name,figure,value) under the name that --reference
+gives, such as release 1.2.1's file at its commit, or the release 1.3 baseline's rows. Every figure
+that the sign-off report marks as recorded must have a reference row, and every reference row a
+figure. A figure lies within the record's tolerance of its row, or it is named in the list of
+designed differences with its change and cause, and then lies within the tolerance of the reference
+value plus that change (a count must equal it). --rows-out writes the report's main figures as rows
+of a record file instead.
 """
 
 import argparse
@@ -122,10 +125,21 @@ def main():
     parser.add_argument("--table")
     parser.add_argument("--spoil", choices=["unnamed", "missing", "broken"])
     parser.add_argument("--spoiled")
+    parser.add_argument("--old-label", default="reference")
+    parser.add_argument("--new-label", default="run")
+    parser.add_argument("--rows-out", help="write the report's main figures as record rows")
     args = parser.parse_args()
 
     if args.spoil:
         spoil(args.report, args.spoil, args.spoiled)
+        return
+    if args.rows_out:
+        if args.design is None:
+            parser.error("--design is needed")
+        figures = read_report(args.report, args.design)
+        with open(args.rows_out, "w") as stream:
+            for figure, (value, _) in sorted(figures.items()):
+                stream.write(f"{args.design},{figure},{value:.6g}\n")
         return
     for name in ("design", "record", "reference", "differences", "percent"):
         if getattr(args, name) is None:
@@ -145,6 +159,7 @@ def main():
         problems.append(f"{figure}: named as a designed difference, missing from the report")
 
     # COMPARE
+    old_label, new_label = args.old_label, args.new_label
     lines = []
     for figure in sorted(set(figures) & set(reference)):
         value, scale = figures[figure]
@@ -162,7 +177,7 @@ def main():
                 rule = f"{expected:g} within {tolerance:.3g}"
             verdict = "designed" if ok else "FAIL"
             if not ok:
-                problems.append(f"{figure}: {value:g} against 1.1's {old:g}, named change "
+                problems.append(f"{figure}: {value:g} against {old_label}'s {old:g}, named change "
                                 f"{change:+g} gives {rule}")
         else:
             ok = abs(value - old) <= tolerance
@@ -170,7 +185,7 @@ def main():
             rule = f"within {tolerance:.3g}"
             verdict = "within" if ok else "FAIL"
             if not ok:
-                problems.append(f"{figure}: {value:g} against 1.1's {old:g} (tolerance "
+                problems.append(f"{figure}: {value:g} against {old_label}'s {old:g} (tolerance "
                                 f"{tolerance:.3g}), a difference that is not named")
         lines.append((figure, old, value, value - old, rule, verdict, cause))
 
@@ -178,12 +193,13 @@ def main():
     print(f"{args.design} against {args.reference}'s rows in {args.record}, "
           f"tolerance {args.percent:g}% (slacks: of the period)")
     for figure, old, value, delta, rule, verdict, cause in lines:
-        print(f"{verdict:8} {figure:26} 1.1 {old:<12g} ECO {value:<12g} change {delta:+.6g} ({rule})")
+        print(f"{verdict:8} {figure:26} {old_label} {old:<12g} {new_label} {value:<12g} change {delta:+.6g} ({rule})")
     if args.table:
         with open(args.table, "w") as stream:
-            stream.write(".. Written by flow/eco_compare.py.\n\n")
+            stream.write(f".. Written by flow/figure_compare.py: {args.design} against {args.reference}'s rows"
+                         f" in {args.record}.\n\n")
             stream.write(".. list-table::\n   :header-rows: 1\n\n")
-            stream.write("   * - figure\n     - release 1.1\n     - ECO top\n     - change\n"
+            stream.write(f"   * - figure\n     - {old_label}\n     - {new_label}\n     - change\n"
                          "     - judged\n     - designed difference\n")
             for figure, old, value, delta, rule, verdict, cause in lines:
                 stream.write(f"   * - {figure}\n     - {old:g}\n     - {value:g}\n"
