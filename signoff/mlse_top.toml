@@ -184,5 +184,5 @@ reason = "the A_INIT copy, frozen while the copy request is up; the core takes i
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_south.u_reg_port.core_write", "u_south.u_reg_port.core_addr"]
-reason = "write flag and address held while the core request is up; the core uses them only once the synchronized request is high"
+from = ["u_south.u_reg_port.core_write", "u_south.u_reg_port.core_addr", "u_south.u_reg_port.core_wbit"]
+reason = "write flag, address and written bit held while the core request is up; the core uses them only once the synchronized request is high"
