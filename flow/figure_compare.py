@@ -67,7 +67,7 @@ def read_report(path, design):
 def read_rows(path, design):
     rows = {}
     with open(path, newline="") as stream:
-        reader = csv.DictReader(stream)
+        reader = csv.DictReader(line for line in stream if not line.startswith("#"))
         if reader.fieldnames != ["name", "figure", "value"]:
             fail(f"{path}: header {reader.fieldnames}")
         for row in reader:

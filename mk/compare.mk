@@ -56,9 +56,12 @@ $(COMPARE_OUT)/spoiled/%.txt: $(SIGNOFF_BUILD)/%/report.json $(COMPARE_RECORD_$(
 	@cat $@
 
 # The baseline's main figures, written from its two sign-off reports once its compare has passed.
+BASELINE_RUN ?= the run at $(shell git rev-parse --short HEAD)
 baseline-rows: $(COMPARE)/release-1.2.1/mlse_tile.txt $(COMPARE)/release-1.2.1/mlse_top.txt
 	@mkdir -p $(dir $(BASELINE_ROWS))
-	echo "name,figure,value" > $(BASELINE_ROWS).new
+	echo "# Written by make baseline-rows (flow/figure_compare.py --rows-out) from the sign-off reports of $(BASELINE_RUN)." \
+	    > $(BASELINE_ROWS).new
+	echo "name,figure,value" >> $(BASELINE_ROWS).new
 	for level in mlse_tile mlse_top; do \
 	    $(FLOW_PYTHON) flow/figure_compare.py --report $(SIGNOFF_BUILD)/$$level/report.json --design $$level \
 	        --rows-out $(COMPARE)/$$level.rows || exit 1; \

@@ -1,0 +1,31 @@
+# Written by make baseline-rows (flow/figure_compare.py --rows-out) from the sign-off reports of the baseline runs at 18ecffd (make signoff-tile signoff-top).
+name,figure,value
+mlse_tile,bench_cycles,3415
+mlse_tile,bench_decisions_per_cycle,8
+mlse_tile,cell_area_um2,4494.05
+mlse_tile,core_area_um2,7422.97
+mlse_tile,die_area_um2,7799.83
+mlse_tile,excepted_endpoints,0
+mlse_tile,exceptions,4
+mlse_tile,hold_slack_ns,0.009742
+mlse_tile,period_ns,1.25
+mlse_tile,power_mw,12.0493
+mlse_tile,setup_slack_ns,0.11162
+mlse_tile,synth_cells,26021
+mlse_tile,timed_endpoints,22284
+mlse_tile,wire_length_um,112808
+mlse_top,bench_cycles,3415
+mlse_top,bench_decisions_per_cycle,8
+mlse_top,cell_area_um2,5274.3
+mlse_top,core_area_um2,149820
+mlse_top,die_area_um2,153390
+mlse_top,excepted_endpoints,300
+mlse_top,exceptions,16
+mlse_top,hold_slack_ns,0.010712
+mlse_top,max_delays_ns,6.25
+mlse_top,period_ns,1.25
+mlse_top,power_mw,176.364
+mlse_top,setup_slack_ns,0.128575
+mlse_top,synth_cells,22886
+mlse_top,timed_endpoints,34878
+mlse_top,wire_length_um,528593
