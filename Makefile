@@ -17,6 +17,7 @@ include mk/shiftchain.mk
 include mk/drc.mk
 include mk/rollin.mk
 include mk/compare.mk
+include mk/recovery.mk
 
 .DEFAULT_GOAL := test
 
