@@ -305,9 +305,10 @@ Scan and test
 
 The block has 16 top chains. Top chain k runs from ``scan_in[k]`` through
 chains 2 (k mod 2) and 2 (k mod 2) + 1 of tile k div 2, which the RTL joins,
-then through a segment of top flops stitched by location after placement, to
-``scan_out[k]``. The hand-off holds each chain's order
-(``mlse_top_scan_order.csv``) and lengths (``mlse_top_scan_chains.csv``).
+then through a segment of top flops, stitched after placement along the
+branches of a trial clock tree, to ``scan_out[k]``. The hand-off holds each
+chain's order (``mlse_top_scan_order.csv``) and lengths
+(``mlse_top_scan_chains.csv``).
 
 ================================ =============================================
 item                             value

@@ -36,6 +36,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$:
 report_cts
 set_propagated_clock [all_clocks]
 
+# A trial tree for the stitch stage ends here, with each scan flop's branch written out.
+if {[info exists ::env(BRANCHES)]} {
+    source $::env(FLOW_DIR)/clock_branches.tcl
+    exit
+}
+
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1

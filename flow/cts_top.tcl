@@ -56,6 +56,13 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
 report_cts
 set_propagated_clock [all_clocks]
+
+# A trial tree for the stitch stage ends here, with each scan flop's branch written out.
+if {[info exists ::env(BRANCHES)]} {
+    source $::env(FLOW_DIR)/clock_branches.tcl
+    exit
+}
+
 estimate_parasitics -placement
 
 # Mean arrival of the register clock pins of one clock, at the slow corner.

@@ -21,6 +21,8 @@ set tap_distance 25
 
 # SCAN
 set scan_share_min 0.99   ;# flops that are scan flops
+set scan_cluster_flops 45  ;# flops a stitch cluster, the median leaf of the routed tile
+set scan_leaf_share_min 0.96 ;# scan hops between flops that stay within one leaf, routed
 
 # PLACEMENT
 set place_density 0.65

@@ -108,28 +108,186 @@ proc pin_xy {iterm} {
     list $x $y
 }
 
-# Orders elements along bands of rows, every other band right to left. A band of height
-# sqrt(3 W H / N) for N cells spread over W by H balances the runs across a band against the
-# steps within it, which single rows would multiply.
-proc serpentine {elements row_height} {
-    set xs [lmap element $elements {lindex [[dict get $element inst] getLocation] 0}]
-    set ys [lmap element $elements {lindex [[dict get $element inst] getLocation] 1}]
-    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set rows [expr {max(1, round(sqrt(3.0 * $width * $height / [llength $elements]) / $row_height))}]
-    set keyed {}
-    foreach element $elements {
-        lassign [[dict get $element inst] getLocation] x y
-        set band [expr {$y / ($rows * $row_height)}]
-        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $element]
+# Manhattan distance between two points in database units.
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Walks a cluster from the current point, each step to the nearest element left.
+proc nearest_walk {points} {
+    global walk_point
+    set path {}
+    while {[llength $points]} {
+        lassign $walk_point from_x from_y
+        set best 0
+        set best_distance {}
+        set position 0
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $from_x) + abs([lindex $point 1] - $from_y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $position
+                set best_distance $distance
+            }
+            incr position
+        }
+        set point [lindex $points $best]
+        set points [lreplace $points $best $best]
+        lappend path [lindex $point 2]
+        set walk_point [lrange $point 0 1]
     }
-    set keyed [lsort -integer -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
-    return [lmap item $keyed {lindex $item 2}]
+    return $path
+}
+
+# Mean x and y of points.
+proc centroid {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    list [expr {double($sum_x) / [llength $points]}] [expr {double($sum_y) / [llength $points]}]
+}
+
+# Orders points {x y key} in clusters of at most size. A group is cut across its longer side into
+# two parts that hold whole shares of clusters, the part nearer the current point is walked first,
+# and each cluster is walked from the current point. Clusters of one part are then visited before
+# the walk moves on, as the tree builder's upper levels join neighbouring leaves.
+proc cluster_walk {points size} {
+    global walk_point
+    set count [llength $points]
+    if {$count <= $size} {
+        return [nearest_walk $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set clusters [expr {($count + $size - 1) / $size}]
+    set cut [expr {($clusters / 2) * $count / $clusters}]
+    set first [lrange $sorted 0 [expr {$cut - 1}]]
+    set second [lrange $sorted $cut end]
+    lassign $walk_point from_x from_y
+    lassign [centroid $first] first_x first_y
+    lassign [centroid $second] second_x second_y
+    if {abs($second_x - $from_x) + abs($second_y - $from_y) < abs($first_x - $from_x) + abs($first_y - $from_y)} {
+        lassign [list $second $first] first second
+    }
+    concat [cluster_walk $first $size] [cluster_walk $second $size]
+}
+
+# Points grouped by the net at their flops' clock pin, since the tree builder puts the flops behind
+# each clock gate into leaves of their own. The nearest group is walked first, in clusters.
+proc gate_walk {points elements} {
+    global walk_point scan_cluster_flops
+    set gate_groups [dict create]
+    foreach point $points {
+        dict lappend gate_groups [[dict get [lindex $elements [lindex $point 2]] clock_net] getName] $point
+    }
+    set path {}
+    while {[dict size $gate_groups]} {
+        set nearest {}
+        foreach name [lsort -dictionary [dict keys $gate_groups]] {
+            set distance [distance $walk_point [centroid [dict get $gate_groups $name]]]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $name
+                set nearest_distance $distance
+            }
+        }
+        lappend path {*}[cluster_walk [dict get $gate_groups $nearest] $scan_cluster_flops]
+        dict unset gate_groups $nearest
+    }
+    return $path
+}
+
+# Points walked down a trial tree: at each net the flops on it from the current point, then its
+# branches, nearest first.
+proc branch_walk {net} {
+    global walk_point branch_points branch_children branch_sums
+    set path {}
+    if {[dict exists $branch_points $net]} {
+        set path [nearest_walk [dict get $branch_points $net]]
+    }
+    if {![dict exists $branch_children $net]} {
+        return $path
+    }
+    set left [dict keys [dict get $branch_children $net]]
+    while {[llength $left]} {
+        set nearest {}
+        set position 0
+        foreach child $left {
+            lassign [dict get $branch_sums $child] sum_x sum_y count
+            set distance [distance $walk_point [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $position
+                set nearest_distance $distance
+            }
+            incr position
+        }
+        lappend path {*}[branch_walk [lindex $left $nearest]]
+        set left [lreplace $left $nearest $nearest]
+    }
+    return $path
+}
+
+# Points walked down the branches of a trial tree, from the clock port.
+proc tree_walk {points elements} {
+    global branches branch_points branch_children branch_sums
+    set branch_points [dict create]
+    set branch_children [dict create]
+    set branch_sums [dict create]
+    set roots {}
+    foreach point $points {
+        set label [[dict get [lindex $elements [lindex $point 2]] inst] getName]
+        if {![dict exists $branches $label]} {
+            error "$label is not in the trial tree"
+        }
+        set branch [dict get $branches $label]
+        dict lappend branch_points [lindex $branch 0] $point
+        lassign $point x y
+        foreach net $branch {
+            if {[dict exists $branch_sums $net]} {
+                lassign [dict get $branch_sums $net] sum_x sum_y count
+                dict set branch_sums $net [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
+            } else {
+                dict set branch_sums $net [list [expr {double($x)}] [expr {double($y)}] 1]
+            }
+        }
+        foreach child [lrange $branch 0 end-1] parent [lrange $branch 1 end] {
+            dict set branch_children $parent $child 1
+        }
+        if {[lindex $branch end] ni $roots} {
+            lappend roots [lindex $branch end]
+        }
+    }
+    set path {}
+    foreach root $roots {
+        lappend path {*}[branch_walk $root]
+    }
+    return $path
+}
+
+# The band of a point at the top.
+proc band_of {x y} {
+    global array_box band_order
+    if {$band_order eq "core"} {
+        return core
+    }
+    lassign $array_box x_min y_min x_max y_max
+    if {$x < $x_min} {
+        return west
+    } elseif {$x > $x_max} {
+        return east
+    } elseif {$y < $y_min} {
+        return south
+    } elseif {$y > $y_max} {
+        return north
+    }
+    return channel
 }
 
 # CHAIN ELEMENTS
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -187,10 +345,50 @@ if {[llength $block_chains] % $chain_count} {
 }
 set blocks_per_chain [expr {[llength $block_chains] / $chain_count}]
 
+# BANDS
+# At the top the flops lie in bands around the tile array and in the channel between its two rows.
+# The order takes the bands one after another, each next to the one before, so that a chain's run
+# of flops changes band at most once. A level without tiles is one band.
+set tile_boxes [lmap element $block_chains {[dict get $element inst] getBBox}]
+if {[llength $tile_boxes]} {
+    set array_box [list [tcl::mathfunc::min {*}[lmap box $tile_boxes {$box xMin}]] \
+        [tcl::mathfunc::min {*}[lmap box $tile_boxes {$box yMin}]] \
+        [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box xMax}]] \
+        [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box yMax}]]]
+    set band_order {north west channel east south}
+} else {
+    set band_order {core}
+}
+
 # ORDER
 # Flops are grouped by clock, the largest group first, so that few chains change clock and the
-# chains leave the blocks in the main clock. A synchronizer's two stages form one unit, so the first
-# stage feeds its own second stage and nothing else, and no chain ends between them.
+# chains leave the blocks in the main clock. Within a clock and band the walk follows the branches
+# of a trial tree, which the stitch stage builds on a first stitch of the same placement. The tree
+# builder forms its leaves mostly from the placement, which stitching leaves as it is, so the real
+# tree keeps most of the trial's leaves. The first stitch, without a trial tree, walks the flops in
+# clusters of about the tree's leaf size (scan_cluster_flops). A synchronizer's two stages form one
+# unit, so the first stage feeds its own second stage and nothing else, and no chain ends between
+# them.
+source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
+set branches [dict create]
+if {[info exists ::env(TREE)] && $::env(TREE) ne ""} {
+    set tree_file [open $::env(TREE)]
+    while {[gets $tree_file line] >= 0} {
+        set words [split $line]
+        dict set branches [lindex $words 0] [lrange $words 1 end]
+    }
+    close $tree_file
+    if {![dict size $branches]} {
+        error "$::env(TREE) holds no branches"
+    }
+}
+
+set first_blocks [lrange $block_chains 0 [expr {$blocks_per_chain - 1}]]
+if {[llength $first_blocks]} {
+    set walk_point [pin_xy [dict get [lindex $first_blocks end] output_pin]]
+} else {
+    set walk_point [lrange [[$block findBTerm scan_in\[0\]] getFirstPinLocation] 1 2]
+}
 set groups {}
 foreach clock [lsort -unique [lmap element $placed_flops {dict get $element clock}]] {
     set group [lmap element $placed_flops {expr {[dict get $element clock] eq $clock ? $element : [continue]}}]
@@ -198,19 +396,34 @@ foreach clock [lsort -unique [lmap element $placed_flops {dict get $element cloc
 }
 set units {}
 foreach group [lsort -integer -decreasing -index 0 $groups] {
-    foreach element [serpentine [lindex $group 1] $row_height] {
-        if {[dict exists $second_stages [dict get $element label]]} {
-            lappend units [list $element [dict get $second_stages [dict get $element label]]]
+    set elements [lindex $group 1]
+    set points {}
+    set index 0
+    foreach element $elements {
+        lassign [[dict get $element inst] getLocation] x y
+        dict lappend points [band_of $x $y] [list $x $y $index]
+        incr index
+    }
+    foreach band $band_order {
+        if {![dict exists $points $band]} {
+            continue
+        }
+        if {[dict size $branches]} {
+            set path [tree_walk [dict get $points $band] $elements]
         } else {
-            lappend units [list $element]
+            set path [gate_walk [dict get $points $band] $elements]
+        }
+        foreach index $path {
+            set element [dict replace [lindex $elements $index] band $band]
+            if {[dict exists $second_stages [dict get $element label]]} {
+                lappend units [list $element [dict replace [dict get $second_stages [dict get $element label]] band $band]]
+            } else {
+                lappend units [list $element]
+            }
         }
     }
 }
-
-# Manhattan distance between two points in database units.
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
+puts "scan order: [llength $units] units, walked [expr {[dict size $branches] ? "down the trial tree" : "in clusters of up to $scan_cluster_flops flops"}]"
 
 # STITCH
 # The RTL already joins each chain's block chains, from its scan_in port, so those joins are only
@@ -253,6 +466,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             [distance $entry_xy [pin_xy [dict get [lindex $elements 0] input]]]} {
         set elements [concat {*}[lreverse $chain_units]]
     }
+    set runs {}
+    foreach element $elements {
+        if {[lindex $runs end] ne [dict get $element band]} {
+            lappend runs [dict get $element band]
+        }
+    }
+    if {[llength $runs] > 2} {
+        error "chain $chain runs through the bands [join $runs {, }]"
+    }
+    puts "chain $chain: [join $runs { to }]"
     lappend ordered {*}$elements
     set chain_lockups 0
     set wire 0
@@ -348,7 +571,6 @@ puts "lockup latches: [llength $lockups] [join $lockups {, }]"
 # REPAIR
 # Some chain nets run from a pin on one edge to a flop far inside, so the new nets are buffered as
 # the placement stage buffers all others.
-source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

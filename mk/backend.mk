@@ -18,6 +18,11 @@ BACKEND_SCRIPTS := flow/kit.tcl flow/checks.tcl $(PNR_HOOKS) $(COUPLING_HOOK) $(
 # Repairs at both levels count switching neighbours, and no database keeps that.
 STAGE_HOOKS = PNR_HOOKS="$(PNR_HOOKS) $(COUPLING_HOOK)" PNR_CLOSE_HOOKS="$(PNR_CLOSE_HOOKS)"
 
+# The stitch stages build a trial tree with the tree stages' scripts (mk/flow.mk), so their sums
+# take in the same hooks, and at the top the routed tile.
+$(TILE)/stitch.sum: $(BACKEND_SCRIPTS)
+$(TOP)/stitch.sum: $(TILE_ROUTED_VIEWS) flow/procs.tcl $(BACKEND_SCRIPTS)
+
 # TILE
 $(TILE)/cts.sum: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/cts.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_tile))
@@ -130,6 +135,33 @@ signoff-tile: tile-backend
 
 signoff-top: top-backend
 	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+
+# SCAN HOPS
+# Every scan hop of a routed level is traced from its scan input back to the element before it and
+# classed by the clock leaves at its ends. The share of hops between flops of one clock that stay
+# within one leaf must reach the level's scan_leaf_share_min. The spoiled run deals each clock's
+# leaf nets out to its flops at random, and must fail.
+LEAF_SHARE_LEFS_mlse_tile = $(KIT_CELL_LEFS)
+LEAF_SHARE_LEFS_mlse_top = $(KIT_CELL_LEFS) $(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef
+LEAF_SHARE_SOURCES = flow/scan_leaf_share.py flow/cell_growth.py flow/check_layout.py
+leaf_share = $(FLOW_PYTHON) flow/scan_leaf_share.py --settings flow/$(1)_settings.tcl $(addprefix --lef ,$(LEAF_SHARE_LEFS_$(1)))
+
+$(FLOW_BUILD)/%/scan/leaf_share.txt: $(FLOW_BUILD)/%/final.def $(LEAF_SHARE_SOURCES) flow/%_settings.tcl
+	@mkdir -p $(@D)
+	$(call leaf_share,$*) $< > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(FLOW_BUILD)/%/scan/spoiled/leaf_share.txt: $(FLOW_BUILD)/%/final.def $(LEAF_SHARE_SOURCES) flow/%_settings.tcl
+	@mkdir -p $(@D)
+	@if $(call leaf_share,$*) --spoil $< > $@.log 2>&1; then \
+	    cat $@.log; echo "leaf share passed a layout with its leaf nets dealt at random"; exit 1; fi
+	@grep -m1 '^FAIL' $@.log > $@ || { cat $@.log; echo "the spoiled layout failed for another reason"; exit 1; }
+	@cat $@
+
+.PHONY: scan-leaf-share scan-leaf-share-fail
+scan-leaf-share: $(TILE)/scan/leaf_share.txt $(TOP)/scan/leaf_share.txt
+scan-leaf-share-fail: $(TILE)/scan/spoiled/leaf_share.txt $(TOP)/scan/spoiled/leaf_share.txt
 
 # PICTURES OF THE ROUTED LEVELS
 $(TILE)/final.png: $(TILE)/final.def flow/picture.tcl

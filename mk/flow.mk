@@ -95,12 +95,22 @@ $(TILE)/placed.odb $(TILE)/placed.def &: $(TILE)/place.sum
 	    LIB_FILES="$(call kit_libs,SS)" OUT=$(TILE)/placed.odb OUT_DEF=$(TILE)/placed.def $(PNR_RUN) flow/place.tcl)
 
 # Scan chains are stitched by location after placement, and every later stage reads the stitched database.
-$(TILE)/stitch.sum: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/scan_stitch.tcl flow/mlse_tile_settings.tcl $(FLOW_SCRIPTS) FORCE
-	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+# A first stitch walks the flops in clusters of about the tree's leaf size, the clock tree stage's
+# script builds a trial tree on it and writes each flop's branch, and the chains are stitched again
+# along those branches. The trial takes the tree stage's inputs, which mk/backend.mk adds to the sum.
+$(TILE)/stitch.sum: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/scan_stitch.tcl flow/clock_branches.tcl flow/cts.tcl \
+    flow/mlse_tile_settings.tcl $(FLOW_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_tile))
 
 $(TILE)/stitched.odb $(TILE)/stitched.def $(TILE)/stitched.v $(TILE)/stitched.chains &: $(TILE)/stitch.sum
+	@mkdir -p $(TILE)/trial
+	$(call timed,stitch_first,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	    LIB_FILES="$(call kit_libs,SS)" OUT=$(TILE)/trial/stitched.odb OUT_DEF=$(TILE)/trial/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
+	$(call timed,tree_trial,DESIGN=mlse_tile IN=$(TILE)/trial/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	    $(TILE_CORNERS) $(STAGE_HOOKS) CTS_ARGS="$(CTS_OPTIONS_mlse_tile)" BRANCHES=$(TILE)/trial/branches.txt \
+	    $(PNR_RUN) flow/cts.tcl)
 	$(call timed,stitch,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" \
-	    OUT=$(TILE)/stitched.odb OUT_DEF=$(TILE)/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
+	    TREE=$(TILE)/trial/branches.txt OUT=$(TILE)/stitched.odb OUT_DEF=$(TILE)/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
 
 $(TILE)/timing.rpt: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/timing.tcl
 	$(call timed,timing,DESIGN=mlse_tile IN=$(TILE)/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
@@ -146,27 +156,31 @@ $(TOP)/units/cells.txt: $(TOP)/units/synth.v $(TOP)/synth.v flow/cell_breakdown.
 .PHONY: cell-breakdown
 cell-breakdown: $(TOP)/units/cells.txt
 
-# The cells that the layout stages added to the top's netlist, by class, from the finished layout.
+# The cells that the layout stages added to a level's netlist, by class, from the finished layout.
 # The clock tree stage's input tells the repair buffers of placement from those of later stages.
-cell_growth = $(FLOW_PYTHON) flow/cell_growth.py --netlist $(TOP)/synth.v --before-tree $(TOP)/stitched.def \
-    $(addprefix --lef ,$(KIT_CELL_LEFS) $(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef)
+GROWTH_LEFS_mlse_tile = $(KIT_CELL_LEFS)
+GROWTH_LEFS_mlse_top = $(KIT_CELL_LEFS) $(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef
+cell_growth = $(FLOW_PYTHON) flow/cell_growth.py --netlist $(FLOW_BUILD)/$(1)/synth.v \
+    --before-tree $(FLOW_BUILD)/$(1)/stitched.def $(addprefix --lef ,$(GROWTH_LEFS_$(1)))
 
-$(TOP)/units/growth.txt: $(TOP)/final.def $(TOP)/stitched.def $(TOP)/synth.v flow/cell_growth.py
+$(FLOW_BUILD)/%/units/growth.txt: $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/stitched.def $(FLOW_BUILD)/%/synth.v flow/cell_growth.py
 	@mkdir -p $(@D)
-	$(call cell_growth) $< > $@.new || { cat $@.new; exit 1; }
+	$(call cell_growth,$*) $< > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
 # The count must also stop on a layout cut short, here the first three fifths of the DEF.
-$(TOP)/units/spoiled/growth.txt: $(TOP)/final.def $(TOP)/stitched.def $(TOP)/synth.v flow/cell_growth.py
+$(FLOW_BUILD)/%/units/spoiled/growth.txt: $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/stitched.def $(FLOW_BUILD)/%/synth.v \
+    flow/cell_growth.py
 	@mkdir -p $(@D)
 	head -n $$(( $$(wc -l < $<) * 3 / 5 )) $< > $(@D)/final.def
-	@if $(call cell_growth) $(@D)/final.def > $@.log 2>&1; then \
+	@if $(call cell_growth,$*) $(@D)/final.def > $@.log 2>&1; then \
 	    tail -5 $@.log; echo "cell growth passed a DEF cut short"; exit 1; fi
 	@grep -m1 'cut short' $@.log | tee $@
 
-.PHONY: cell-growth
+.PHONY: cell-growth cell-growth-tile
 cell-growth: $(TOP)/units/growth.txt $(TOP)/units/spoiled/growth.txt
+cell-growth-tile: $(TILE)/units/growth.txt $(TILE)/units/spoiled/growth.txt
 
 # EMPTY AREA
 # Core area that holds no cell, macro or keep-out, in bins of one power strap pitch.
@@ -204,12 +218,19 @@ $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.sum
 	    OUT=$(TOP)/placed.odb OUT_DEF=$(TOP)/placed.def $(PNR_RUN) flow/place.tcl)
 
 # The top's chains run on through the tiles' chains, and a lockup latch sits at each change of clock.
-$(TOP)/stitch.sum: $(TOP)/placed.odb constraints/mlse_top.sdc flow/scan_stitch.tcl flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
-	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+# The top is stitched twice too, around a trial tree that sees the routed tile, as the tree stage does.
+$(TOP)/stitch.sum: $(TOP)/placed.odb constraints/mlse_top.sdc flow/scan_stitch.tcl flow/clock_branches.tcl flow/cts_top.tcl \
+    flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_top))
 
 $(TOP)/stitched.odb $(TOP)/stitched.def $(TOP)/stitched.v $(TOP)/stitched.chains &: $(TOP)/stitch.sum
+	@mkdir -p $(TOP)/trial
+	$(call timed,stitch_first,DESIGN=mlse_top IN=$(TOP)/placed.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
+	    OUT=$(TOP)/trial/stitched.odb OUT_DEF=$(TOP)/trial/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
+	$(call timed,tree_trial,$(TOP_BACKEND_VARS) IN=$(TOP)/trial/stitched.odb CTS_ARGS="$(CTS_OPTIONS_mlse_top)" \
+	    BRANCHES=$(TOP)/trial/branches.txt $(PNR_RUN) flow/cts_top.tcl)
 	$(call timed,stitch,DESIGN=mlse_top IN=$(TOP)/placed.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
-	    OUT=$(TOP)/stitched.odb OUT_DEF=$(TOP)/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
+	    TREE=$(TOP)/trial/branches.txt OUT=$(TOP)/stitched.odb OUT_DEF=$(TOP)/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
 
 $(TOP)/timing.rpt: $(TOP)/stitched.odb constraints/mlse_top.sdc flow/timing.tcl
 	$(call timed,timing,DESIGN=mlse_top IN=$(TOP)/stitched.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \

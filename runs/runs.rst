@@ -375,3 +375,27 @@ noted. A dash is a figure the stage does not give.
      - 0
      - \-
      - \-
+   * - `scan stitching along the tree <scan-leaf.rst>`_
+     - on 2416084
+     - tile
+     - routed, ``--only slack``: PASS; 12 scan hold buffers (46 before),
+       97.8% of scan hops within one leaf
+     - +96.3
+     - 0
+     - +11.8 (FF)
+     - \-
+     - \-
+     - 26,021 synthesized, 27,945 placed
+     - 4,489
+   * - `scan stitching along the tree <scan-leaf.rst>`_
+     - on 2416084
+     - top
+     - routed, ``--only slack``: PASS; 171 scan hold buffers (1,852
+       before), 86.5% of scan hops within one leaf
+     - +43.0
+     - 0
+     - +11.2 (FF)
+     - \-
+     - \-
+     - 22,886 synthesized, 33,659 placed
+     - 5,159
