@@ -31,7 +31,7 @@ def number(text, where):
     return value
 
 
-def read_report(path, design):
+def read_report(path, design, partial=False):
     try:
         with open(path) as stream:
             report = json.load(stream)
@@ -42,9 +42,9 @@ def read_report(path, design):
         fail(f"{path}: no figures or checks in the report")
     if report.get("name") != design:
         fail(f"{path}: report of '{report.get('name')}', not of {design}")
-    if report.get("not_run"):
+    if report.get("not_run") and not partial:
         fail(f"{path}: checks left out of the run: {report['not_run']}")
-    if report.get("verdict") not in ("PASS", "OPEN", "FAIL"):
+    if report.get("verdict") not in ("PASS", "OPEN", "FAIL") and not (partial and report.get("verdict") == "PARTIAL"):
         fail(f"{path}: verdict '{report.get('verdict')}' is not a whole run's")
 
     # MAIN FIGURES
@@ -128,6 +128,8 @@ def main():
     parser.add_argument("--old-label", default="reference")
     parser.add_argument("--new-label", default="run")
     parser.add_argument("--rows-out", help="write the report's main figures as record rows")
+    parser.add_argument("--partial", action="store_true",
+                        help="a run of some checks: figures of the checks left out are listed, not judged")
     args = parser.parse_args()
 
     if args.spoil:
@@ -145,14 +147,18 @@ def main():
         if getattr(args, name) is None:
             parser.error(f"--{name} is needed")
 
-    figures = read_report(args.report, args.design)
+    figures = read_report(args.report, args.design, args.partial)
     reference = read_rows(args.record, args.reference)
     named = read_differences(args.differences)
 
     # MISSING FIGURES
     problems = []
+    left_out = []
     for figure in sorted(set(reference) - set(figures)):
-        problems.append(f"{figure}: recorded for {args.reference}, missing from the report")
+        if args.partial:
+            left_out.append(figure)
+        else:
+            problems.append(f"{figure}: recorded for {args.reference}, missing from the report")
     for figure in sorted(set(figures) - set(reference)):
         problems.append(f"{figure}: in the report, no row of {args.reference}")
     for figure in sorted(set(named) - set(figures)):
@@ -204,6 +210,8 @@ def main():
             for figure, old, value, delta, rule, verdict, cause in lines:
                 stream.write(f"   * - {figure}\n     - {old:g}\n     - {value:g}\n"
                              f"     - {delta:+.6g}\n     - {verdict} ({rule})\n     - {cause}\n")
+    if left_out:
+        print(f"not in this partial run: {', '.join(left_out)}")
     for problem in problems:
         print(f"FAIL: {problem}")
     if problems:

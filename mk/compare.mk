@@ -71,3 +71,31 @@ baseline-rows: $(COMPARE)/release-1.2.1/mlse_tile.txt $(COMPARE)/release-1.2.1/m
 .PHONY: compare compare-fail baseline-rows
 compare: $(COMPARE_OUT)/mlse_tile.txt $(COMPARE_OUT)/mlse_top.txt
 compare-fail: $(COMPARE_OUT)/spoiled/mlse_tile.txt $(COMPARE_OUT)/spoiled/mlse_top.txt
+
+# RECOVERY STEPS
+# Each recovery step is judged by a sign-off run of the checks that give the layout's main figures
+# (the bench's figures come from the RTL, which no step changes), in a folder of its own, and its
+# figures are compared with the baseline's: within tolerance, or named in runs/recovery/STEP/.
+STEP ?= step
+STEP_BUILD := $(FLOW_BUILD)/steps/$(STEP)
+STEP_CHECKS := size,placement,routing,power,slack,constrained,exceptions,electrical,clocks
+step_compare = $(FLOW_PYTHON) flow/figure_compare.py --partial --report $(STEP_BUILD)/$(1)/report.json --design $(1) \
+    --record $(BASELINE_ROWS) --reference $(1) --differences runs/recovery/$(STEP)/$(1).csv \
+    --percent $(COMPARE_PERCENT) --old-label baseline --new-label $(STEP)
+
+$(STEP_BUILD)/%/report.json: FORCE
+	@mkdir -p $(@D)
+	$(SIGNOFF) run signoff/$*.toml --only $(STEP_CHECKS) -j $(SIGNOFF_THREADS) --out $(@D) > $(@D).log 2>&1 || \
+	    { tail -20 $(@D).log; exit 1; }
+	@tail -3 $(@D).log
+
+$(STEP_BUILD)/%.txt: $(BASELINE_ROWS) flow/figure_compare.py FORCE
+	$(call step_compare,$*) --table $(STEP_BUILD)/$*.rst > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: step-signoff step-compare
+step-signoff:
+	$(MAKE) --no-print-directory $(STEP_BUILD)/mlse_tile/report.json
+	$(MAKE) --no-print-directory $(STEP_BUILD)/mlse_top/report.json
+step-compare: $(STEP_BUILD)/mlse_tile.txt $(STEP_BUILD)/mlse_top.txt
