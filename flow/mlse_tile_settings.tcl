@@ -46,3 +46,7 @@ foreach vt {L R SL} {
         lappend fill_cells ${name}_ASAP7_75t_$vt
     }
 }
+
+# POWER RECOVERY
+set recovery_guard 45       ;# ps of setup slack at SS kept on every path through a changed cell
+set planned_repeater_pattern planned_*

@@ -72,3 +72,7 @@ set core_to_port_hold_margin 70 ;# ps in shift from clk to reg_clk, for the clk 
 set reset_ports {rst_n reg_rst_n}
 set reset_hold_margin 35  ;# ps in shift from the reset inputs, within their functional max_delay
 set reset_hold_buffer BUFx2_ASAP7_75t_R
+
+# POWER RECOVERY
+set recovery_guard 45       ;# ps of setup slack at SS kept on every path through a changed cell
+set planned_repeater_pattern planned_*

@@ -40,11 +40,20 @@ $(TILE)/routed.odb: $(TILE)/route.sum
 	    $(TILE_CORNERS) $(STAGE_HOOKS) OUT=$@ $(PNR_RUN) flow/route.tcl)
 	$(call progress,mlse_tile routed: $(TILE)/logs/route.log)
 
-$(TILE)/final.sum: $(TILE)/routed.odb constraints/mlse_tile.sdc flow/finish.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
+# Power recovery on the routed database: data-path cells only, under the setup guard.
+$(TILE)/recover.sum: $(TILE)/routed.odb constraints/mlse_tile.sdc flow/recover.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(TILE)/recovered.odb: $(TILE)/recover.sum
+	$(call timed,recover,DESIGN=mlse_tile IN=$(TILE)/routed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	    $(TILE_CORNERS) $(STAGE_HOOKS) OUT=$@ $(PNR_RUN) flow/recover.tcl)
+	$(call progress,mlse_tile power recovery: $(TILE)/logs/recover.log)
+
+$(TILE)/final.sum: $(TILE)/recovered.odb constraints/mlse_tile.sdc flow/finish.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),)
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/final.sum
-	$(call timed,finish,DESIGN=mlse_tile IN=$(TILE)/routed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	$(call timed,finish,DESIGN=mlse_tile IN=$(TILE)/recovered.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
 	    $(TILE_CORNERS) OUT=$(TILE)/final.odb $(PNR_RUN) flow/finish.tcl)
 	$(call progress,mlse_tile filled and extracted: $(TILE)/logs/finish.log)
 
@@ -94,11 +103,18 @@ $(TOP)/routed.odb: $(TOP)/route.sum
 	$(call timed,route,$(TOP_BACKEND_VARS) IN=$(TOP)/cts.odb OUT=$@ $(PNR_RUN) flow/route.tcl)
 	$(call progress,mlse_top routed: $(TOP)/logs/route.log)
 
-$(TOP)/final.sum: $(TOP)/routed.odb constraints/mlse_top.sdc flow/finish.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+$(TOP)/recover.sum: $(TOP)/routed.odb constraints/mlse_top.sdc flow/recover.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
+
+$(TOP)/recovered.odb: $(TOP)/recover.sum
+	$(call timed,recover,$(TOP_BACKEND_VARS) IN=$(TOP)/routed.odb OUT=$@ $(PNR_RUN) flow/recover.tcl)
+	$(call progress,mlse_top power recovery: $(TOP)/logs/recover.log)
+
+$(TOP)/final.sum: $(TOP)/recovered.odb constraints/mlse_top.sdc flow/finish.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.sum
-	$(call timed,finish,$(TOP_BACKEND_VARS) IN=$(TOP)/routed.odb OUT=$(TOP)/final.odb $(PNR_RUN) flow/finish.tcl)
+	$(call timed,finish,$(TOP_BACKEND_VARS) IN=$(TOP)/recovered.odb OUT=$(TOP)/final.odb $(PNR_RUN) flow/finish.tcl)
 	$(call progress,mlse_top filled and extracted: $(TOP)/logs/finish.log)
 
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds $(TILE_ROUTED)/mlse_tile.lef flow/stream.py
