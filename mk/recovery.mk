@@ -50,3 +50,26 @@ $(RECOVERY)/spoiled/guard.txt: $(RECOVERY)/mlse_tile_slacks.tsv $(RECOVERY)/mlse
 .PHONY: recovery-guard recovery-guard-fail
 recovery-guard: $(RECOVERY)/guard.txt
 recovery-guard-fail: $(RECOVERY)/spoiled/guard.txt
+
+# CHANGES ON THE ROUTED LAYOUT
+# Every cell that the recovery changed stands in the finished layout with its new master, and none
+# is a cell of the clock network. The list with one clock buffer added must fail.
+recovery_check = $(FLOW_PYTHON) flow/recovery_check.py --changes $(1) --def $(FLOW_BUILD)/$(2)/final.def
+
+$(RECOVERY)/%_changes.txt: $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/recovered.odb flow/recovery_check.py
+	@mkdir -p $(@D)
+	$(call recovery_check,$(FLOW_BUILD)/$*/recovered_changes.tsv,$*) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(RECOVERY)/spoiled/%_changes.txt: $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/recovered.odb flow/recovery_check.py
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/$*/recovered_changes.tsv $(@D)/$*_changes.tsv
+	grep -m1 -o 'clkbuf_[^ ]* [A-Z0-9a-z_]*' $(FLOW_BUILD)/$*/final.def | awk '{print $$1 "\t" $$2 "\t" $$2}' >> $(@D)/$*_changes.tsv
+	@if $(call recovery_check,$(@D)/$*_changes.tsv,$*) > $@.log 2>&1; then \
+	    cat $@.log; echo "the check passed a changed clock buffer"; exit 1; fi
+	@grep -m1 'clock network' $@.log | tee $@
+
+.PHONY: recovery-check recovery-check-fail
+recovery-check: $(RECOVERY)/mlse_tile_changes.txt $(RECOVERY)/mlse_top_changes.txt
+recovery-check-fail: $(RECOVERY)/spoiled/mlse_tile_changes.txt $(RECOVERY)/spoiled/mlse_top_changes.txt
