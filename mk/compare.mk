@@ -83,10 +83,13 @@ step_compare = $(FLOW_PYTHON) flow/figure_compare.py --partial --report $(STEP_B
     --record $(BASELINE_ROWS) --reference $(1) --differences runs/recovery/$(STEP)/$(1).csv \
     --percent $(COMPARE_PERCENT) --old-label baseline --new-label $(STEP)
 
+# The runs use the levels' own sign-off folders, tile first, because the top counts each tile's
+# power from the tile's run there; each report is then kept with the step.
 $(STEP_BUILD)/%/report.json: FORCE
 	@mkdir -p $(@D)
-	$(SIGNOFF) run signoff/$*.toml --only $(STEP_CHECKS) -j $(SIGNOFF_THREADS) --out $(@D) > $(@D).log 2>&1 || \
+	$(SIGNOFF) run signoff/$*.toml --only $(STEP_CHECKS) -j $(SIGNOFF_THREADS) > $(@D).log 2>&1 || \
 	    { tail -20 $(@D).log; exit 1; }
+	cp $(SIGNOFF_BUILD)/$*/report.json $@
 	@tail -3 $(@D).log
 
 $(STEP_BUILD)/%.txt: $(BASELINE_ROWS) flow/figure_compare.py FORCE
