@@ -309,7 +309,8 @@ command's frozen and record checks. No fault was found in the freeze function
 itself: only a reset's copy or the solver's result loads the constant
 generator, period P-1's table writes end by step 512P + 1344 before period
 P's solve, and the written bit, taken like ``core_addr``, is stable while the
-core serves the write. Three faults lay in how the ECO is checked.
+core serves the write. Three faults lay in how the ECO is checked. The files and targets named below
+are those of releases 1.2 and 1.2.1 (3add435).
 
 .. list-table::
    :header-rows: 1

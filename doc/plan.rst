@@ -804,6 +804,10 @@ always carry one target.
 Implementation as an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+The files named in this section and the next stand in the tree at release
+1.2.1 (3add435). Release 1.3 carries the change in the RTL, and the ECO's
+stages, patches and configuration have left the tree.
+
 ``rtl/``, the constraints and the flow stay as in release 1.1, and make still
 rebuilds the 1.1 databases from them. The RTL change is the patch
 ``eco/freeze_1_rtl.patch`` and the bench and model change
