@@ -494,10 +494,10 @@ Known weaknesses
 
 - Crosstalk is judged by timing (``runs/crosstalk.rst``). With coupling
   counted, every setup and hold check holds at both levels and flat, by
-  +2.4 ps at the least under the classic bound. The clock nets' couplings
-  alone take up to 33.1 ps from a hold check at the top, against the
+  +3.8 ps at the least under the classic bound. The clock nets' couplings
+  alone take up to 17.8 ps from a hold check at the top, against the
   project's 4 ps bound, on checks whose slack covers it (listed in
-  ``signoff/pending``). No analysis gives glitches on quiet nets, and the
+  ``signoff/pending``). The tile keeps the bound. No analysis gives glitches on quiet nets, and the
   couplings between the top's wires and the tiles' own are in neither
   extraction. No top net runs over a tile.
 - SRAM timing, power and drop are estimates from typical abstract views, and

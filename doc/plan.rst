@@ -652,15 +652,18 @@ timing view, so that tile and top registers are balanced. The SRAM clock pins
 are on their own early branch, ahead of the registers that drive their inputs
 by enough to cover the macros' input hold at the fast corner.
 
-The trunk and branch nets of the core tree, the memory branches and the
-register port's tree carry a routing rule of twice the LEF's spacing on M4 to
-M7 (``clock_spaced``), which leaves a free track on each side. The leaf nets at
-the registers keep the default rule, since they are short and lie among the
-logic. The rule keeps the default width. The longest ruled net (245 um) has
-11.5 ps of wire delay at SS, and the LEF's next legal width on M4 and M5,
-0.12 um, would take five tracks. The sign-off DRC holds ruled nets to the
-LEF's spacing only, so ``make ndr-spacing`` measures the rule's spacing on the
-routed wires.
+Every clock net of the top, leaf nets included, carries a routing rule of four
+times the LEF's spacing on M4 to M7 (``clock_spaced``). On these layers the
+pitch is twice the width, so a spacing of s keeps the nearest neighbour on the
+grid ceil((s + w) / p) p - w away: twice and three times the LEF's spacing
+both leave one free track on each side, four times leaves two. The nets into a
+clock gate's clock pin keep the tree builder's own rule of twice the spacing,
+because with ``clock_spaced`` the router left a loop on M1 at the gate's pin.
+The tile's nets above the leaf level carry the same rule on M4 and M5, and its
+leaf nets keep the default rule. The rule keeps the default width. The LEF's
+next legal width on M4 and M5, 0.12 um, would take five tracks. The sign-off
+DRC holds ruled nets to the LEF's spacing only, so ``make ndr-spacing``
+measures the rule's spacing on the routed wires.
 
 Register clock in shift
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,14 +730,15 @@ by ``make crosstalk`` on the flow's extraction of both levels.
   that a victim whose driver did not hold it could reach), and nothing judges
   it.
 
-The top keeps its nets off the tiles (Floorplan) and spaces its clock trunk
+The top keeps its nets off the tiles (Floorplan) and spaces its clock nets
 (Clocking), and the repairs of both levels time with the router's terms, so
-the layout meets the first limit, by 2.4 ps at the least (hold at the top
-under the classic bound). The clock bound is missed at both levels, by up to
-7.3 ps in the tile and 33.1 ps at the top, on checks whose launching and
-capturing registers part near the root of the tree and whose slack covers the
-loss. It is listed in ``signoff/pending`` with its figure
-(``runs/crosstalk.rst``).
+the layout meets the first limit, by 3.8 ps at the least (hold at the top
+under the classic bound). The tile meets the clock bound (2.64 ps). The top
+misses it by up to 17.8 ps and the flat design by 16.0 ps, on checks whose
+launching and capturing registers part near the root of the tree, or start at
+a port whose clock is ideal, and whose slack covers the loss. It is listed in
+``signoff/pending`` with its figure, and ``runs/crosstalk.rst`` gives the loss
+by class of check and what each class needs.
 
 Release 1.2: target freeze
 --------------------------

@@ -390,6 +390,39 @@ set clock_loss [lsort -real -decreasing -index 1 $clock_loss]
 lassign [lindex $clock_loss 0] loss_end loss_value loss_slack
 puts [format "clock nets' couplings: %.2f ps lost at %s" $loss_value $loss_end]
 
+# LOSS BY CHECK
+# Every endpoint's loss with the startpoint of its worst path under the clock nets' bound, from
+# which the verdict sorts the checks into classes.
+if {[info exists ::env(CHECKS)]} {
+    array set start_of {}
+    array set worst_at {}
+    foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count [llength $clock_loss] \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![info exists worst_at($name)] || $slack < $worst_at($name)} {
+            set worst_at($name) $slack
+            set start_of($name) [get_full_name [get_property $path startpoint]]
+        }
+    }
+    set table [open $::env(CHECKS) w]
+    puts $table "# $level $::env(MODE) $::env(CORNER) $::env(CHECK) $edge"
+    puts $table [join {endpoint startpoint loss slack} \t]
+    set missing 0
+    foreach row $clock_loss {
+        lassign $row name value slack
+        if {![info exists start_of($name)]} {
+            incr missing
+            continue
+        }
+        puts $table [join [list $name $start_of($name) [format %.3f $value] [format %.2f $slack]] \t]
+    }
+    close $table
+    if {$missing} {
+        error "$missing of [llength $clock_loss] checks have no path under the clock nets' bound"
+    }
+}
+
 # The worse edge is the later one for late edges and the earlier one for early edges.
 set order [expr {$edge eq "late" ? "-decreasing" : "-increasing"}]
 set sink_rows {}

@@ -248,6 +248,141 @@ def keyed(paths, reader):
     return table
 
 
+# CLASSES OF HOLD CHECK
+# A check is classed by its two ends: a tile's pin or a register inside a tile, a lockup latch,
+# one of the step decision's registers, a scan input, and at the top the band that holds each
+# register. At the tile level the tile's ports are its boundary and the whole tile is one band.
+# In the flat design a check between two registers of one tile copy is inside that tile.
+CLASSES = ("tile boundary", "tile to tile", "lockup hop", "cross-band step registers", "cross-band scan hops",
+           "within-band scan hops", "inside one tile", "others")
+TILE = re.compile(r"^(u_tile\d+)/")
+LOCKUP = re.compile(r"^scan_lockup_")
+STEP = re.compile(r"^step_(west|east|south|tile\[\d+\])\$")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def read_checks(path):
+    """(level, mode, check, corner) and the rows of one run's loss by check."""
+    with open(path) as source:
+        first = source.readline().split()
+        if len(first) != 6 or first[0] != "#":
+            raise InputError(f"{path}: first line is not '# level mode corner check edge'")
+        rows = list(csv.DictReader(source, delimiter="\t"))
+    if not rows:
+        raise InputError(f"{path} has no checks")
+    for row in rows:
+        if None in row or len(row) != 4 or number(row["loss"]) is None or not row["startpoint"]:
+            raise InputError(f"{path}: row not understood: {row.get('endpoint')}")
+    level, mode, corner, check, _ = first[1:]
+    return (level, mode, check, corner), rows
+
+
+class Bands:
+    """The band of each of the top's cells, from its placement against the tile array."""
+
+    def __init__(self, def_path, block_lef):
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(block_lef).read_text(), re.M)
+        if not size:
+            raise InputError(f"{block_lef} gives no SIZE")
+        self.places = {}
+        tiles = []
+        units = None
+        inside = False
+        with open(def_path) as source:
+            for line in source:
+                if not inside:
+                    if line.startswith("UNITS DISTANCE MICRONS"):
+                        units = int(line.split()[3])
+                    inside = line.startswith("COMPONENTS")
+                    continue
+                if line.startswith("END COMPONENTS"):
+                    break
+                found = COMPONENT.match(line)
+                if found:
+                    name, master, x, y = found.groups()
+                    self.places[name.replace("\\", "")] = (int(x), int(y))
+                    if master == "mlse_tile":
+                        tiles.append((int(x), int(y)))
+        if not units or not tiles:
+            raise InputError(f"{def_path}: no units or no placed mlse_tile")
+        self.west = min(x for x, _ in tiles)
+        self.east = max(x for x, _ in tiles) + float(size.group(1)) * units
+        self.south = min(y for _, y in tiles)
+
+    def band(self, cell):
+        if cell not in self.places:
+            raise InputError(f"{cell} is not placed in the top's DEF")
+        x, y = self.places[cell]
+        if x < self.west:
+            return "west"
+        if x >= self.east:
+            return "east"
+        return "south" if y < self.south else "centre"
+
+
+def check_class(level, start, end, bands):
+    """The class of a hold check from its startpoint and endpoint pins."""
+    start_cell, end_cell = (pin.rpartition("/")[0] or None for pin in (start, end))
+    if level == "tile":
+        if start_cell is None or end_cell is None:
+            return "tile boundary"
+        if LOCKUP.match(start_cell) or LOCKUP.match(end_cell):
+            return "lockup hop"
+        return "within-band scan hops" if end.endswith("/SI") else "others"
+    start_tile, end_tile = (TILE.match(pin) for pin in (start, end))
+    if start_tile and end_tile:
+        inside = level == "flat" and start_tile.group(1) == end_tile.group(1)
+        return "inside one tile" if inside else "tile to tile"
+    if start_tile or end_tile:
+        return "tile boundary"
+    if any(cell and LOCKUP.match(cell) for cell in (start_cell, end_cell)):
+        return "lockup hop"
+    if start_cell is None or end_cell is None:
+        return "others"
+    crossing = bands.band(start_cell) != bands.band(end_cell)
+    if crossing and (STEP.match(start_cell) or STEP.match(end_cell)):
+        return "cross-band step registers"
+    if end.endswith("/SI"):
+        return "cross-band scan hops" if crossing else "within-band scan hops"
+    return "others"
+
+
+def class_lines(checks, results, bands, bound):
+    """Per level and class: checks, worst loss over the modes and its check, and the checks over the bound."""
+    lines = [f"\nClock nets' loss of hold slack by class of check, ps (worst over the modes; over: checks above "
+             f"{bound:g} ps)",
+             f"{'level':<5} {'class':<26} {'checks':>7} {'worst':>7} {'over':>6}   worst check (mode)"]
+    for level in LEVELS:
+        keys = [key for key in checks if key[0] == level]
+        if not keys:
+            continue
+        worst = {}
+        counted = {name: set() for name in CLASSES}
+        over = {name: set() for name in CLASSES}
+        for key in keys:
+            rows = checks[key][0]
+            most = max(float(row["loss"]) for row in rows)
+            if abs(most - results[key][1][0]) > 0.01:
+                raise InputError(f"{' '.join(key)}: the checks' worst loss {most:.2f} ps differs from the run's "
+                                 f"{results[key][1][0]:.2f} ps")
+            for row in rows:
+                name = check_class(level, row["startpoint"], row["endpoint"], bands)
+                loss = float(row["loss"])
+                counted[name].add(row["endpoint"])
+                if loss > bound:
+                    over[name].add(row["endpoint"])
+                if name not in worst or loss > worst[name][0]:
+                    worst[name] = (loss, key[1], row["startpoint"], row["endpoint"])
+        for name in CLASSES:
+            if name not in worst:
+                lines.append(f"{level:<5} {name:<26} {0:>7} {'-':>7} {0:>6}")
+                continue
+            loss, mode, start, end = worst[name]
+            lines.append(f"{level:<5} {name:<26} {len(counted[name]):>7} {loss:7.2f} {len(over[name]):>6}   "
+                         f"{start} -> {end} ({mode})")
+    return lines
+
+
 PENDING_KEY = "crosstalk_clock_hold_loss"
 
 
@@ -271,6 +406,15 @@ def judge(args):
         raise InputError("the classic runs do not match the runs with the router's terms")
     if set(sinks) != set(results):
         raise InputError("the clock sink tables do not match the runs")
+    checks = keyed(args.checks, read_checks)
+    holds = {key for key in results if key[2] == "hold"}
+    if args.checks and set(checks) != holds:
+        raise InputError("the tables of loss by check do not match the hold runs")
+    bands = None
+    if any(key[0] != "tile" for key in checks):
+        if not args.top_def or not args.block_lef:
+            raise InputError("classes at the top and flat need --top-def and --block-lef")
+        bands = Bands(args.top_def, args.block_lef)
 
     failures = []
     clock_misses = []
@@ -301,6 +445,8 @@ def judge(args):
         failures += clock_misses
     elif not clock_misses:
         failures.append(f"{args.pending} lists {PENDING_KEY}, but every hold check keeps the clock nets' bound")
+    if checks:
+        lines += class_lines(checks, results, bands, args.clock_shift_max)
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
         out.writelines(f"FAIL  {failure}\n" for failure in failures)
@@ -327,6 +473,9 @@ def main():
     check.add_argument("--results", nargs="+", required=True, help="the runs with the router's terms")
     check.add_argument("--classic", nargs="+", help="the same runs under the classic bound")
     check.add_argument("--sinks", nargs="+", required=True, help="the clock sinks of the runs")
+    check.add_argument("--checks", nargs="+", help="the loss by check of the hold runs, for the classes")
+    check.add_argument("--top-def", help="the top's placed DEF, for the bands of its registers")
+    check.add_argument("--block-lef", help="the tile's LEF, for its size")
     check.add_argument("--pending", help="the pending list, whose rows keep a listed miss open")
     check.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -42,6 +42,29 @@ if {[info exists ::env(BRANCHES)]} {
     exit
 }
 
+# CLOCK ROUTING RULE
+# Every net above the leaf level gets the spaced rule, the tree builder's root nets included. A
+# leaf net, which reaches a register's or a clock gate's clock pin, keeps the rule it has.
+create_ndr -name clock_spaced -spacing $clock_spacing
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf} {
+        assign_ndr -ndr clock_spaced -net [$net getName]
+        incr ruled
+    }
+}
+puts "clock nets with the spaced rule: $ruled"
+
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -164,23 +164,29 @@ foreach inst [instances_of mlse_tile] {
 }
 
 # CLOCK ROUTING RULE
-# Trunk and branch nets get the wider spacing. Leaf nets at the registers keep the default rule,
-# since they are short and lie among the logic.
+# Every clock net gets the spaced rule, leaf nets included, except the nets into a clock gate's
+# clock pin. With the spaced rule on those nets the router left a loop on M1 at the gate's pin,
+# which check_wiring rejects, so they keep whatever rule the tree builder gave them.
 create_ndr -name clock_spaced -spacing $clock_spacing
 set ruled 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set leaf 0
+    set into_gate 0
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && [$master getType] eq "CORE"} {
-            set leaf 1
-            break
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            set driven [$output getNet]
+            if {[$output isOutputSignal] && $driven ne "NULL" && [$driven getSigType] eq "CLOCK"} {
+                set into_gate 1
+                break
+            }
         }
     }
-    if {!$leaf} {
+    if {!$into_gate} {
         assign_ndr -ndr clock_spaced -net [$net getName]
         incr ruled
     }

@@ -29,6 +29,7 @@ set place_density 0.65
 
 # CLOCK TREE
 set clock_routing_layers M4-M5
+set clock_spacing {M4:M5 *4} ;# nets above the leaf level, two free tracks on each side
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -44,7 +44,7 @@ set place_density 0.60
 
 # CLOCK TREE
 set clock_routing_layers M4-M7
-set clock_spacing {M4:M7 *2} ;# trunk and branch nets, one free track on each side
+set clock_spacing {M4:M7 *4} ;# clock nets, two free tracks on each side
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

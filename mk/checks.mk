@@ -260,7 +260,7 @@ crosstalk_check = MODE=$(1) CORNER=$(2) CHECK=$(if $(filter SS,$(2)),setup,hold)
 crosstalk_session = $(call crosstalk_$(1),$(2),$(3),$(4)) $(if $(filter flat,$(1)),$(call crosstalk_levels,$(2),$(3))) \
     $(call crosstalk_check,$(2),$(3)) BOUND=router COUPLING_HOOK=$(COUPLING_HOOK) FLOW_PYTHON=$(FLOW_PYTHON) \
     OUT=$(5).txt.new NETS=$(5).nets.tsv SINKS=$(5).sinks.tsv CLOCK_NETS=$(5).clock_nets CLOCK_SPEF=$(5).clock.spef \
-    SDF_OUT=$(5).sdf.gz MARGINS=$(5).margins $(PNR_RUN) flow/crosstalk.tcl
+    SDF_OUT=$(5).sdf.gz MARGINS=$(5).margins $(if $(filter FF,$(3)),CHECKS=$(5).checks.tsv) $(PNR_RUN) flow/crosstalk.tcl
 classic_session = $(call crosstalk_$(1),$(2),$(3),$(4)) $(call crosstalk_check,$(2),$(3)) BOUND=classic \
     OUT=$(5).txt.new $(PNR_RUN) flow/crosstalk.tcl
 
@@ -272,7 +272,8 @@ $(CROSSTALK)/$(1)_$(2)_$(3).txt: $(call crosstalk_design_$(1),$(2),$(3)) $(cross
 	@mv $$@.new $$@
 	@cat $$@
 
-$(CROSSTALK)/$(1)_$(2)_$(3).nets.tsv $(CROSSTALK)/$(1)_$(2)_$(3).sinks.tsv: $(CROSSTALK)/$(1)_$(2)_$(3).txt ;
+$(CROSSTALK)/$(1)_$(2)_$(3).nets.tsv $(CROSSTALK)/$(1)_$(2)_$(3).sinks.tsv $(CROSSTALK)/$(1)_$(2)_$(3).checks.tsv: \
+    $(CROSSTALK)/$(1)_$(2)_$(3).txt ;
 
 $(CROSSTALK)/classic/$(1)_$(2)_$(3).txt: $(call crosstalk_design_$(1),$(2),$(3)) $(crosstalk_spef_$(1)) flow/crosstalk.tcl
 	@mkdir -p $$(@D)
@@ -315,12 +316,15 @@ $(CROSSTALK)/nets_flat.txt: $(call crosstalk_tables,flat) $(CROSSTALK)/tile_func
 CROSSTALK_CASES := $(foreach level,tile top flat,$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),\
     $(level)_$(mode)_$(corner))))
 
+# The hold runs' losses by check are sorted into classes, at the top by the band of each register.
 # $(call crosstalk_verdict,OUT,STEMS,CLASSIC_STEMS)
 crosstalk_verdict = $(FLOW_PYTHON) flow/crosstalk_nets.py check --clock-shift-max $(CLOCK_SHIFT_MAX) --out $(1) \
-    --results $(addsuffix .txt,$(2)) --sinks $(addsuffix .sinks.tsv,$(2)) $(if $(3),--classic $(addsuffix .txt,$(3)))
+    --results $(addsuffix .txt,$(2)) --sinks $(addsuffix .sinks.tsv,$(2)) $(if $(3),--classic $(addsuffix .txt,$(3))) \
+    $(if $(filter %_FF,$(2)),--checks $(addsuffix .checks.tsv,$(filter %_FF,$(2)))) \
+    --top-def $(TOP)/final.def --block-lef $(TILE_ROUTED)/mlse_tile.lef
 
 $(CROSSTALK)/verdict.txt: $(foreach case,$(CROSSTALK_CASES),$(CROSSTALK)/$(case).txt $(CROSSTALK)/$(case).sinks.tsv \
-    $(CROSSTALK)/classic/$(case).txt) flow/crosstalk_nets.py
+    $(CROSSTALK)/classic/$(case).txt) $(TOP)/final.def $(TILE_ROUTED)/mlse_tile.lef flow/crosstalk_nets.py
 	$(call crosstalk_verdict,$@.new,$(addprefix $(CROSSTALK)/,$(CROSSTALK_CASES)),$(addprefix $(CROSSTALK)/classic/,$(CROSSTALK_CASES))) \
 	    --pending signoff/pending
 	@mv $@.new $@
@@ -380,9 +384,20 @@ $(CROSSTALK_SPOILED)/clock_shift.txt: $(call crosstalk_design_top,func,FF) $(CRO
 	    echo "the clock nets' bound passed a top with eight times its clock nets' coupling"; exit 1; }
 	@grep "FAIL.*clock nets' couplings take" $(@D)/clock/verdict.txt | tee $@
 
+# The top's loss by check with one row cut to its endpoint must stop the verdict.
+$(CROSSTALK_SPOILED)/classes.txt: $(CROSSTALK)/top_func_FF.txt $(CROSSTALK)/top_func_FF.checks.tsv \
+    $(TOP)/final.def $(TILE_ROUTED)/mlse_tile.lef flow/crosstalk_nets.py
+	@mkdir -p $(@D)/classes
+	cp $(CROSSTALK)/top_func_FF.txt $(CROSSTALK)/top_func_FF.sinks.tsv $(@D)/classes/
+	awk -F '\t' 'NR == 3 { print $$1; next } { print }' $(CROSSTALK)/top_func_FF.checks.tsv > $(@D)/classes/top_func_FF.checks.tsv
+	@if $(call crosstalk_verdict,$(@D)/classes/verdict.txt,$(@D)/classes/top_func_FF) > $(@D)/classes/verdict.log 2>&1; then \
+	    cat $(@D)/classes/verdict.log; echo "the verdict passed a table of loss by check with a row cut short"; exit 1; fi
+	@grep 'row not understood' $(@D)/classes/verdict.log | tee $@
+
 .PHONY: crosstalk crosstalk-fail
 crosstalk: $(CROSSTALK)/nets_tile.txt $(CROSSTALK)/nets_top.txt $(CROSSTALK)/nets_flat.txt $(CROSSTALK)/verdict.txt
-crosstalk-fail: $(CROSSTALK_SPOILED)/coupling.txt $(CROSSTALK_SPOILED)/annotation.txt $(CROSSTALK_SPOILED)/clock_shift.txt
+crosstalk-fail: $(CROSSTALK_SPOILED)/coupling.txt $(CROSSTALK_SPOILED)/annotation.txt $(CROSSTALK_SPOILED)/clock_shift.txt \
+    $(CROSSTALK_SPOILED)/classes.txt
 
 # NON-DEFAULT RULE SPACING
 # The routed wires of every net with a non-default rule, measured against the spacing that the
@@ -396,7 +411,7 @@ NDR_DEF_mlse_tile = $(TILE)/final.def
 NDR_DEF_mlse_top = $(TOP)/final.def
 ndr_spacing = $(FLOW_PYTHON) flow/ndr_spacing.py --tech $(NDR_TECH_LEF) $(addprefix --lef ,$(NDR_LEFS_$(1)))
 
-# The spoiled copies ask 96 nm on M4 and M5 of the level's clock rule, twice what the router was
+# The spoiled copies ask 192 nm on M4 and M5 of the level's clock rule, twice what the router was
 # given, and move the rule's M5 to a layer that the LEF does not have.
 # $(call ndr_rules,LEVEL,RULE)
 define ndr_rules
@@ -408,8 +423,8 @@ $(NDR_SPACING)/$(1).txt: $(NDR_DEF_$(1)) $(NDR_LEFS_$(1)) flow/ndr_spacing.py
 
 $(NDR_SPACING)/spoiled/$(1)_wide.def: $(NDR_DEF_$(1))
 	@mkdir -p $$(@D)
-	sed '/^ *- $(2)/,/^ *;/s/\(LAYER M[45] WIDTH [0-9]*\) SPACING [0-9]*/\1 SPACING 96/' $$< > $$@
-	@grep -q 'M5 WIDTH [0-9]* SPACING 96' $$@
+	sed '/^ *- $(2)/,/^ *;/s/\(LAYER M[45] WIDTH [0-9]*\) SPACING [0-9]*/\1 SPACING 192/' $$< > $$@
+	@grep -q 'M5 WIDTH [0-9]* SPACING 192' $$@
 
 $(NDR_SPACING)/spoiled/$(1)_layer.def: $(NDR_DEF_$(1))
 	@mkdir -p $$(@D)
@@ -423,7 +438,7 @@ $(NDR_SPACING)/spoiled/$(1)_%.txt: $(NDR_SPACING)/spoiled/$(1)_%.def $(NDR_LEFS_
 	@mv $$@.new $$@
 	@grep 'under the need\|FAIL' $$@
 endef
-$(eval $(call ndr_rules,mlse_tile,CTS_NDR_0))
+$(eval $(call ndr_rules,mlse_tile,clock_spaced))
 $(eval $(call ndr_rules,mlse_top,clock_spaced))
 
 .PHONY: ndr-spacing ndr-spacing-fail
