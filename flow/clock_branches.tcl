@@ -1,6 +1,8 @@
 # BRANCHES
-# One line a scan flop: its name, then the clock nets from its leaf up to the clock port, through
-# the tree's buffers and the clock gates.
+# One line a scan flop: its name, its clock arrival at the fast corner in ps, then the clock nets
+# from its leaf up to the clock port, through the tree's buffers and the clock gates. The arrival is
+# taken midway between early and late, as the port budgets take the mean.
+estimate_parasitics -placement
 set out [open $::env(BRANCHES).new w]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -44,7 +46,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$depth == 64} {
         error "the clock of [$inst getName] is more than 64 nets deep"
     }
-    puts $out "[$inst getName] $branch"
+    set pin [get_pins [$inst getName]/CLK]
+    with_output_to_variable report {report_arrival -scene fast -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+        error "no rising clock arrival at [$inst getName]/CLK"
+    }
+    set arrival [format %.3f [expr {($early + $late) / 2}]]
+    puts $out "[$inst getName] $arrival $branch"
     incr count
 }
 close $out

@@ -268,6 +268,62 @@ proc tree_walk {points elements} {
     return $path
 }
 
+# Units in chain order that are entered from their port. The run of units at either end that share
+# the end unit's leaf is scanned for the flop whose clock arrives first in the trial tree, and the
+# chain is entered there. That run is then walked nearest first from the entry flop and still ends on
+# the unit that joins the rest of the chain.
+proc early_entry {chain_units} {
+    global arrivals walk_point
+    set best {}
+    foreach end {start end} {
+        set units [expr {$end eq "start" ? $chain_units : [lreverse $chain_units]}]
+        set leaf [unit_leaf [lindex $units 0]]
+        set run {}
+        foreach unit $units {
+            if {[unit_leaf $unit] ne $leaf} {
+                break
+            }
+            lappend run $unit
+        }
+        set position 0
+        foreach unit $run {
+            set arrival [dict get $arrivals [dict get [lindex $unit 0] label]]
+            if {$best eq "" || $arrival < [lindex $best 0]} {
+                set best [list $arrival $end $position [llength $run]]
+            }
+            incr position
+        }
+    }
+    lassign $best arrival end position length
+    set units [expr {$end eq "start" ? $chain_units : [lreverse $chain_units]}]
+    set run [lrange $units 0 [expr {$length - 1}]]
+    set entry [lindex $run $position]
+    set others [lreplace $run $position $position]
+    set junction {}
+    if {$position != $length - 1} {
+        set junction [list [lindex $others end]]
+        set others [lrange $others 0 end-1]
+    }
+    set walk_point [pin_xy [dict get [lindex $entry 0] input]]
+    set points {}
+    set index 0
+    foreach unit $others {
+        lappend points [concat [pin_xy [dict get [lindex $unit 0] input]] $index]
+        incr index
+    }
+    set ordered [list $entry]
+    foreach index [nearest_walk $points] {
+        lappend ordered [lindex $others $index]
+    }
+    concat $ordered $junction [lrange $units $length end]
+}
+
+# The trial tree's leaf of a unit's first flop.
+proc unit_leaf {unit} {
+    global branches
+    lindex [dict get $branches [dict get [lindex $unit 0] label]] 0
+}
+
 # The band of a point at the top.
 proc band_of {x y} {
     global array_box band_order
@@ -371,11 +427,16 @@ if {[llength $tile_boxes]} {
 # them.
 source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
 set branches [dict create]
+set arrivals [dict create]
 if {[info exists ::env(TREE)] && $::env(TREE) ne ""} {
     set tree_file [open $::env(TREE)]
     while {[gets $tree_file line] >= 0} {
         set words [split $line]
-        dict set branches [lindex $words 0] [lrange $words 1 end]
+        if {[llength $words] < 3 || ![string is double -strict [lindex $words 1]]} {
+            error "$::env(TREE): no clock arrival and branch in: $line"
+        }
+        dict set arrivals [lindex $words 0] [lindex $words 1]
+        dict set branches [lindex $words 0] [lrange $words 2 end]
     }
     close $tree_file
     if {![dict size $branches]} {
@@ -428,8 +489,9 @@ puts "scan order: [llength $units] units, walked [expr {[dict size $branches] ? 
 # STITCH
 # The RTL already joins each chain's block chains, from its scan_in port, so those joins are only
 # checked. The chain then takes an equal share of the flops, entered from the end nearer the last
-# block's scan output unless that would add a clock change. A lockup latch, open while the
-# launching clock is low, sits wherever the clock changes along a chain.
+# block's scan output unless that would add a clock change. A chain without blocks is entered at
+# the flop that the trial tree clocks first instead. A lockup latch, open while the launching clock
+# is low, sits wherever the clock changes along a chain.
 set report [open [file rootname $::env(OUT)].chains w]
 puts $report "# chain flops lockups wire_um blocks"
 set dbu [$block getDbUnitsPerMicron]
@@ -461,7 +523,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set entry_xy [expr {$previous eq "" ? [lrange [$input_port getFirstPinLocation] 1 2] : [pin_xy [dict get $previous output_pin]]}]
     set elements [concat {*}$chain_units]
     set clocks [lsort -unique [lmap element $elements {dict get $element clock}]]
-    if {[llength $clocks] == 1 && [llength $elements] > 1 &&
+
+    # A chain entered straight from its port takes the port's data at the mean clock arrival, so
+    # its first flop needs hold padding for every ps that its clock comes later. With a trial tree
+    # such a chain is entered at the flop that the tree clocks first.
+    if {[llength $clocks] == 1 && [llength $elements] > 1 && $previous eq "" && [dict size $arrivals]} {
+        set chain_units [early_entry $chain_units]
+        set elements [concat {*}$chain_units]
+        set first [dict get [lindex $elements 0] label]
+        puts "chain $chain: entered at $first, clock arrival [dict get $arrivals $first] ps at the fast corner"
+    } elseif {[llength $clocks] == 1 && [llength $elements] > 1 &&
             [distance $entry_xy [pin_xy [dict get [lindex $elements end] input]]] <
             [distance $entry_xy [pin_xy [dict get [lindex $elements 0] input]]]} {
         set elements [concat {*}[lreverse $chain_units]]

@@ -98,6 +98,10 @@ $(TILE)/placed.odb $(TILE)/placed.def &: $(TILE)/place.sum
 # A first stitch walks the flops in clusters of about the tree's leaf size, the clock tree stage's
 # script builds a trial tree on it and writes each flop's branch, and the chains are stitched again
 # along those branches. The trial takes the tree stage's inputs, which mk/backend.mk adds to the sum.
+# The tree builder weighs the data paths, and the hold paths from the scan ports move with the chain
+# entries that the second stitch picks from the trial's clock arrivals. The tile therefore builds a
+# second trial on that stitch and is stitched a third time along it, which keeps the second trial's
+# entries and leaves.
 $(TILE)/stitch.sum: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/scan_stitch.tcl flow/clock_branches.tcl flow/cts.tcl \
     flow/mlse_tile_settings.tcl $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_tile))
@@ -109,8 +113,14 @@ $(TILE)/stitched.odb $(TILE)/stitched.def $(TILE)/stitched.v $(TILE)/stitched.ch
 	$(call timed,tree_trial,DESIGN=mlse_tile IN=$(TILE)/trial/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
 	    $(TILE_CORNERS) $(STAGE_HOOKS) CTS_ARGS="$(CTS_OPTIONS_mlse_tile)" BRANCHES=$(TILE)/trial/branches.txt \
 	    $(PNR_RUN) flow/cts.tcl)
+	$(call timed,stitch_second,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	    LIB_FILES="$(call kit_libs,SS)" TREE=$(TILE)/trial/branches.txt OUT=$(TILE)/trial/second.odb \
+	    OUT_DEF=$(TILE)/trial/second.def $(PNR_RUN) flow/scan_stitch.tcl)
+	$(call timed,tree_second,DESIGN=mlse_tile IN=$(TILE)/trial/second.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	    $(TILE_CORNERS) $(STAGE_HOOKS) CTS_ARGS="$(CTS_OPTIONS_mlse_tile)" BRANCHES=$(TILE)/trial/branches_second.txt \
+	    $(PNR_RUN) flow/cts.tcl)
 	$(call timed,stitch,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" \
-	    TREE=$(TILE)/trial/branches.txt OUT=$(TILE)/stitched.odb OUT_DEF=$(TILE)/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
+	    TREE=$(TILE)/trial/branches_second.txt OUT=$(TILE)/stitched.odb OUT_DEF=$(TILE)/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
 
 $(TILE)/timing.rpt: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/timing.tcl
 	$(call timed,timing,DESIGN=mlse_tile IN=$(TILE)/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \

@@ -133,3 +133,94 @@ What is left
   stage takes about 11 s in the tile and 13 to 17 s at the top.
 - Crosstalk figures (``make crosstalk``) and the whole sign-off run were not
   rerun on these layouts.
+
+Chain entries by clock arrival
+------------------------------
+
+Runs: ``make top-backend`` on e94a4ba with this change, then ``make
+cell-growth-tile cell-growth scan-leaf-share scan-leaf-share-fail scan-sim-tile
+scan-sim-top scan-sim-fail early-tile early-top tile-check tile-equiv`` and
+the two slack runs (``signoff run signoff/mlse_<level>.toml --only slack -j
+4``). The figures before are from ``make top-backend`` at e94a4ba in the same
+build folder, with the same checks and slack runs. A build into an empty
+folder (``make FLOW_BUILD=DIR top-backend``, 4 min 42 s) gave the same placed,
+stitched and routed DEFs of both levels, byte for byte.
+
+The port budget launches scan data at the mean clock arrival, and the hold
+check at a chain's first flop compares it with that flop's late arrival. The
+trial tree's branches file now carries each scan flop's arrival at the fast
+corner, midway between early and late as the budget takes it
+(``flow/clock_branches.tcl``). A chain that is entered straight from its port
+is entered at the flop that the trial tree clocks first among the flops of
+the leaf at either end of the chain. That leaf's part of the chain is walked
+nearest first from the entry and still ends on the flop that joins the rest.
+Every tile chain is entered this way. The top's chains begin at a tile's scan
+output and keep the nearer end. Chain count, lengths, lockups, synchronizer
+pairs and the chain list are as before.
+
+The tree builder weighs the data paths, so moving the entries moved the hold
+paths from the ports, and with them 28 flops between leaves near the old and
+new entries. On one trial the real tree kept 94 of the trial's 124 leaves, and
+three hops across leaves took a hold buffer each (12 in all). The tile now
+builds a second trial on the second stitch and is stitched a third time along
+it. The third stitch picks its entries in the same end leaves, and the real
+tree is the second trial, all 124 leaves. The tile's stitch stage takes 20 s
+against 11 s.
+
+First flops of the tile's chains (arrival against the mean of 5,552 flops,
+fast corner, and hold slack at ``SI`` in the tree stage before padding, by
+placement estimate):
+
+=========  ============  ==========  ========  ============  ==========  ========  ==============
+port       wire before   arrival     slack     wire after    arrival     slack     hold buffers
+=========  ============  ==========  ========  ============  ==========  ========  ==============
+scan_in 0  42 um         +0.05 ps    -18.5     12 um         -0.12 ps    -23.9     3 to 3
+scan_in 1  43 um         +0.09 ps    -18.6     13 um         -0.26 ps    -23.6     3 to 3
+scan_in 2  90 um         +1.61 ps    -3.5      128 um        -2.18 ps    +16.8     3 to 1
+scan_in 3  19 um         +0.68 ps    -23.6     72 um         -2.62 ps    -6.2      3 to 2
+=========  ============  ==========  ========  ============  ==========  ========  ==============
+
+The arrivals span only 7.6 ps in the tile (2.9 ps ahead of the mean to 4.9 ps
+behind it), so the clock gives at most about 4 ps at a port. Most of the gain
+on ``scan_in[2]`` and ``scan_in[3]`` comes from the longer wire to the far
+end's entry. Its delay adds to the data arrival, and its slower edge at ``SI``
+lowers the flop's hold time (8.2 to 2.0 ps on ``scan_in[3]``). The 128 um wire
+of ``scan_in[2]`` takes a repair buffer in the stitch stage (a rebuffer, not a
+hold buffer) and one hold buffer after global routing. On ``scan_in[0]`` and
+``scan_in[1]`` the earliest flops of the end leaf lie nearer the port, so
+their slack falls by 5 ps and they still take three buffers each.
+
+==================================== =============== =============== =============== ===============
+figure                               tile before     tile after      top before      top after
+==================================== =============== =============== =============== ===============
+hold buffers on scan paths           12              11              171             279
+hops within one leaf                 5,425           5,425           6,233 (1 buf.)  6,265 (3 buf.)
+hops across leaves of one clock      123 (0 buf.)    123 (2 buf.)    975 (168)       943 (276)
+lockup, tile and port hops           8 (12 buf.)     8 (9 buf.)      66 (2 buf.)     66 (0 buf.)
+leaf share of hops between flops     97.8%           97.8%           86.5%           86.9%
+stitch wire (mm)                     10.0            10.1            22.6            23.4
+setup WNS, func, SS (ps)             +96.3           +102.2          +43.0           +104.6
+hold WNS, func and shift, FF (ps)    +11.8           +12.5           +11.2           +11.0
+all hold buffers                     492             492             1,976           4,151
+placed cells                         27,945          27,978          33,659          34,994
+==================================== =============== =============== =============== ===============
+
+The top's stitch wire, all hold buffers and placed cells before are the
+figures recorded above for e94a4ba, which the run before kept only in part.
+The scan simulations of both levels, the equivalence check of
+the stitched tile, both early runs and the layout check pass, and the
+``-fail`` targets fail as they should (leaf share 1.0% and 0.8% on random
+leaves, 207 and 203 shift mismatches with a chain lengthened).
+
+What is left:
+
+- The tile meets 11 exactly, with no margin. Two of the 11 sit on hops across
+  leaves, which the first trial had left free.
+- The top was placed anew on the new tile views and its tree changed. Its scan
+  hold buffers rose from 171 to 279 (limit 400) and its setup rose to +104.6
+  ps. All its hold buffers rose from 1,976 to 4,151. The repair after global
+  routing added 2,771 of them, mostly at other flop D pins under
+  ``g_lane[*]`` (2,002 against 299), from a hold WNS of -29.9 ps there. We have
+  not traced that cause further.
+- A branches file without arrivals stops the stitch stage with an error.
+- Crosstalk figures and the whole sign-off run were not rerun.
