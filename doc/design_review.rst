@@ -398,3 +398,90 @@ below replaced it in release 1.2.1.
        a missing figure, a report cut in half and a changed 1.1 row each
        fail), and SIGNOFF PASS with the release bars on the ECO top in
        ``make release`` (``runs/eco-freeze.rst``)
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan's release 1.3 section was read with the requirements, working cases
+through it in ordinary operation, at limits and mode changes, and against the
+budgets. Four serious and four minor faults were found and fixed in the plan.
+The coverage column names what release 1.3 runs for each; where the figure is
+not yet met, ``signoff/pending`` lists it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Stitching cannot meet the 4 ps clock-net bound: tile chains keep their
+       places, so top-to-tile hops remain whose clock paths part above the
+       tile's clock pin, and functional boundary checks have the same shape.
+     - serious
+     - The bound is treated on the clock nets (spaced rule on the top's
+       clock nets and the tile's upper levels), stitching serves the scan
+       hold buffers only, and the bound stays 4 ps for every class.
+     - ``make crosstalk`` at tile, top and flat, by class of check
+       (``runs/crosstalk.rst``)
+   * - S2
+     - A guard measured on release 1.2.1 does not bound setup after recovery:
+       that top came from the ECO script, and flat timing puts OCV on the
+       tile's whole tree on boundary paths.
+     - serious
+     - The guard comes from the baseline: flow against sign-off slack over
+       the guard window plus top against flat on boundary paths; a change
+       that leaves a path under the guard is taken back.
+     - ``make recovery-guard`` and ``recovery-guard-fail``
+       (``runs/baseline.rst``); sign-off slack, ``make flat-timing`` and
+       ``make loop-report`` on the release run
+   * - S3
+     - Clock gates and synchronizer flops sit on paths with slack: sizing a
+       gate moves a whole leaf, and a slower synchronizer resolves worse.
+     - serious
+     - Only data-path cells are candidates; the clock network, clock gates,
+       delay chain, lockup latches, synchronizers, port registers and
+       planned repeaters are kept.
+     - ``make recovery-check`` and ``recovery-check-fail`` on the routed
+       layouts; hold at FF in func and shift at sign-off
+   * - S4
+     - Downsizing by slack alone breaks the data-path crosstalk limits on
+       parallel buses that switch together.
+     - serious
+     - A change stands only with the nets it drives within slew,
+       capacitance and fanout, timed with the router's crosstalk terms, and
+       one drive step at a time; crosstalk is run after recovery.
+     - ``make crosstalk`` after recovery; sign-off ``electrical``
+   * - S5
+     - The floorplan text said the top crosses the tiles on M6 and M7.
+     - minor
+     - The floorplan text states release 1.1's rule and its reason.
+     - ``make long-nets`` and ``make clock-report``
+   * - S6
+     - The ECO top's rows retire, and a compare by level name would read
+       release 1.1's rows; roll-in and recovery in one compare leave
+       rebuild-only changes without a cause.
+     - minor
+     - The baseline is compared with release 1.2.1's rows read at 3add435,
+       and each recovery step with the baseline.
+     - ``make compare compare-fail`` (``runs/baseline.rst``), ``make
+       step-compare`` (``runs/recovery.rst``)
+   * - S7
+     - The named classes of added cells did not sum to the total, and a
+       target on the repair classes alone could be met by moving buffers
+       into the planned trees.
+     - minor
+     - All classes are listed, and the target counts the planned trees'
+       buffers with the repair classes.
+     - ``make cell-growth`` on the release run
+   * - S8
+     - Stitching after the clock tree would escape CI, which checks chains
+       on the placed design.
+     - minor
+     - The stitch stays before the clock tree stage, guided by a trial tree;
+       after the tree, the share of hops within one leaf is checked.
+     - CI's floorplan and scan checks; ``make scan-leaf-share`` and
+       ``scan-leaf-share-fail``

@@ -19,7 +19,9 @@ come from its ``make release`` at commit f8e7899 (``runs/signoff-tile.rst``,
 name another; the release 1.2.1 run at 3add435 gave the same. ``runs/eco-freeze.rst``
 gives the ECO top's beside them. The hand-off views that these notes
 describe are built by ``make handoff`` and listed in
-``runs/handoff-manifest.rst``.
+``runs/handoff-manifest.rst``. Release 1.3, in progress, rebuilds both
+levels; these notes stay those of release 1.2.1 until its release run, and
+the README gives release 1.3's figures so far.
 
 Outline and pins
 ----------------
@@ -305,10 +307,9 @@ Scan and test
 
 The block has 16 top chains. Top chain k runs from ``scan_in[k]`` through
 chains 2 (k mod 2) and 2 (k mod 2) + 1 of tile k div 2, which the RTL joins,
-then through a segment of top flops, stitched after placement along the
-branches of a trial clock tree, to ``scan_out[k]``. The hand-off holds each
-chain's order (``mlse_top_scan_order.csv``) and lengths
-(``mlse_top_scan_chains.csv``).
+then through a segment of top flops stitched by location after placement, to
+``scan_out[k]``. The hand-off holds each chain's order
+(``mlse_top_scan_order.csv``) and lengths (``mlse_top_scan_chains.csv``).
 
 ================================ =============================================
 item                             value
@@ -494,10 +495,10 @@ Known weaknesses
 
 - Crosstalk is judged by timing (``runs/crosstalk.rst``). With coupling
   counted, every setup and hold check holds at both levels and flat, by
-  +3.8 ps at the least under the classic bound. The clock nets' couplings
-  alone take up to 17.8 ps from a hold check at the top, against the
+  +2.4 ps at the least under the classic bound. The clock nets' couplings
+  alone take up to 33.1 ps from a hold check at the top, against the
   project's 4 ps bound, on checks whose slack covers it (listed in
-  ``signoff/pending``). The tile keeps the bound. No analysis gives glitches on quiet nets, and the
+  ``signoff/pending``). No analysis gives glitches on quiet nets, and the
   couplings between the top's wires and the tiles' own are in neither
   extraction. No top net runs over a tile.
 - SRAM timing, power and drop are estimates from typical abstract views, and

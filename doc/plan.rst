@@ -897,3 +897,86 @@ tile text views                  equal to the 1.1 hand-off  12 of 12 equal
 tile GDS                         no XOR difference from     none on 32 layers
                                  1.1's
 ================================ ========================== ==========================
+
+Release 1.3: recovery with the freeze in the RTL
+------------------------------------------------
+
+Release 1.3 carries the target freeze in ``rtl/``, ``tb/``, ``model/`` and
+``tests/``, the two patches of release 1.2.1 applied. ``make rollin-check``
+builds release 1.2.1's patched copy from 3add435 as that release built it and
+compares the sources with it file by file. The testbench is that of release
+1.2.1, and bench items that the release leaves open go to ``tb/pending``.
+Both levels keep their names, limits, outline, pins, macro places and
+channels.
+
+Baseline
+~~~~~~~~
+
+The rolled-in RTL was first built with release 1.1's flow and settings and
+signed off (``runs/baseline.rst``). Its main figures lie within the record's
+tolerance of release 1.2.1's rows, read from the record file at 3add435, or
+are named with their cause, and they are kept in ``runs/baseline/record.csv``.
+Every recovery step is compared with them (``make step-compare``), so that a
+change is credited to the step that made it.
+
+Scan stitching
+~~~~~~~~~~~~~~
+
+Hold buffers on scan paths sit on hops between flops whose clock paths part
+high in the tree. The stitch stage therefore builds a trial tree with the
+tree stage's own script on a first stitch in clusters of the median leaf,
+and stitches again along the trial tree's branches, band by band at the top,
+so a chain crosses between bands only where its run in one band ends. A tile
+chain is entered at the earliest-clocked flop of its end leaf, since its
+port's minimum input delay counts from the tree's mean arrival. The stitched
+design exists before the clock tree stage, so CI's scan checks still judge
+the placed design, and ``make scan-leaf-share`` measures the share of scan
+hops within one leaf on the routed levels (floors 96% in the tile and 84% at
+the top, in the settings).
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Only data-path cells change. Clock buffers and inverters, clock gates, the
+delay chain, lockup latches, synchronizer flops, port registers and planned
+repeaters keep their masters, because each sets a balance or a margin that a
+setup guard does not see. A cell takes its next smaller drive only while the
+worst path through it keeps the guard and hold through it and its drivers
+stays positive, and nets it drives keep their slew, capacitance and fanout
+limits. Crosstalk is judged again after recovery by ``make crosstalk``.
+
+The guard comes from the baseline's own correlation (``make
+recovery-guard``). Over every endpoint whose sign-off slack lies within
+200 ps of the 25 ps floor, the flow's routed slack with its own extraction
+exceeds sign-off's by at most 15.8 ps (the top's ``rst_n`` into its reset
+logic; -2.0 ps in the tile). On boundary paths the top's slack exceeds the
+flat slack by at most 3.4 ps, because flat timing puts OCV on the tile's whole
+tree. The guard is 25 + 15.8 + 3.4 = 44.2 ps, and we use 45 ps at both
+levels.
+
+Clock nets
+~~~~~~~~~~
+
+The clock nets' loss of a hold check to coupling is treated on the clock
+nets (Clocking): the spaced rule on every top clock net but those into a
+clock gate and on the tile's nets above the leaf level. The bound stays 4 ps
+for every class of check.
+
+Targets
+~~~~~~~
+
+The setup floor is +25 ps at SS at tile, top and flat and in the loop report
+of all eight placements, 2% of the period, which is the record's tolerance.
+Hold at FF stays positive in func and shift, and SLVT at most 25% a level.
+
+==============================================  ==============  ============================
+target                                          limit           release 1.3 (``runs/recovery.rst``)
+==============================================  ==============  ============================
+hold buffers on scan paths, top                 at most 400     134
+hold buffers on scan paths, tile                at most 11      10
+planned-tree and placement-repair buffers, top  at most 3,221   6,043, no planned trees yet
+power less the SRAMs' estimate at TT            at most 107.2   111.88 mW (missed)
+                                                mW
+clock nets' loss of a hold check                at most 4 ps    tile 2.81 ps; top 18.03 ps,
+                                                                flat 17.75 ps
+==============================================  ==============  ============================

@@ -399,3 +399,62 @@ noted. A dash is a figure the stage does not give.
      - \-
      - 22,886 synthesized, 33,659 placed
      - 5,159
+   * - `release 1.3 baseline <baseline.rst>`_
+     - 374b18c
+     - tile
+     - whole sign-off run: SIGNOFF PASS, 28 passed; compare with release
+       1.2.1's rows PASS
+     - +111.6
+     - 0
+     - +9.7 (FF)
+     - \-
+     - 0
+     - 26,021 synthesized, 27,974 placed
+     - 4,494
+   * - `release 1.3 baseline <baseline.rst>`_
+     - 374b18c
+     - top
+     - whole sign-off run: SIGNOFF OPEN (record); compare with release
+       1.2.1's rows PASS, setup named
+     - +128.6
+     - 0
+     - +10.7 (FF)
+     - \-
+     - 0
+     - 22,886 synthesized, 34,588 placed
+     - 5,274
+   * - `recovery step power <recovery.rst>`_
+     - 62eb807
+     - tile and top
+     - layout checks: PASS; compare with the baseline PASS
+     - +79.4 / +78.3
+     - 0
+     - +11.4 / +11.2 (FF)
+     - \-
+     - \-
+     - \-
+     - 4,475 / 5,130
+   * - `release 1.3 candidate <recovery.rst>`_
+     - f0da8c3
+     - tile
+     - whole sign-off run: SIGNOFF PASS, 28 passed; compare with the
+       baseline PASS
+     - +81.2
+     - 0
+     - +12.5 (FF)
+     - \-
+     - 0
+     - 26,021 synthesized, 27,977 placed
+     - 4,475
+   * - `release 1.3 candidate <recovery.rst>`_
+     - f0da8c3
+     - top
+     - whole sign-off run: SIGNOFF OPEN (record); compare with the
+       baseline PASS; ``make crosstalk`` open (clock-net loss only)
+     - +110.6
+     - 0
+     - +10.5 (FF)
+     - \-
+     - 0
+     - 22,873 synthesized, 32,218 placed
+     - 4,993

@@ -1,0 +1,1 @@
+figure,change,cause
