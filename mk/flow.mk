@@ -220,8 +220,7 @@ $(TOP)/scan.sum: $(TOP)/floorplan.odb flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
 $(TOP)/scan.odb: $(TOP)/scan.sum
 	$(call timed,scan,IN=$(TOP)/floorplan.odb $(TOP_LAYOUT_VARS) OUT=$@ $(PNR_RUN) flow/scan_swap.tcl)
 
-$(TOP)/place.sum: $(TOP)/scan.odb $(TILE_VIEWS) constraints/mlse_top.sdc flow/place.tcl flow/planned_trees.tcl \
-    flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
+$(TOP)/place.sum: $(TOP)/scan.odb $(TILE_VIEWS) constraints/mlse_top.sdc flow/place.tcl flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
 
 $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.sum
