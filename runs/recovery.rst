@@ -109,14 +109,44 @@ lockup hop 6.61 ps, the step's cross-band registers 10.31 ps, scan hops
 within a band 10.21 ps and other checks 16.06 ps (``dec_ready`` into
 ``u_output``).
 
+Planned trees, taken back
+-------------------------
+
+A first version of the planned long nets (c4d0d3f) built the constants,
+their loads, the statistics take and the step fan-out as buffer trees along
+the vertical channels before placement repair: a BUFx6f at the foot of each
+channel for each constant bit, driving the column's lower and upper tile,
+with the bus's own output inverter sized up and fixed in the south band, and
+timing-driven placement keeping no buffers of its own. On the integrated
+layout (``make top-backend`` at c4d0d3f):
+
+- the three placement-repair classes and the planned trees came to 3,068
+  buffers (6,279 in the baseline, aim 3,221), the top's placed cells to
+  28,645 and its scan hold buffers to 35;
+- ``make crosstalk`` kept every data-path slack positive (hold under the
+  classic bound +10.3 ps top, +8.3 ps flat) and left the clock nets' loss at
+  15.87 ps top, 16.89 ps flat;
+- ``make channel-usage`` found the middle vertical channel's M5 at 102.8% of
+  its usable tracks and the channel between the rows at 113.9% on M4 at
+  global route, against the baseline's 4 tracks of overflow;
+- the top's whole sign-off run (3df1b89) failed ``electrical``: slew 341 ps
+  against 320 ps at ``planned_cst_q536/A``, where a column's BUFx6f drives
+  about 210 um of M4 and M5 to the upper tile. Its power was 175.56 mW
+  against the candidate's 175.43 mW.
+
+The change was taken back (93d4282). The column needs a second repeater at
+the crossing of the channels, whose rows the halo leaves free, before the
+trees come back.
+
 What is open
 ------------
 
 - Power: the candidate's 111.88 mW misses the aim of 107.2 mW (5% below
   112.9 mW) by 4.7 mW. Registers and clock trees hold 69% of it, and
   recovery may not touch them. ``signoff/pending`` lists it.
-- The planned long nets at the top are not in the flow yet: the three
-  placement-repair classes still hold 6,043 buffers against the aim of
-  3,221 for them with the planned trees' buffers (``signoff/pending``).
+- The planned long nets at the top are not in the flow: the three
+  placement-repair classes hold 6,043 buffers against the aim of 3,221 with
+  the planned trees' buffers (``signoff/pending``), and the first version
+  of the trees was taken back for one slew miss (above).
 - The clock nets' loss of a hold check stays above 4 ps at the top and flat
   (``runs/crosstalk.rst``, ``signoff/pending``).
