@@ -458,3 +458,15 @@ noted. A dash is a figure the stage does not give.
      - 0
      - 22,873 synthesized, 32,218 placed
      - 4,993
+   * - `planned trees, taken back <recovery.rst>`_
+     - 3df1b89
+     - top
+     - whole sign-off run: SIGNOFF FAIL (``electrical``, one slew of
+       341 ps against 320 ps); 3,068 planned and placement-repair buffers
+     - +97.2
+     - 0
+     - +13.2 (FF)
+     - \-
+     - 0
+     - 22,873 synthesized, 28,645 placed
+     - 4,800
