@@ -1,6 +1,16 @@
 Long nets over the tiles
 ========================
 
+Planned trees
+-------------
+
+Run: ``make long-nets`` on the routed top with planned trees in the channels
+(``runs/planned-trees.rst``), work tree at 2416084. No top wire runs over a
+tile. The 30 nets listed end on tile pins and count 0.0 um over them. The
+buffer trees along the vertical channels that the last paragraph of Release
+1.0 names now stand for the constants, the south band's single nets to each
+tile, the upper tiles' ``acc_data`` and the step fan-out.
+
 Release 1.1
 -----------
 

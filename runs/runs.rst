@@ -470,3 +470,15 @@ noted. A dash is a figure the stage does not give.
      - 0
      - 22,873 synthesized, 28,645 placed
      - 4,800
+   * - `planned trees in the channels <planned-trees.rst>`_
+     - on 2416084
+     - top
+     - routed, ``--only slack,electrical``: placement repair and planned
+       trees 3,176 buffers (6,279 before)
+     - +69.3
+     - 0
+     - +12.6 (FF)
+     - 0
+     - \-
+     - 22,886 synthesized, 31,285 placed
+     - 5,056

@@ -1,0 +1,185 @@
+Planned trees in the channels
+=============================
+
+Runs: ``make top-backend``, ``make cell-growth``, ``make channel-usage`` and
+``signoff run signoff/mlse_top.toml --only slack,electrical -j 4``, 4 threads,
+on the work tree at 2416084. The baseline is the same tree with the channel
+report alone added; it reproduced the committed layout's cell counts exactly.
+The planned layout is that tree with the changes below. The tile is unchanged
+(its final DEF and routed views have the same sums).
+
+Cause
+-----
+
+Placement repair put 6,279 buffers on the baseline top (5,588 ``rebuffer``,
+554 ``load_slew``, 137 ``max_length``, counting those that the finished layout
+still holds). We traced each to the driver of its tree and to the pins it ends
+at (symbol-buffer nets are those driven from ``u_symbuf``):
+
+=============================================  ========
+nets                                           buffers
+=============================================  ========
+symbol buffers' write data, captures, tags        1,522
+top-level select logic in the west band           1,348
+``cst_i`` and ``cst_q`` to the eight tiles        1,235
+upper tiles' ``acc_data`` to the south band         264
+lower tiles' ``acc_data``                           246
+``scan_en``                                         211
+constant generator                                  188
+all others (lanes to tiles, decisions, ...)       1,265
+=============================================  ========
+
+The constants were the one large group that runs up the channels. Each bit was
+a chain of up to 17 small buffers, placed while timing-driven placement was
+still half spread: ``cst_i[59]`` reached ``u_tile3`` after 1,050 ps of buffers,
+3.1 ps inside the clock with ideal clocks, and it was the top's worst path
+after placement. Timing-driven placement buffered every net twice on its way
+(8,511 buffers at the end of placement), and the clock tree stage took about a
+third of them out again.
+
+Changes
+-------
+
+``flow/planned_trees.tcl``, sourced by the top's placement stage before global
+placement, rebuilds these nets with buffers at fixed sites. The channels keep
+6.48 um of rows down their middle (the 2.16 um macro halo on each side), so
+no opening was needed. A corridor is that strip west of each tile column, or
+east of the last one. Its foot is the row just above the south band and its
+crossing is where it meets the channel between the rows.
+
+- ``cst_i[*]`` and ``cst_q[*]``: a BUFx6f at the foot of each of the four
+  corridors drives the lower and the upper tile's pin. The bus's own output
+  inverter drives the four. It is sized to INVx11 and fixed in the south band
+  midway between the outer feet, so no trunk branch is longer than 150 um.
+- ``cst_load_a``, ``cst_load_b`` and ``acc_take`` of each tile: a BUFx4 at the
+  foot of the corridor on the pin's side.
+- ``acc_data`` of the upper tiles: a BUFx4 at the crossing east of each tile.
+  Its loads are the capture's AND-OR gates, which placement puts where it
+  likes, so the net behind it is left to repair.
+- The step fan-out: a BUFx6f at two crossings for the upper tiles' step
+  registers and ``step_west``/``step_east``, and one at the middle foot for the
+  lower tiles and ``step_south``. A floating BUFx6f drives the three.
+- ``rst_n``'s two loads are fixed beside its pin (see Timing).
+
+The planned buffers, the roots and the nets between them are ``dont_touch``
+and keep to M4 to M7 (``set_net_routing``). Timing-driven placement no longer
+keeps buffers of its own (``-keep_resize_below_overflow 0``, setting
+``place_repair_overflow``). Its buffers were chosen for wires of a half-spread
+placement, and ``repair_design`` then buffers the final placement once.
+``flow/cell_growth.py`` counts the planned buffers as a class of their own, by
+their ``planned_`` names.
+
+The planned nets share M4 to M7 with the clock. The trunk and branch nets carry
+``clock_spaced``, and ``make ndr-spacing`` finds no place under its spacing. A
+check of the routed top (not part of the flow) found 101.5 um of the planned
+nets' 146,790 um beside a clock leaf net with no free track between, in 30
+runs of 1 um or more, the longest 13.4 um on M6. Most are the constants'
+trunks passing the bus's own gated leaf nets in the south band. A rule of
+twice the spacing on the planned nets themselves (M4 to M7) kept them off the
+leaf nets too. It made detailed routing take 1,283 s instead of about 100 s,
+and left 2 ps of setup at global route, so it was dropped.
+
+Timing
+------
+
+On the planned layouts the clock tree came out 30 to 110 ps later than the
+baseline's (registers' mean arrival at SS, 451 ps on the baseline), with more
+and smaller leaves. We left the tree builder's options as they were. Every
+sign-off run of the top has had ``rst_n`` into the reset synchronizer as its
+worst setup path, because that input's delay counts from the tree's mean
+arrival. On one layout placement had drawn the synchronizer's
+first stage and test-mode bypass to the east band, 460 um from the pin, and
+setup missed by 11 ps. These two cells are now fixed beside the pin (setting
+``planned_pin_loads``). On another layout the shift hold from ``rst_n`` into
+the first stage missed by 1 ps at TT after padding to 35 ps at the flow's
+estimate, so ``reset_hold_margin`` is now 45 ps.
+
+Results
+-------
+
+``make cell-growth``::
+
+    load_slew, before the clock tree                           2375       0        0   2375    202.560
+    max_length, before the clock tree                           133       0        0    133      9.739
+    planned trees ... together                                                            668     90.746
+
+========================================  ============  ============
+figure                                    baseline      planned
+========================================  ============  ============
+``rebuffer``, before the clock tree       5,588         0
+``load_slew``, before the clock tree      554           2,375
+``max_length``, before the clock tree     137           133
+planned trees                             0             668
+placement repair and planned, together    6,279         3,176
+``rebuffer``, from the clock tree on      1,292         800
+``load_slew``, from the clock tree on     2             0
+hold buffers                              3,422         3,704
+clock tree, delay chain, memory branches  452           443
+input port buffers                        153           158
+tie cells, lockup latch                   104           104
+rebuilt logic, net                        -2            14
+placed cells                              34,588        31,285
+placed cell area (um2)                    5,274.300     5,056.184
+routed wire (um)                          528,592       543,289
+setup WNS, func SS (ps)                   +128.6        +69.3
+hold WNS, func FF (ps)                    +10.7         +12.6
+electrical limits                         pass          pass
+========================================  ============  ============
+
+The placed area includes the sizes and threshold swaps (16.4 um2 on the
+baseline, 31.4 um2 here with the 128 root inverters). Wire is the detailed
+router's total. Setup and hold are the sign-off run's figures.
+
+``make channel-usage`` (route stage, before repair) gives the worst cut across
+each channel, with the tracks that the flow's layer adjustment leaves::
+
+    channel                    layer   tracks   usable    demand      mean   use % worst at um
+    between columns 2 and 3    M5         226      180       186     145.7   102.9       81.8
+    between the rows           M4         226      180       218     140.0   120.6      106.3
+
+=======================  =====  ========  ===============  ===============
+channel                  layer  usable    baseline demand  planned demand
+=======================  =====  ========  ===============  ===============
+columns 1 and 2          M3     240       199              161
+columns 1 and 2          M5     180       153              175
+columns 1 and 2          M7     143       109              131
+columns 2 and 3          M3     240       231              194
+columns 2 and 3          M5     180       168              186
+columns 2 and 3          M7     143       128              139
+columns 3 and 4          M3     240       182              117
+columns 3 and 4          M5     180       133              173
+columns 3 and 4          M7     143       107              127
+between the rows         M4     180       198              218
+between the rows         M6     144       141              163
+=======================  =====  ========  ===============  ===============
+
+The vertical channels' demand moved from M3 to M5 and M7. The worst
+vertical cut is at the feet, just above the south band, where 128 constants
+and the other nets turn up into the channel. Global routing ended with 4
+tracks of overflow on 4 gcell edges, as on the baseline, which it cleared by
+dropping the clock rule of four leaf nets. Detailed routing ended with no
+violation.
+The channel between the rows is fullest at its west end, over the lanes, in
+both layouts.
+
+``make long-nets`` lists no top wire over a tile, and ``make long-nets-fail``,
+``make early-top`` (placement, constrained, sdc and exceptions pass) and
+``make scan-sim-top`` (16 chains) pass.
+
+What remains
+------------
+
+- The 3,176 meets the bar of 3,221 by 45 cells, and the count moves with small
+  changes. Layouts with the same trees and other settings ranged from 3,076
+  to 3,556 (layers M4 to M5 against M4 to M7, a BUFx4 or BUFx6f column, a
+  root buffer or the sized inverter). Most of what is left is not in the
+  channels: the symbol buffers' nets (714), the west band's select logic
+  (767), the lower tiles' ``acc_data`` (231) and ``scan_en`` (205).
+- Hold buffers grew by 282, most of them behind the symbol inputs (455 to
+  636) and at the memory inputs (65 to 152). Setup at SS fell from +128.6 to +69.3 ps. Its
+  worst path is still ``rst_n`` under its ``max_delay``.
+- Loading the kit's extraction rules at placement was tried too. It left more
+  placement repair buffers (3,384), so it was not kept.
+- Only the slack and electrical groups of the sign-off command ran on this
+  layout. DRC, LVS, the static drop and crosstalk (``make crosstalk``) were not
+  rerun.
