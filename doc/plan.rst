@@ -934,6 +934,20 @@ the placed design, and ``make scan-leaf-share`` measures the share of scan
 hops within one leaf on the routed levels (floors 96% in the tile and 84% at
 the top, in the settings).
 
+Planned long nets
+~~~~~~~~~~~~~~~~~
+
+The top's long nets were built as buffer trees at fixed sites in the
+channels between the tiles, ahead of placement repair, in two versions
+(``runs/planned-trees.rst``). Both reached the aim of 3,221 planned and
+placement-repair buffers, and neither is in the flow. The first failed the
+slew limit at the far end of the constants' trunks. The second, with the
+trunks split and the scan enable and every tile's ``acc_data`` planned as
+well, moved the top's clock tree so that the symbol inputs' registers could
+not keep both hold under the classic crosstalk bound and setup with the
+router's terms at any input hold margin tried. The flow keeps placement
+repair as in release 1.1, and the aim stays open.
+
 Power recovery
 ~~~~~~~~~~~~~~
 

@@ -183,3 +183,86 @@ What remains
 - Only the slack and electrical groups of the sign-off command ran on this
   layout. DRC, LVS, the static drop and crosstalk (``make crosstalk``) were not
   rerun.
+
+Second version
+--------------
+
+The first version (c4d0d3f) was taken back after the top's whole sign-off
+run failed ``electrical``: 341 ps of slew against 320 ps at
+``planned_cst_q536/A``, the far foot of a constant's trunk. The trunk ran
+154 um from the root inverter at x = 246 um to the foot at x = 92 um, 384 um
+of wire on the net, and the slew was nearly the same at SS, TT and FF
+(341, 317, 307 ps), so the wire and not the driver set it. The second
+version (5a62824) was built with ``make top-backend`` and judged with
+``signoff run signoff/mlse_top.toml --only slack,electrical``, ``make
+crosstalk`` and ``make cell-growth`` after each change, 4 flow threads.
+
+- The constants' trunks were first held to M6 and M7 (``set_net_routing``),
+  whose resistance is about 60% of M4's. Detailed routing stopped with
+  20,469 violations, 9,144 of them on M6 in the south band between x = 100
+  and 300 um, where the via stacks to 128 trunks meet the feet. Dropped.
+- The root now drives only the two inner feet, and each inner foot drives
+  its column and the outer foot on its side. With BUFx6f at the inner feet
+  the tile pins behind them reached 386 ps (``u_tile2/cst_i[21]``), so the
+  inner feet are BUFx12f. The worst slew of the planned nets then fell to
+  301 ps at SS.
+- The placement-repair count still moved by up to 350 buffers with small
+  changes. The largest groups left were the scan enable (267 ``load_slew``
+  buffers) and the lower tiles' ``acc_data`` (about 250). The scan enable now
+  gets a BUFx16f for each slice of at most 128 placed loads in squares of
+  40 um, right after global placement (83 buffers, 35 left to repair), and
+  the lower tiles' ``acc_data`` a BUFx4 at the foot of their east corridor,
+  as the upper tiles have at the crossing.
+
+With those changes the trees reached the aim, but ``make crosstalk`` found
+the symbol inputs' registers (``sym_data[*]`` into ``u_input.data_q``) short
+of hold under the classic bound, because their capture tree takes up to
+22 ps of the clock nets' couplings. Padding the paths from the inputs at the
+route stage traded that hold against their setup, which the router's
+crosstalk terms cut by 36 to 45 ps on the same paths:
+
+==========================  ==========  ============  ==========  ===========
+input pad at global route   setup SS    setup with    hold FF,    hold FF,
+(ps)                        plain (ps)  router (ps)   classic,    classic,
+                                                      top (ps)    flat (ps)
+==========================  ==========  ============  ==========  ===========
+10 (no pad)                 +85.9       \-            -6.4        -7.5
+25                          +81.9       \-            -1.1        -7.7
+35                          +54.0       \-            -3.3        -3.5
+40                          +50.1       +5.6          +5.7        -1.5
+40, scan inputs 50 (shift)  +31.3       -10.2         +5.3        +5.3
+45                          +23.6       -12.9         -1.6        -4.1
+==========================  ==========  ============  ==========  ===========
+
+Setup plain is the sign-off run's, the rest ``make crosstalk``'s; a dash is
+a figure that the check passed without listing. At 40 ps the flat miss was
+the scan input's first hop inside ``u_tile5``, which the flow's estimate read
+25 ps better than sign-off; padding the scan inputs into the tiles cleared
+it, but the four new buffers moved the clock tree, and setup with the
+router's terms fell to -10.2 ps. No margin met both, so the change was taken
+back (22510e8) and the flow is the candidate's again.
+
+The last layout's figures, for the record:
+
+==============================================  ============  ============
+figure                                          candidate     second
+                                                (f0da8c3)     version
+==============================================  ============  ============
+placement-repair classes and planned trees      6,043         3,050
+planned-tree buffers (scan enable 83)           0             879
+hold buffers (scan paths)                       1,201 (134)   1,894 (166)
+placed cells                                    32,218        29,258
+setup at SS, sign-off (ps)                      +110.6        +31.3
+hold at FF, sign-off (ps)                       +10.5         +8.3
+clock nets' loss of a hold check, top (ps)      18.03         17.53
+==============================================  ============  ============
+
+``make channel-usage`` on the second version found the vertical channels'
+M5 at 101 to 123% and M7 at 93 to 115% of their usable tracks at the feet,
+and M4 between the rows at 112%. Global routing ended with 4 tracks of
+overflow, as on the candidate, and detailed routing with none. Only the
+slack and electrical groups of sign-off ran on these layouts.
+
+Timing the input paths at the route stage with extraction instead of the
+global-route estimate, or a spacing rule on the symbol input nets, may close
+the window. Neither was tried.

@@ -74,6 +74,27 @@ inverters and buffers of two to four times the smallest drive. A trial of
 the router's own power recovery on the baseline tile saved 0.25%, and it
 first sized 214 cells up. The step takes 0.04 mW from each tile.
 
+A threshold swap pays even less. We measured it on the candidate tile with
+the sign-off power check's own inputs (``signoff run signoff/mlse_tile.toml
+--only power``, 12.019 mW, reproduced exactly by a scratch script that read
+its layout, TT extraction, activity and clock groups), swapping cells in
+memory with timing ignored, so each figure is an upper bound:
+
+=============================================  ========  ============
+swap, every candidate cell                     cells     saving (mW)
+=============================================  ========  ============
+flops, LVT and SLVT to RVT                     111       0.009
+data-path logic, SLVT to LVT                   513       0.015
+data-path logic, LVT to RVT                    1,586     0.030
+data-path logic, SLVT and LVT to RVT           2,099     0.052
+=============================================  ========  ============
+
+Synthesis already maps 5,441 of the tile's 5,552 flops and 20,177 of its
+22,276 logic cells to RVT, the highest threshold of the kit, and the LVT
+power that is left sits in the clock tree (1.93 mW), which recovery may not
+touch. Eight tiles could gain 0.5 mW at most against the 4.7 mW gap, so no
+threshold step was added.
+
 Candidate
 ---------
 
@@ -134,9 +155,13 @@ layout (``make top-backend`` at c4d0d3f):
   about 210 um of M4 and M5 to the upper tile. Its power was 175.56 mW
   against the candidate's 175.43 mW.
 
-The change was taken back (93d4282). The column needs a second repeater at
-the crossing of the channels, whose rows the halo leaves free, before the
-trees come back.
+The change was taken back (0b41711). A second version (5a62824) split the
+constants' trunks at the inner feet, which cleared the slew (301 ps worst),
+and planned the scan enable and the lower tiles' ``acc_data`` as well,
+which brought the count to 3,050. Its clock tree, however, left the symbol
+inputs' registers without a margin that keeps both their hold under the
+classic crosstalk bound and their setup with the router's terms, so it was
+taken back too (22510e8). ``runs/planned-trees.rst`` has both versions.
 
 What is open
 ------------
@@ -146,7 +171,8 @@ What is open
   recovery may not touch them. ``signoff/pending`` lists it.
 - The planned long nets at the top are not in the flow: the three
   placement-repair classes hold 6,043 buffers against the aim of 3,221 with
-  the planned trees' buffers (``signoff/pending``), and the first version
-  of the trees was taken back for one slew miss (above).
+  the planned trees' buffers (``signoff/pending``). Both versions of the
+  trees met the aim and were taken back, the first for one slew miss and
+  the second for the symbol inputs' timing under crosstalk (above).
 - The clock nets' loss of a hold check stays above 4 ps at the top and flat
   (``runs/crosstalk.rst``, ``signoff/pending``).

@@ -482,3 +482,28 @@ noted. A dash is a figure the stage does not give.
      - \-
      - 22,886 synthesized, 31,285 placed
      - 5,056
+   * - `planned trees, second version, inner feet BUFx6f <planned-trees.rst>`_
+     - on 96a43f3
+     - top
+     - routed, ``--only slack,electrical``: FAIL, slew 386 ps at
+       ``u_tile2/cst_i[21]``; 2,922 planned and placement-repair buffers
+     - +122.1
+     - 0
+     - -2.7 (FF)
+     - 4
+     - 0
+     - 22,873 synthesized, 29,518 placed
+     - \-
+   * - `planned trees, second version <planned-trees.rst>`_
+     - 5a62824
+     - top
+     - routed, ``--only slack,electrical`` PASS; ``make crosstalk`` FAIL
+       (setup with the router's terms -10.2 ps); 3,050 planned and
+       placement-repair buffers; taken back (22510e8)
+     - +31.3
+     - 0
+     - +8.3 (FF)
+     - 4
+     - 0
+     - 22,873 synthesized, 29,258 placed
+     - 4,885
