@@ -1,30 +1,30 @@
 name,figure,value
 mlse_tile,bench_cycles,3415
 mlse_tile,bench_decisions_per_cycle,8
-mlse_tile,cell_area_um2,4481.82
+mlse_tile,cell_area_um2,4475.36
 mlse_tile,core_area_um2,7422.97
 mlse_tile,die_area_um2,7799.83
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,4
-mlse_tile,hold_slack_ns,0.008691
+mlse_tile,hold_slack_ns,0.012543
 mlse_tile,period_ns,1.25
-mlse_tile,power_mw,12.0388
-mlse_tile,setup_slack_ns,0.097641
+mlse_tile,power_mw,12.0187
+mlse_tile,setup_slack_ns,0.081164
 mlse_tile,synth_cells,26021
 mlse_tile,timed_endpoints,22284
-mlse_tile,wire_length_um,113054
+mlse_tile,wire_length_um,111689
 mlse_top,bench_cycles,3415
 mlse_top,bench_decisions_per_cycle,8
-mlse_top,cell_area_um2,5227.32
+mlse_top,cell_area_um2,4992.98
 mlse_top,core_area_um2,149820
 mlse_top,die_area_um2,153390
-mlse_top,excepted_endpoints,298
+mlse_top,excepted_endpoints,300
 mlse_top,exceptions,16
-mlse_top,hold_slack_ns,0.012628
+mlse_top,hold_slack_ns,0.010514
 mlse_top,max_delays_ns,6.25
 mlse_top,period_ns,1.25
-mlse_top,power_mw,176.4
-mlse_top,setup_slack_ns,0.06837
-mlse_top,synth_cells,22637
-mlse_top,timed_endpoints,34674
-mlse_top,wire_length_um,533001
+mlse_top,power_mw,175.432
+mlse_top,setup_slack_ns,0.110605
+mlse_top,synth_cells,22873
+mlse_top,timed_endpoints,34878
+mlse_top,wire_length_um,522184
