@@ -24,7 +24,8 @@ with the flow held to 4 threads and sign-off runs at 8.
        checks, the roll-in check, scan shift simulation, the hand-off views
        with their manifest and read-back, and every result that the
        documents quote
-     - not yet run for release 1.3; 2 hours 19 minutes for release 1.2.1
+     - 1 hour 18 minutes for release 1.3 (ee57926, from a clean clone with
+       an empty ``build/`` and ``HOME``)
    * - ``make signoff``
      - both levels from RTL to GDS, the sign-off command on each (tile
        first), then ``make own-checks``

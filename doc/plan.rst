@@ -984,13 +984,14 @@ of all eight placements, 2% of the period, which is the record's tolerance.
 Hold at FF stays positive in func and shift, and SLVT at most 25% a level.
 
 ==============================================  ==============  ============================
-target                                          limit           release 1.3 (``runs/recovery.rst``)
+target                                          limit           release 1.3 (``runs/release-1.3.rst``)
 ==============================================  ==============  ============================
 hold buffers on scan paths, top                 at most 400     134
 hold buffers on scan paths, tile                at most 11      10
-planned-tree and placement-repair buffers, top  at most 3,221   6,043, no planned trees yet
+planned-tree and placement-repair buffers, top  at most 3,221   6,043 (missed)
 power less the SRAMs' estimate at TT            at most 107.2   111.88 mW (missed)
                                                 mW
 clock nets' loss of a hold check                at most 4 ps    tile 2.81 ps; top 18.03 ps,
-                                                                flat 17.75 ps
+                                                                flat 17.75 ps (missed at top
+                                                                and flat)
 ==============================================  ==============  ============================

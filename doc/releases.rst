@@ -35,9 +35,10 @@ Its run records in ``runs/`` and its README give the figures that its run made.
      - Release 1.2's layout signed off again with the release bars at every
        level, the ECO compared with release 1.1 by the project's own check.
    * - 1.3
-     - in progress
-     - The target freeze rolled into the RTL, both levels rebuilt, and area
-       and power taken back (``doc/plan.rst``, Release 1.3).
+     - ee57926
+     - The target freeze rolled into the RTL, both levels rebuilt with scan
+       stitching along the clock tree, power recovery and a spaced clock
+       rule (``doc/plan.rst``, Release 1.3).
 
 Release 1.0
 -----------
@@ -123,3 +124,21 @@ Release 1.3 starts from release 1.2.1's patched sources, which now stand in
 ``rtl/``, ``tb/``, ``model/`` and ``tests/``. ``make rollin-check`` builds
 release 1.2.1's patched copy from 3add435 as that release built it and
 compares the sources with it file by file.
+
+- The baseline, the rolled-in RTL under release 1.1's flow, lies within the
+  record's tolerance of release 1.2.1's rows or differs with a named cause
+  (``runs/baseline.rst``).
+- Scan chains are stitched along the branches of a trial clock tree, which
+  took the hold buffers on scan paths from 1,852 to 134 at the top and from
+  46 to 10 in the tile.
+- The power recovery stage downsizes data-path cells under a 45 ps setup
+  guard. Power less the SRAMs' estimate fell from 112.81 to 111.88 mW,
+  against an aim of 107.2 mW that stays open.
+- A spaced rule on the top's clock nets and the tile's upper tree levels
+  brought the tile's clock-net crosstalk loss to 2.81 ps. The top's and the
+  flat loss (18.03 and 17.75 ps) stay open, as do the planned long nets.
+- Release run: tile 26,021 synthesized and 27,977 placed cells, setup
+  +81.2 ps, hold +12.5 ps, 12.02 mW a tile; top 22,873 synthesized and
+  32,218 placed cells, setup +110.6 ps, hold +10.5 ps, 175.43 mW (tiles
+  96.15, SRAMs 63.55 estimated, the top's own 15.73); 256,034 placed cells
+  in all (``runs/release-1.3.rst``).

@@ -507,3 +507,28 @@ noted. A dash is a figure the stage does not give.
      - 0
      - 22,873 synthesized, 29,258 placed
      - 4,885
+   * - `release 1.3 record <release-1.3.rst>`_
+     - ee57926
+     - tile and top
+     - ``signoff run --record``: SIGNOFF PASS at both levels; ``make
+       compare COMPARE_WITH=baseline`` PASS
+     - +81.2 / +110.6
+     - 0
+     - +12.5 / +10.5 (FF)
+     - \-
+     - 0
+     - 27,977 / 32,218 placed
+     - 4,475 / 4,993
+   * - `release 1.3 <release-1.3.rst>`_
+     - ee57926
+     - tile and top
+     - ``make release`` from a clean checkout: SIGNOFF PASS with the
+       release bars at both levels; flat +80.5, loops +112.6, crosstalk
+       open on the clock nets' loss only
+     - +81.2 / +110.6
+     - 0
+     - +12.5 / +10.5 (FF)
+     - \-
+     - 0
+     - 256,034 placed in all
+     - 4,475 / 4,993
