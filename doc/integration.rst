@@ -9,19 +9,25 @@ on its own 200 MHz clock, the clocks, resets and test pins sit on the south
 edge. The function is in ``doc/plan.rst`` and the ports and registers in
 ``doc/interface.rst``.
 
-The block is release 1.2.1: the release 1.1 tile under the 1.1 top with the
-target freeze added by a functional ECO (``doc/plan.rst``, Release 1.2). Its
-layout is release 1.2's, signed off with the release bars at every level. The
-outline, pins, pin order, placement and clock tree of release 1.1 stay, and
-so do the tile's views (``runs/eco-freeze.rst``). Release 1.1's figures
-come from its ``make release`` at commit f8e7899 (``runs/signoff-tile.rst``,
-``runs/signoff-top.rst``), and the figures below are that run's unless they
-name another; the release 1.2.1 run at 3add435 gave the same. ``runs/eco-freeze.rst``
-gives the ECO top's beside them. The hand-off views that these notes
-describe are built by ``make handoff`` and listed in
-``runs/handoff-manifest.rst``. Release 1.3, in progress, rebuilds both
-levels; these notes stay those of release 1.2.1 until its release run, and
-the README gives release 1.3's figures so far.
+The block is release 1.3. The target freeze, which release 1.2 added to the
+routed 1.1 top by a functional ECO, is now in the RTL, and both levels were
+built again from it (``doc/plan.rst``, Release 1.3). The scan chains follow
+the clock tree, a recovery stage gives data-path cells a smaller drive where
+their paths keep 45 ps of setup at SS, and the clock nets carry a spaced
+routing rule. The outline, macro places and channels of release 1.1 stay.
+The pins were placed again and moved, which is open (Outline and pins). A
+tile has 27,977 placed cells and the top 32,218 of its own, 256,034 in all, against 27,974, 34,594
+and 258,386 in release 1.2.1.
+
+The sign-off figures below come from ``signoff run`` on both levels at
+commit ee57926 (SIGNOFF PASS at both). The release 1.3 run at ee57926
+(``make release`` in a clean checkout) built the same layouts again, since
+the flow is deterministic, and its sign-off with the release bars passed at
+both levels with the same figures. Figures of the project's own checks name
+the make target of that release run which gave them. The hand-off views are
+built by ``make handoff`` and listed in ``runs/handoff-manifest.rst``.
+``runs/recovery.rst`` compares release 1.3 with its baseline, and
+``runs/eco-freeze.rst`` keeps release 1.2.1's figures.
 
 Outline and pins
 ----------------
@@ -39,8 +45,16 @@ north edge        no pins
 
 No chip wiring over the block is planned, since M1 to M7 carry its signals
 and M8 and M9 its grid.
-The pin positions below are those of the routed top of the release run,
-placed by ``flow/floorplan_top.tcl``.
+The pin positions below are those of the routed top of the release 1.3 run,
+placed by ``flow/floorplan_top.tcl``. Its floorplan placed them again with
+the same script, and they moved from the places that releases 1.1 to 1.2.1
+kept: every pin of the west and east edges and 96 of the 117 on the south
+edge, with their order along each edge. The scan inputs keep their four
+groups, and ``scan_en`` and the unread ``reg_wdata`` bits keep their places.
+The release plan keeps the pins of release 1.1, and the chip's floorplan
+was fixed on them, so this is an open fault of release 1.3
+(``signoff/pending``, ``pins_moved``). The block is not to be handed off
+until the pins stand at release 1.2.1's places again.
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +66,11 @@ placed by ``flow/floorplan_top.tcl``.
    * - west
      - M4
      - ``sym_valid``, ``sym_ready``, ``sym_data[111:0]``
-     - y 164.5 to 206.6
+     - y 99.0 to 202.2
    * - east
      - M4
      - ``dec_valid``, ``dec_ready``, ``dec_data[31:0]``
-     - y 160.9 to 175.0
+     - y 162.0 to 175.6
    * - south
      - M5
      - ``scan_in``: bits 0, 1, 8, 9 at x 102.4 to 102.7, bits 2, 3, 10, 11 at
@@ -66,28 +80,28 @@ placed by ``flow/floorplan_top.tcl``.
    * - south
      - M5
      - ``scan_out[15:0]``
-     - x 125.0 to 126.4
+     - x 123.2 to 124.7
    * - south
      - M5
      - ``reg_rdata[31:0]``
-     - x 138.1 to 167.5
+     - x 155.1 to 193.8
    * - south
      - M5
      - ``reg_wdata`` bits 11..0 and 27..16
-     - x 140.7 to 156.1
+     - x 169.5 to 195.3
    * - south
      - M5
      - ``clk``, ``reg_clk``
-     - x 152.4 and 154.7
+     - x 154.1 and 182.2
    * - south
      - M5
      - ``rst_n``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``,
        ``reg_addr[11:0]``
-     - x 171.5 to 193.8
+     - x 195.0 to 199.7
    * - south
      - M5
      - ``scan_en``, ``test_mode``
-     - x 250.8 and 261.7
+     - x 250.8 and 264.3
    * - south
      - M5
      - ``reg_wdata`` bits 15..12 and 31..28, unread
@@ -107,7 +121,8 @@ port, so data from the chip must not change before that mean arrival. Inputs
 are timed as driven by a ``BUFx4_ASAP7_75t_L`` and outputs with a 10 fF load.
 The slacks are the worst of each group with the top and its eight tiles
 timed flat on the sign-off run's parasitics, setup at SS and hold at FF
-(``make handoff``, ``build/handoff/check/ports_SS.txt`` and ``ports_FF.txt``).
+(``make handoff`` of the release 1.3 run, ``build/handoff/check/ports_SS.txt``
+and ``ports_FF.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -121,109 +136,117 @@ timed flat on the sign-off run's parasitics, setup at SS and hold at FF
      - ``clk``
      - 810 ps in
      - registered: each bit goes straight into a capture flop
-     - +74.7 / +30.0
+     - +121.7 / +21.8
    * - ``sym_ready``
      - ``clk``
      - 810 ps out
      - from a flop
-     - +206.2 / +38.4
+     - +147.8 / +65.4
    * - ``dec_ready``
      - ``clk``
      - 560 ps in
      - unregistered: it enables the output FIFO's pop and the ``dec_valid``
        and ``dec_data`` flops
-     - +167.3 / +58.0
+     - +178.7 / +40.9
    * - ``dec_valid``, ``dec_data``
      - ``clk``
      - 560 ps out
      - from flops
-     - +330.1 / +59.4
+     - +340.5 / +54.5
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2,000 ps in
      - unregistered: decoded into the ``reg_ack``, core request, ``A_INIT``
        and read data flops
-     - +2,218.5 / +12.9
+     - +2,093.0 / +13.5
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 2,000 ps out
      - from flops
-     - +2,785.0 / +46.5
+     - +2,734.1 / +57.0
    * - ``rst_n``, ``scan_en``, ``test_mode``
      - ``clk``
      - 625 ps in, a bound only
      - ``rst_n``: two-flop synchronizer, bypassed in ``test_mode``;
        ``scan_en`` and ``test_mode``: buffered to every scan flop, clock gate
        and reset bypass, never registered
-     - +305.5 / no hold check
+     - +310.5 / no hold check
    * - ``reg_rst_n``
      - ``reg_clk``
      - 2,500 ps in, a bound only
      - two-flop synchronizer, bypassed in ``test_mode``
-     - +2,157.1 / no hold check
+     - +2,155.3 / no hold check
    * - ``scan_in``
      - none in func
      - none
      - the first flop of a tile's chain
-     - +777.2 (bound) / none
+     - +767.9 (bound) / none
    * - ``scan_out``
      - none in func
      - none
      - the last flop of its chain, in the top's segment
-     - +712.5 (bound) / none
+     - +728.1 (bound) / none
 
 ``scan_en`` and ``test_mode`` are static in func (held at 0), and the resets
 are asynchronous, so their bounds keep the block's own wires short and are no
 budget for the chip. In func the block bounds its own wire from a scan pin to
 the first flop, and from the last flop to a scan output, to one period of the
 clock. In shift every port gets half of the 10 ns tester period outside. The
-shift setup slack is +4,223.7 ps at SS and the worst shift hold +12.6 ps at
-FF (sign-off, ``runs/signoff-top.rst``).
+shift setup slack is +4,104.4 ps at SS and the worst shift hold +10.5 ps at
+FF (the top's ``signoff run`` at ee57926, ``slack`` check).
 
 The top's Liberty views, read back as a macro in a wrapper, give every timed
-group within 10 ps of these flat slacks at SS, TT and FF, setup and hold. A
-view cannot carry the flat run's credit for clock reconvergence, so it reads
-hold up to 50 ps worse than flat on the outputs (``reg_ack``, ``reg_rdata``
-+15.1 ps through the FF view against +46.5 flat), which errs on the safe side.
+group within 10 ps of these flat slacks at SS, TT and FF, setup and hold
+(6.6 ps at most, the same run's ``ports_*.txt``). A view cannot carry the
+flat run's credit for clock reconvergence, so it reads hold up to 51 ps worse
+than flat on the outputs (``reg_ack``, ``reg_rdata`` +28.6 ps through the FF
+view against +57.0 flat), which errs on the safe side.
 
 Clocks
 ------
 
 ``clk`` runs at 800 MHz and ``reg_clk`` at 200 MHz, asynchronous to each other
 in func. The block was timed with 30 ps of setup and 8 ps of hold uncertainty
-on both clocks. Each clock pin drives a single buffer. The top's tree has 425
-buffers on ``clk`` and 6 on ``reg_clk``, whose root carries 18 delay buffers
+on both clocks. Each clock pin drives a single buffer. The top's tree has 405
+buffers on ``clk`` and 6 on ``reg_clk``, whose root carries 16 delay buffers
 so that its registers line up with the core's in shift (``doc/plan.rst``,
-Register clock in shift).
+Register clock in shift; ``make cell-growth`` of the release 1.3 run).
 
 Insertion delay, the mean clock arrival at the port registers of each
-domain, from which the port budgets count (sign-off ``clocks`` check):
+domain, from which the port budgets count (the top's ``signoff run`` at
+ee57926, ``clocks`` check):
 
 ============= ========= ========= =========
 clock         SS (ps)   TT (ps)   FF (ps)
 ============= ========= ========= =========
-``clk``       474.4     361.7     297.6
-``reg_clk``   499.5     369.4     291.6
+``clk``       437.3     331.6     271.8
+``reg_clk``   446.1     330.0     260.7
 ============= ========= ========= =========
 
-The port registers of ``clk`` lie within 25.3 ps of their mean at SS (limit
-62.5 ps), and the clock slew is 28.3 ps at TT. The tree keeps to the bands
-and channels, and its trunk and branch nets carry twice the LEF's spacing on
-M4 to M7 (``doc/plan.rst``, Clocking). The chip must tap the block's
-``clk`` pin ahead of its neighbours' registers by this insertion delay, as the
-top does for its tiles, or the link budgets do not hold.
+The insertion of ``clk`` at SS is 37 ps shorter than release 1.2.1's 474.4
+ps, and that of ``reg_clk`` 53 ps shorter than its 499.5 ps. The port
+registers of ``clk`` lie within 13.8 ps of their mean at SS (limit 62.5 ps),
+and the clock slew is 30.4 ps at TT. The tree keeps to the bands and
+channels. Every clock net of the top, leaf nets included, carries four times
+the LEF's spacing on M4 to M7, except the nets into a clock gate's clock pin,
+which keep twice the spacing. The tile's nets above the leaf level carry the
+same rule on M4 and M5 (``doc/plan.rst``, Clocking), and ``make
+ndr-spacing`` of the release 1.3 run finds no ruled wire closer to another
+shape than its rule at either level. The chip must tap the
+block's ``clk`` pin ahead of its neighbours' registers by this insertion
+delay, as the top does for its tiles, or the link budgets do not hold.
 
 Tile taps
 ~~~~~~~~~
 
-The tree builder counts each tile's own tree (174 ps at SS,
-``runs/signoff-tile.rst``) at its clock pin, so the tiles are tapped about
+The tree builder counts each tile's own tree (172 ps at SS, the tile's
+``signoff run`` at ee57926) at its clock pin, so the tiles are tapped about
 170 ps ahead of the top's registers. Flat at SS the tile pins see the clock
-at 301.5 to 320.8 ps (``make loop-report``), which puts the tiles' registers
-at about 475 to 495 ps, beside the top's port registers. Flat timing across
-the routed top and tiles holds with +51.7 ps at FF into the tiles and +40.1
-ps out of them, and setup with +279.9 and +343.4 ps at SS
-(``runs/release-1.1.rst``).
+at 268.9 to 287.7 ps (``make loop-report`` of the release 1.3 run), which
+puts the tiles' registers at about 441 to 460 ps, beside the top's port
+registers. Flat timing across the routed top and tiles holds with +51.3 ps at
+FF into the tiles and +31.5 ps out of them, and setup with +348.8 and +438.7
+ps at SS (``make flat-timing`` of the same run).
 
 Memory branch
 ~~~~~~~~~~~~~
@@ -231,18 +254,19 @@ Memory branch
 The twelve SRAM clock pins are not balanced with the registers. Each has a
 ``BUFx8_ASAP7_75t_L`` beside it, fed from the tree net that reaches it about
 80 ps ahead of the registers' mean, to cover the memories' 50 ps input hold
-at FF. On the routed top the memories see the clock 64.8 to 121.5 ps ahead
-of the registers' mean at SS and 34.2 ps or more at FF (``make
-clock-report``), and hold into them is met at sign-off, where the top's worst
-hold at FF is +12.6 ps.
+at FF. On the routed top the memories see the clock 71.6 to 118.1 ps ahead
+of the registers' mean at SS and 44.9 ps or more at FF (``make
+clock-report`` of the release 1.3 run), and hold into them is met at sign-off, where the top's worst
+hold at FF is +10.5 ps.
 
 Shift
 ~~~~~
 
 Both clock pins carry the tester's clock at 100 MHz, in phase, and the block
 times the paths between them as paths of one clock. The crossing holds by
-+75.3 ps from ``reg_clk`` to ``clk`` and +42.0 ps from ``clk`` to ``reg_clk`` at
-FF (flow extraction, ``doc/plan.rst``), so the chip must keep the skew
++71.0 ps from ``reg_clk`` to ``clk`` and +41.6 ps from ``clk`` to ``reg_clk`` at
+FF (flow extraction, ``make shift-chain`` of the release 1.3 run), so the
+chip must keep the skew
 between the two pins in shift well inside 30 ps.
 
 Resets
@@ -307,18 +331,19 @@ Scan and test
 
 The block has 16 top chains. Top chain k runs from ``scan_in[k]`` through
 chains 2 (k mod 2) and 2 (k mod 2) + 1 of tile k div 2, which the RTL joins,
-then through a segment of top flops stitched by location after placement, to
-``scan_out[k]``. The hand-off holds each chain's order
+then through a segment of top flops, to ``scan_out[k]``. Release 1.3
+stitches the top's flops along the branches of a trial clock tree, band by
+band, and enters each tile chain at the flop that the tile's tree clocks
+first in the leaf at the chain's end, so every chain's order differs from
+release 1.2.1's. The hand-off holds each chain's order
 (``mlse_top_scan_order.csv``) and lengths (``mlse_top_scan_chains.csv``).
 
 ================================ =============================================
 item                             value
 ================================ =============================================
-top chains                       16, of 3,224 or 3,225 flops; in release
-                                 1.2 chain 1 has 3,274 and chain 15 3,226
+top chains                       16, of 3,227 or 3,228 flops
 tile chains                      four of 1,388 flops a tile
-top segment                      448 or 449 flops (498 and 450 on chains 1
-                                 and 15 in release 1.2)
+top segment                      451 or 452 flops
 lockup latches                   one (``scan_lockup_15_0``), on chain 15 where
                                  ``clk`` flops pass to ``reg_clk`` flops
 shift clock                      100 MHz on both clock pins, in phase
@@ -329,30 +354,37 @@ func mode                        ``scan_en`` = 0, ``test_mode`` = 0
 ``test_mode`` bypasses the reset synchronizers and opens the test enable of
 every clock gate. Every scan flop has an inverting output, so a chain passes
 its data inverted once per flop. The shift simulation passes every chain at
-both levels (``make scan-sim-tile scan-sim-top``, part of ``make test``) and
-fails on a wrong length. No test patterns have been generated.
+both levels (``make scan-sim-tile scan-sim-top`` of the release 1.3 run, also
+part of ``make test``) and fails on a wrong length. No test patterns have
+been generated.
 
 Power
 -----
 
-The top draws 176.4 mW at the typical corner on the bench run ``workload`` at
-1.25 ns (sign-off ``power`` check). The activity comes from a simulation
-without cell delays, so glitch power is left out.
+The top draws 175.4 mW at the typical corner on the bench run ``workload`` at
+1.25 ns (``power`` check of both levels' ``signoff run`` at ee57926). The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
 
 ========================================= ========== ========================================
 part                                      mW         source
 ========================================= ========== ========================================
-eight tiles at 12.05 mW each              96.4       tile sign-off
-top's own cells and clock tree            16.4       top sign-off
+eight tiles at 12.02 mW each              96.1       tile sign-off
+top's own cells and clock tree            15.7       top sign-off
 twelve SRAMs, the kit's timing views      27.6       top sign-off
 twelve SRAMs, assumed figures             36.0       ``signoff/mlse_top.limits.toml``
-total                                     176.4      top sign-off
+total                                     175.4      top sign-off
 ========================================= ========== ========================================
 
 The assumed SRAM figures are 4 mW per 256x128, 2.5 mW per 256x64, 2 mW per
 64x256 and 1.5 mW per 128x64. Both SRAM rows count in the total, so the SRAMs
 carry 63.6 mW, and all of it is an estimate. At 0.70 V the block draws about
-252 mA, and 36 copies draw about 6.3 W.
+251 mA, and 36 copies draw about 6.3 W.
+
+Without the SRAMs the block draws 111.88 mW, against 112.81 mW for the
+rolled-in RTL on release 1.1's flow and against release 1.3's aim of at most
+107.2 mW, which it misses (``runs/recovery.rst``). Registers and clock trees
+hold 69% of it, and the recovery stage may not change them.
 
 Power grid and static IR drop
 -----------------------------
@@ -386,10 +418,10 @@ judged with ideal supplies at bump sites on M9:
 The sites form a checkerboard on a 43.2 um grid: sites of one rail are 61.1
 um apart on the diagonal, and a VDD site lies about 40 um from the nearest
 VSS site, a micro-bump pitch that a flip-chip package on an interposer gives. The chip's bump
-map must give at least this density. Each VDD site then carries about 5.5 mA.
+map must give at least this density. Each VDD site then carries about 5.4 mA.
 
 Static drop, with a rail budget of 3% split 2.5% to the top and 0.5% to the
-tile:
+tile (``ir`` check of both levels' ``signoff run`` at ee57926):
 
 .. list-table::
    :header-rows: 1
@@ -401,27 +433,27 @@ tile:
      - limit
    * - top
      - VDD
-     - 2.16% (15.1 mV)
-     - ``g_lane[5].u_lane.shifter[97]``, (82.5, 121.2) um
+     - 1.83% (12.8 mV)
+     - a clock buffer, (493.7, 203.9) um
      - 2.5%
    * - top
      - VSS
-     - 2.02% (14.1 mV)
+     - 2.01% (14.1 mV)
      - ``u_tile5``, (241.2, 125.8) um
      - 2.5%
    * - tile
      - VDD
-     - 0.30% (2.13 mV)
-     - (80.7, 76.4) um in the tile
+     - 0.29% (2.00 mV)
+     - a clock buffer, (80.6, 76.4) um
      - 0.5%
    * - tile
      - VSS
-     - 0.28% (1.96 mV)
+     - 0.28% (1.99 mV)
      - a clock buffer, (74.8, 77.2) um
      - 0.5%
    * - sum
      - VDD
-     - 2.46% (17.2 mV)
+     - 2.12% (14.8 mV)
      -
      - 3.0%
    * - sum
@@ -471,15 +503,17 @@ What the chip provides
 
 - ``clk`` at 800 MHz and ``reg_clk`` at 200 MHz, jitter within the 30 ps
   setup uncertainty. ``clk`` is tapped ahead by the block's insertion delay
-  (428.8 ps mean at SS).
+  (437.3 ps mean at SS).
 - ``reg_clk`` running whenever the core leaves reset.
 - In shift, one tester clock at 100 MHz on both clock pins, skewed by well
   under 30 ps.
 - ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4
   ``reg_clk`` cycles, with the clocks running.
 - ``VDD`` at 0.70 V and ``VSS`` on the M9 straps, through bumps at least as
-  dense as the assumed sites, for about 176 mW a block. Timing was checked at
+  dense as the assumed sites, for about 175 mW a block. Timing was checked at
   SS (0.63 V, 100 C), TT and FF.
+- Chip wiring that meets the pins at release 1.1's places. Release 1.3's
+  layout has them elsewhere, which is open (Outline and pins).
 - Scan access to ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and
   ``test_mode``, with ``scan_en`` and ``test_mode`` held at 0 in func.
 - Drivers as strong as a ``BUFx4_ASAP7_75t_L`` on every input, at most 10 fF
@@ -495,20 +529,29 @@ Known weaknesses
 
 - Crosstalk is judged by timing (``runs/crosstalk.rst``). With coupling
   counted, every setup and hold check holds at both levels and flat, by
-  +2.4 ps at the least under the classic bound. The clock nets' couplings
-  alone take up to 33.1 ps from a hold check at the top, against the
-  project's 4 ps bound, on checks whose slack covers it (listed in
-  ``signoff/pending``). No analysis gives glitches on quiet nets, and the
+  +3.8 ps at the least under the classic bound (shift hold at the top; +4.2
+  ps flat, +10.1 ps in the tile, ``make crosstalk`` of the release 1.3 run).
+  The clock nets' couplings alone take up to 18.03 ps from a hold check at
+  the top (``scan_in[11]`` into ``u_tile5``) and 17.75 ps flat, against the
+  project's 4 ps bound, on checks whose slack covers it. The tile keeps the
+  bound (2.81 ps), and the top and flat figures are listed in
+  ``signoff/pending``. No analysis gives glitches on quiet nets, and the
   couplings between the top's wires and the tiles' own are in neither
   extraction. No top net runs over a tile.
 - SRAM timing, power and drop are estimates from typical abstract views, and
   the memories have no layout in the GDS.
 - Power leaves out glitches, and it counts the SRAMs both by their kit views
-  and by the assumed figures.
+  and by the assumed figures. Without the SRAMs it is 111.88 mW, over release
+  1.3's aim of 107.2 mW (``signoff/pending``).
+- The top's long nets are buffered by placement repair, whose three classes
+  hold 6,043 buffers against release 1.3's aim of 3,221. The planned buffer
+  trees that would meet it are not in the flow (``runs/planned-trees.rst``,
+  ``signoff/pending``).
 - The sign-off command's DRC checks a sample of the 10 um windows, 314 of the
-  top's 1,568 and 36 of the tile's 81 in the release run; with further draws
-  694 of the top's windows and 66 of the tile's have been judged. The router's own check covers the whole die and
-  found no violation at either level.
+  top's 1,568 and 36 of the tile's 81 in the sign-off runs at ee57926. Further
+  draws judged 694 of the top's windows and 66 of the tile's on release 1.1's
+  layouts, and none were drawn on release 1.3's. The router's own check
+  covers the whole die and found no violation at either level.
 - The kit has no LVS deck and no antenna rules. LVS traced the metal to the
   cells' pins and extracted no device, and one set of RC rules serves SS and
   FF, so the hand-off SPEF is one extraction under three corner names.
@@ -517,16 +560,15 @@ Known weaknesses
 - The crossings check is structural. Gray coding, pulse widths and data
   stability are left to the bench, and the crossing from ``scan_in`` into the
   tiles' scan inputs is taken as static on its reason.
-- The equivalence and RTL checks compare func only. In the tile, 79 of
+- The equivalence and RTL checks compare func only. In the tile, 80 of
   16,693 compare points of the RTL check rest on 20,000 random cycles instead
-  of a proof.
-- The ECO's logic was placed where the south band had room, up to 23 um from
-  its first place. One mutant of its control logic, the statistics port's
-  capture strobe without its reset, survives as equivalent at every port
-  under the block's reset (``README.rst``, Known weaknesses).
+  of a proof (the tile's ``signoff run`` at ee57926).
+- One mutant of the top's control logic, the statistics port's capture
+  strobe without its reset, survives as equivalent at every port under the
+  block's reset (the top's ``signoff run`` at ee57926, ``mutants`` check).
 - ``dec_ready`` is unregistered inside the block, so its 560 ps budget is
   the tightest input budget on ``clk``.
-- The register port's input hold at FF is +12.9 ps, the block's smallest port
+- The register port's input hold at FF is +13.5 ps, the block's smallest port
   margin, because ``reg_clk``'s delay chain delays its capture registers.
 - The Liberty views carry func timing only; shift is not in the hand-off
-  views, and they read output hold up to 50 ps worse than flat timing.
+  views, and they read output hold up to 51 ps worse than flat timing.

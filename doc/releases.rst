@@ -137,6 +137,9 @@ compares the sources with it file by file.
 - A spaced rule on the top's clock nets and the tile's upper tree levels
   brought the tile's clock-net crosstalk loss to 2.81 ps. The top's and the
   flat loss (18.03 and 17.75 ps) stay open, as do the planned long nets.
+- The rebuilt top's pins moved along their edges (244 of 265), against the
+  release plan. Release 1.3 is not handed off until they are restored
+  (``signoff/pending``).
 - Release run: tile 26,021 synthesized and 27,977 placed cells, setup
   +81.2 ps, hold +12.5 ps, 12.02 mW a tile; top 22,873 synthesized and
   32,218 placed cells, setup +110.6 ps, hold +10.5 ps, 175.43 mW (tiles

@@ -47,6 +47,17 @@ level, which the baseline missed on checks whose clock paths part high in
 the top's tree. The restitched chains took the scan hold buffers from 1,852
 to 134 at the top.
 
-Still open, each in ``signoff/pending``: the clock nets' loss at the top and
-flat (tile boundary checks, ``runs/crosstalk.rst``), the power aim
+The top's pins moved. The floorplan stage places them with ``place_pins``
+from the netlist, as in release 1.1, and the rolled-in netlist gave other
+places: 244 of the 265 pins of this run and 240 of the baseline's stand
+elsewhere along their edge than in release 1.2.1's layout, in another order.
+The outline, macro places and channels are unchanged. Nothing in the
+sign-off command or the project's checks compared the pins with the last
+release. A comparison of the two DEFs' pins, made while the integration notes
+were brought up to date, found it. The
+release plan keeps the pins, so release 1.3 is not handed off until they are
+placed from release 1.2.1's positions and the top is signed off again.
+
+Still open, each in ``signoff/pending``: the pins, the clock nets' loss at
+the top and flat (tile boundary checks, ``runs/crosstalk.rst``), the power aim
 (``runs/recovery.rst``) and the planned long nets (``runs/planned-trees.rst``).
