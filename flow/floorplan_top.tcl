@@ -172,9 +172,15 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # PINS
-set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:*
-set_io_pin_constraint -pin_names [ports_matching $pins_east] -region right:*
-set_io_pin_constraint -pin_names [ports_matching $pins_south] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+# The pins keep the places of the last release that the chip was floorplanned on. Placed from the
+# netlist, they moved with every change of it.
+if {[info exists pin_places]} {
+    source $::env(FLOW_DIR)/$pin_places
+} else {
+    set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:*
+    set_io_pin_constraint -pin_names [ports_matching $pins_east] -region right:*
+    set_io_pin_constraint -pin_names [ports_matching $pins_south] -region bottom:*
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+}
 
 write_db $::env(OUT)

@@ -22,6 +22,7 @@ set pins_east {dec_valid dec_ready dec_data*}
 set pins_south {clk rst_n reg_* scan_en test_mode scan_in* scan_out*}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_places mlse_top_pins.tcl ;# release 1.2.1's pin places, from flow/pin_places.py
 
 # ROUTING
 set min_routing_layer M2

@@ -207,7 +207,8 @@ empty-area: $(TOP)/units/empty_area.txt
 TOP_LAYOUT_VARS = BLOCK_LEFS="$(MEMORY_LEFS) $(TILE)/mlse_tile.lef" \
     LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE)/mlse_tile_SS.lib"
 
-$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE_VIEWS) constraints/mlse_top.sdc flow/floorplan_top.tcl flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE_VIEWS) constraints/mlse_top.sdc flow/floorplan_top.tcl flow/mlse_top_settings.tcl \
+    flow/mlse_top_pins.tcl $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(FLOW_VTS))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
