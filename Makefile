@@ -79,7 +79,8 @@ release:
 	$(MAKE) --no-print-directory rollin-check rollin-check-fail scan-sim-tile scan-sim-top scan-sim-fail
 	$(MAKE) --no-print-directory handoff handoff-manifest HANDOFF_BACKEND=
 	$(MAKE) --no-print-directory ir-split long-nets long-nets-fail shift-chain cell-breakdown pictures-plain pictures-routed drop-maps
-	$(MAKE) --no-print-directory ndr-spacing ndr-spacing-fail crosstalk-fail clock-report cell-growth empty-area
+	$(MAKE) --no-print-directory ndr-spacing ndr-spacing-fail crosstalk-fail clock-report cell-growth empty-area \
+	    pin-places pin-places-fail
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.

@@ -87,6 +87,11 @@ with the flow held to 4 threads and sign-off runs at 8.
    * - ``make ir-split``
      - the top's static drop split by layer
      - 4 minutes
+   * - ``make pin-places``, ``make pin-places-fail``
+     - the routed top's signal pins against ``flow/mlse_top_pins.tcl``
+       (release 1.2.1's places, written by ``flow/pin_places.py``), and a
+       copy with one pin moved
+     - under a minute
    * - ``make long-nets``, ``make long-nets-fail``
      - the longest nets over the tiles
      - under a minute

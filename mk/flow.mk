@@ -268,6 +268,26 @@ $(FLOW_BUILD)/%/broken/layout_check.txt: $(FLOW_BUILD)/%/stitched.def flow/check
 	@mv $@.new $@
 	@grep FAIL $@
 
+# PIN PLACES
+# The top's pins keep release 1.2.1's places (flow/mlse_top_pins.tcl): every signal pin of the
+# routed top must stand at its listed centre and layer. A copy with one pin moved must fail.
+$(TOP)/pin_places.txt: $(TOP)/final.def flow/check_pins.py flow/mlse_top_pins.tcl
+	$(FLOW_PYTHON) flow/check_pins.py --places flow/mlse_top_pins.tcl $< > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+$(TOP)/broken/pin_places.txt: $(TOP)/final.def flow/check_pins.py flow/misplace_pin.py flow/mlse_top_pins.tcl
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/misplace_pin.py $< $(@D)/final.def
+	@if $(FLOW_PYTHON) flow/check_pins.py --places flow/mlse_top_pins.tcl $(@D)/final.def > $@.new; then \
+	    cat $@.new; echo "pin check passed a DEF with a moved pin"; exit 1; fi
+	@mv $@.new $@
+	@grep FAIL $@
+
+.PHONY: pin-places pin-places-fail
+pin-places: $(TOP)/pin_places.txt
+pin-places-fail: $(TOP)/broken/pin_places.txt
+
 # TARGETS
 .PHONY: FORCE tile-synth tile-floorplan tile-scan tile-place tile-timing tile-views tile-check \
     top-synth top-floorplan top-scan top-place top-timing top-check flow-tile flow-top
