@@ -53,6 +53,8 @@ set memory_clock_buffer BUFx8_ASAP7_75t_L
 set memory_clock_lead 80  ;# ps at SS ahead of the registers' mean, for the memories' input hold at FF
 set setup_margin 20       ;# ps, for the wires of routing
 set hold_margin 10        ;# ps at the fast corner, for extraction
+set input_hold_margin 25  ;# ps at the fast corner from the inputs, for the capture tree's clock couplings
+set input_hold_buffer BUFx2_ASAP7_75t_R
 
 # GLOBAL ROUTE
 set routing_adjustments {M2 0.25 M3 0.2 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
@@ -77,3 +79,4 @@ set reset_hold_buffer BUFx2_ASAP7_75t_R
 # POWER RECOVERY
 set recovery_guard 45       ;# ps of setup slack at SS kept on every path through a changed cell
 set planned_repeater_pattern planned_*
+set keep_input_chains 1      ;# buffers between an input port and its register keep their masters

@@ -27,8 +27,9 @@ read_spef [file rootname $::env(OUT)]_before.spef
 
 # EXCLUDED CELLS
 # Only data-path cells may change. The clock network, the lockup latches, the synchronizers, the
-# port registers and the planned repeaters keep their masters, since each sets a balance or a
-# margin that the recovery's setup guard does not see.
+# port registers, the planned repeaters and, where the level keeps them, the buffers between an
+# input port and its register keep their masters, since each sets a balance or a margin that the
+# recovery's setup guard does not see.
 set block [ord::get_db_block]
 
 proc through_buffers {iterm direction} {
@@ -65,7 +66,7 @@ proc through_buffers {iterm direction} {
 }
 
 set excluded {}
-set classes [dict create clock 0 lockup 0 synchronizer 0 port_register 0 planned 0]
+set classes [dict create clock 0 lockup 0 synchronizer 0 port_register 0 input_chain 0 planned 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} {
@@ -89,6 +90,11 @@ foreach inst [$block getInsts] {
         set class synchronizer
     } elseif {$class eq "" && [string match $planned_repeater_pattern $name]} {
         set class planned
+    } elseif {$class eq "" && [info exists keep_input_chains] && [regexp {^(BUF|HB)} $master_name] &&
+            [through_buffers [$inst findITerm A] in] ne ""} {
+        # The buffers between an input port and its register hold the input's hold margin, which
+        # the clock nets' couplings take most of (flow/route.tcl, INPUT HOLD).
+        set class input_chain
     } elseif {$class eq "" && [$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
         set output [$inst findITerm QN]
         if {$output eq "NULL"} {

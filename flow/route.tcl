@@ -33,6 +33,33 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# INPUT HOLD
+# The input registers' capture tree takes the clock nets' couplings: under the classic bound
+# (couplings doubled on late edges, dropped on early ones) the symbol inputs lose about 17 ps more
+# hold than extraction shows. Paths from the inputs keep a wider margin, one buffer before each
+# D pin under it a round.
+if {[info exists input_hold_margin]} {
+    for {set round 0} {$round < 10} {incr round} {
+        estimate_parasitics -global_routing
+        set padded 0
+        foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $input_hold_margin \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[string match */D [get_full_name $pin]]} {
+                insert_buffer -buffer_cell $input_hold_buffer -load_pins $pin -buffer_name input_hold -net_name input_hold
+                incr padded
+            }
+        }
+        puts "input hold, round $round: $padded D pins padded under $input_hold_margin ps"
+        if {!$padded} {
+            break
+        }
+    }
+    if {$round == 10} {
+        error "input hold: D pins still under $input_hold_margin ps after 10 rounds"
+    }
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
