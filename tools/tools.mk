@@ -53,5 +53,8 @@ PNR_RUN      = $(PNR) -no_init -exit -threads $(THREADS)
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -threads $(THREADS)
 STA_RUN      = $(STA) -no_init -exit
 
+# Layer ranges for single nets (route_on_layers), which the planned trees of the top's placement use.
+NET_LAYERS_HOOK = tools/net_layers.tcl
+
 # The router's crosstalk terms for timing, sourced after the constraints and parasitics are read.
 COUPLING_HOOK = tools/coupling.tcl
