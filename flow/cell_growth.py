@@ -469,6 +469,8 @@ def classify(layout, synthesized, synth_pins, early_cells, masters):
             kind = re.match(r"^[a-z_]+[a-z]", cell)[0]
             stage = "before the clock tree" if cell in early_cells else "from the clock tree on"
             add("repair buffers", f"{kind}, {stage}", cell)
+        elif re.match(r"^planned_[a-z_]+\d+$", cell) and BUFFER.match(master):
+            add("planned trees", re.match(r"^planned_([a-z_]+[a-z])", cell)[1], cell)
         elif re.match(r"^remap\d+$", cell):
             remapped.add(cell)
         elif TIE.match(master):
@@ -523,8 +525,8 @@ def classify(layout, synthesized, synth_pins, early_cells, masters):
 
 
 # REPORT
-GROUPS = ["hold buffers", "repair buffers", "port buffers", "clock tree", "other", "rebuilt logic (remap)",
-          "synthesized cells changed", "unclassified"]
+GROUPS = ["hold buffers", "repair buffers", "planned trees", "port buffers", "clock tree", "other",
+          "rebuilt logic (remap)", "synthesized cells changed", "unclassified"]
 
 
 def report(rows, notes, hold_units, totals, inputs):

@@ -95,8 +95,8 @@ foreach memory $statistics_memories index {0 1} {
 }
 
 # KEEP-OUTS
-# A placement blockage around every macro. Half the tile channel each side leaves the channels
-# between tiles free of cells and rows.
+# A placement blockage around every macro. The halo on each side of a channel between tiles leaves
+# rows down its middle, where the planned trees' repeaters and other cells stand.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {

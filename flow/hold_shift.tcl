@@ -34,7 +34,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_timing -hold -hold_margin $shift_hold_margin
 
 # Pads the hold of paths that the flow's estimate reads too well, one buffer before each failing
-# D pin a round. Every endpoint under the margin is seen in each round, since a round that saw only
+# D pin or tile scan input a round. Every endpoint under the margin is seen in each round, since a round that saw only
 # the worst few, none of them a D pin, would stop with D pins still under it.
 proc pad_hold {label margin args} {
     for {set round 0} {$round < 20} {incr round} {
@@ -45,7 +45,7 @@ proc pad_hold {label margin args} {
         set other 0
         foreach path $paths {
             set pin [get_property $path endpoint]
-            if {[string match */D [get_full_name $pin]]} {
+            if {[string match */D [get_full_name $pin]] || [string match u_tile*/scan_in* [get_full_name $pin]]} {
                 insert_buffer -buffer_cell $::reset_hold_buffer -load_pins $pin -buffer_name ${label}_hold -net_name ${label}_hold
                 incr padded
             } else {
@@ -65,6 +65,13 @@ proc pad_hold {label margin args} {
 # The reset inputs have no hold check in func, and in shift the flow's estimate of their hold at
 # the synchronizers' first stage read 40 ps better than extraction.
 pad_hold reset $reset_hold_margin -from [get_ports $reset_ports]
+
+# The scan inputs run into the tiles' chains. The flow's estimate read their hold at the tiles'
+# pins 25 ps better than sign-off, and flat, under the classic crosstalk bound, the first hop inside
+# a lower tile missed by 1.5 ps.
+if {[info exists scan_input_hold_margin]} {
+    pad_hold scan_input $scan_input_hold_margin -from [get_ports scan_in*]
+}
 
 # Paths between the two clocks are timed only in shift. The register port's delay chain is sized
 # on the clock wires' estimate, and routing took about 60 ps at SS off the core tree's arrival at

@@ -42,6 +42,25 @@ set scan_leaf_share_min 0.84 ;# scan hops between flops that stay within one lea
 
 # PLACEMENT
 set place_density 0.60
+set place_repair_overflow 0 ;# no buffers from the passes of timing-driven placement, only from repair_design
+
+# PLANNED TREES
+set planned_tree_layers M4-M7
+set planned_constant_pins {cst_i* cst_q*}
+set planned_single_pins {cst_load_a west cst_load_b west acc_take east} ;# tile pin, corridor side
+set planned_upper_outputs {acc_data* BUFx4_ASAP7_75t_R}
+set planned_lower_outputs {acc_data* BUFx4_ASAP7_75t_R}
+set planned_pin_loads {rst_n}     ;# input ports whose loads stand beside the pin
+set planned_step_bands {step_west* 0 step_east* 1 step_south* 2} ;# band register, step branch
+set planned_root_inverter INVx11_ASAP7_75t_R
+set planned_column_buffer BUFx6f_ASAP7_75t_R
+set planned_inner_buffer BUFx12f_ASAP7_75t_R ;# inner feet, which drive the outer feet too
+set planned_single_buffer BUFx4_ASAP7_75t_R
+set planned_step_buffer BUFx6f_ASAP7_75t_R
+set scan_enable_port scan_en
+set scan_enable_square 40      ;# um, squares of placed scan enable loads
+set scan_enable_fanout 128     ;# loads for each buffer
+set scan_enable_buffer BUFx16f_ASAP7_75t_R
 
 # CLOCK TREE
 set clock_routing_layers M4-M7
@@ -58,6 +77,9 @@ set input_hold_buffer BUFx2_ASAP7_75t_R
 
 # GLOBAL ROUTE
 set routing_adjustments {M2 0.25 M3 0.2 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set channel_block mlse_tile          ;# channels between its copies are reported
+set channel_vertical_layers {M3 M5 M7}
+set channel_horizontal_layers {M4 M6}
 
 # FILL
 # Each threshold's implant needs fillers of its own.
@@ -70,10 +92,11 @@ foreach vt {L R SL} {
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step 20   ;# ps, about one delay buffer at SS
 set shift_hold_margin 10  ;# ps at the fast corner in shift, for extraction
+set scan_input_hold_margin 50 ;# ps in shift from the scan inputs, at the placement estimate
 set crossing_hold_margin 30 ;# ps in shift from reg_clk to clk, for routing and extraction
 set core_to_port_hold_margin 70 ;# ps in shift from clk to reg_clk, for the clk tree that routing speeds up
 set reset_ports {rst_n reg_rst_n}
-set reset_hold_margin 35  ;# ps in shift from the reset inputs, within their functional max_delay
+set reset_hold_margin 45  ;# ps in shift from the reset inputs, within their functional max_delay
 set reset_hold_buffer BUFx2_ASAP7_75t_R
 
 # POWER RECOVERY

@@ -7,8 +7,22 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE_CELLS)
 
+# PLANNED TREES
+if {[info exists planned_tree_layers]} {
+    source $::env(FLOW_DIR)/planned_trees.tcl
+}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+set place_options {}
+if {[info exists place_repair_overflow]} {
+    lappend place_options -keep_resize_below_overflow $place_repair_overflow
+}
+global_placement -timing_driven -density $place_density {*}$place_options
+
+# SCAN ENABLE TREE
+if {[info exists scan_enable_square]} {
+    source $::env(FLOW_DIR)/scan_enable_tree.tcl
+}
 
 # DESIGN REPAIR
 # scan_en is held by case analysis in both modes, so its net is buffered only when asked.

@@ -27,6 +27,10 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file [file rootname $::env(OUT)]_congestion.rpt -verbose
+if {[info exists channel_block]} {
+    set channel_report_file [file rootname $::env(OUT)]_channels.rpt
+    source $::env(FLOW_DIR)/channel_usage.tcl
+}
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing

@@ -96,7 +96,8 @@ $(TOP)/cts.odb: $(TOP)/shift.sum
 	$(call timed,hold_shift,$(TOP_BACKEND_VARS) IN=$(TOP)/cts_func.odb OUT=$@ $(PNR_RUN) flow/hold_shift.tcl)
 	$(call progress,mlse_top hold in shift: $(TOP)/logs/hold_shift.log)
 
-$(TOP)/route.sum: $(TOP)/cts.odb constraints/mlse_top.sdc flow/route.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+$(TOP)/route.sum: $(TOP)/cts.odb constraints/mlse_top.sdc flow/route.tcl flow/channel_usage.tcl flow/mlse_top_settings.tcl \
+    $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
 
 $(TOP)/routed.odb: $(TOP)/route.sum
@@ -121,6 +122,20 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds $(TILE_ROUTED)/mlse_tile.le
 	$(call timed,stream,$(STREAM) --lef $(TILE_ROUTED)/mlse_tile.lef $(addprefix --lef ,$(MEMORY_LEFS)) \
 	    $(addprefix --merge ,$(KIT_GDS) $(TILE)/final.gds) $(MEMORY_BLACK_BOXES) --top mlse_top $< $@)
 	$(call progress,mlse_top streamed: $@)
+
+# Tracks that global routing asks for across the channels between the tiles, from the route stage.
+# The report must also stop on the clock tree stage's database, which has no global routes.
+.PHONY: channel-usage channel-usage-fail
+channel-usage: $(TOP)/routed.odb
+	@cat $(TOP)/routed_channels.rpt
+
+$(TOP)/spoiled/channels.txt: $(TOP)/cts.odb flow/channel_usage.tcl flow/channel_report.tcl
+	@mkdir -p $(@D)
+	@if $(TOP_BACKEND_VARS) IN=$< OUT=$(@D)/channels.rpt $(PNR_RUN) flow/channel_report.tcl > $@.log 2>&1; then \
+	    tail -5 $@.log; echo "channel report passed a layout without global routes"; exit 1; fi
+	@grep -m1 'no global routing grid\|has no tracks' $@.log | tee $@
+
+channel-usage-fail: $(TOP)/spoiled/channels.txt
 
 # TARGETS
 .PHONY: tile-cts tile-route tile-final tile-gds tile-routed-views tile-backend top-cts top-route top-final top-gds top-backend \

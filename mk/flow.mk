@@ -221,12 +221,13 @@ $(TOP)/scan.sum: $(TOP)/floorplan.odb flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
 $(TOP)/scan.odb: $(TOP)/scan.sum
 	$(call timed,scan,IN=$(TOP)/floorplan.odb $(TOP_LAYOUT_VARS) OUT=$@ $(PNR_RUN) flow/scan_swap.tcl)
 
-$(TOP)/place.sum: $(TOP)/scan.odb $(TILE_VIEWS) constraints/mlse_top.sdc flow/place.tcl flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
+$(TOP)/place.sum: $(TOP)/scan.odb $(TILE_VIEWS) constraints/mlse_top.sdc flow/place.tcl flow/planned_trees.tcl \
+    flow/scan_enable_tree.tcl $(NET_LAYERS_HOOK) flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
 
 $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.sum
 	$(call timed,place,DESIGN=mlse_top IN=$(TOP)/scan.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
-	    OUT=$(TOP)/placed.odb OUT_DEF=$(TOP)/placed.def $(PNR_RUN) flow/place.tcl)
+	    NET_LAYERS_HOOK=$(NET_LAYERS_HOOK) OUT=$(TOP)/placed.odb OUT_DEF=$(TOP)/placed.def $(PNR_RUN) flow/place.tcl)
 
 # The top's chains run on through the tiles' chains, and a lockup latch sits at each change of clock.
 # The top is stitched twice too, around a trial tree that sees the routed tile, as the tree stage does.
