@@ -45,16 +45,13 @@ north edge        no pins
 
 No chip wiring over the block is planned, since M1 to M7 carry its signals
 and M8 and M9 its grid.
-The pin positions below are those of the routed top of the release 1.3 run,
-placed by ``flow/floorplan_top.tcl``. Its floorplan placed them again with
-the same script, and they moved from the places that releases 1.1 to 1.2.1
-kept: every pin of the west and east edges and 96 of the 117 on the south
-edge, with their order along each edge. The scan inputs keep their four
-groups, and ``scan_en`` and the unread ``reg_wdata`` bits keep their places.
-The release plan keeps the pins of release 1.1, and the chip's floorplan
-was fixed on them, so this is an open fault of release 1.3
-(``signoff/pending``, ``pins_moved``). The block is not to be handed off
-until the pins stand at release 1.2.1's places again.
+The pins stand where releases 1.1 to 1.2.1 had them. The floorplan places
+each signal pin from ``flow/mlse_top_pins.tcl``, which ``flow/pin_places.py``
+wrote from release 1.2.1's routed top (3add435), with its centre, layer and
+size, and ``make pin-places`` finds all 265 of the routed top's signal pins
+at their listed centre and layer. Release 1.3's first release run (ee57926)
+had placed them again from the netlist, 244 of them elsewhere; that layout
+was not handed off (``runs/pins.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -66,11 +63,11 @@ until the pins stand at release 1.2.1's places again.
    * - west
      - M4
      - ``sym_valid``, ``sym_ready``, ``sym_data[111:0]``
-     - y 99.0 to 202.2
+     - y 164.5 to 206.6
    * - east
      - M4
      - ``dec_valid``, ``dec_ready``, ``dec_data[31:0]``
-     - y 162.0 to 175.6
+     - y 160.9 to 175.0
    * - south
      - M5
      - ``scan_in``: bits 0, 1, 8, 9 at x 102.4 to 102.7, bits 2, 3, 10, 11 at
@@ -80,28 +77,28 @@ until the pins stand at release 1.2.1's places again.
    * - south
      - M5
      - ``scan_out[15:0]``
-     - x 123.2 to 124.7
+     - x 125.0 to 126.4
    * - south
      - M5
      - ``reg_rdata[31:0]``
-     - x 155.1 to 193.8
+     - x 138.1 to 167.5
    * - south
      - M5
      - ``reg_wdata`` bits 11..0 and 27..16
-     - x 169.5 to 195.3
+     - x 140.7 to 156.1
    * - south
      - M5
      - ``clk``, ``reg_clk``
-     - x 154.1 and 182.2
+     - x 152.4 and 154.7
    * - south
      - M5
      - ``rst_n``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``,
        ``reg_addr[11:0]``
-     - x 195.0 to 199.7
+     - x 171.5 to 193.8
    * - south
      - M5
      - ``scan_en``, ``test_mode``
-     - x 250.8 and 264.3
+     - x 250.8 and 261.7
    * - south
      - M5
      - ``reg_wdata`` bits 15..12 and 31..28, unread
@@ -512,8 +509,8 @@ What the chip provides
 - ``VDD`` at 0.70 V and ``VSS`` on the M9 straps, through bumps at least as
   dense as the assumed sites, for about 175 mW a block. Timing was checked at
   SS (0.63 V, 100 C), TT and FF.
-- Chip wiring that meets the pins at release 1.1's places. Release 1.3's
-  layout has them elsewhere, which is open (Outline and pins).
+- Chip wiring that meets the pins at release 1.1's places, which release
+  1.3 keeps (Outline and pins).
 - Scan access to ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and
   ``test_mode``, with ``scan_en`` and ``test_mode`` held at 0 in func.
 - Drivers as strong as a ``BUFx4_ASAP7_75t_L`` on every input, at most 10 fF
@@ -538,6 +535,12 @@ Known weaknesses
   ``signoff/pending``. No analysis gives glitches on quiet nets, and the
   couplings between the top's wires and the tiles' own are in neither
   extraction. No top net runs over a tile.
+- ``make top-check``, the floorplan check of the stitched top, fails one of
+  its items: three of the twelve memories (``u_symbuf3`` to ``u_symbuf5``)
+  face west, towards the facing column of symbol buffers, while the mean of
+  the cells that their nets reach lies east of them. The macro places are
+  release 1.1's and did not move; the check fails the same way on release
+  1.2.1's layout, and it runs in neither ``make test`` nor ``make release``.
 - SRAM timing, power and drop are estimates from typical abstract views, and
   the memories have no layout in the GDS.
 - Power leaves out glitches, and it counts the SRAMs both by their kit views

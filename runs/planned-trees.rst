@@ -266,3 +266,82 @@ slack and electrical groups of sign-off ran on these layouts.
 Timing the input paths at the route stage with extraction instead of the
 global-route estimate, or a spacing rule on the symbol input nets, may close
 the window. Neither was tried.
+
+Third version
+-------------
+
+The second version's window was not a limit of the input paths. With the
+pins put back at release 1.2.1's places (``runs/pins.rst``), the routed path
+of ``sym_data[64]`` showed that power recovery had downsized four of its six
+buffers, down to its 10 ps hold floor, and so took back most of each input
+pad. Once recovery keeps the buffers between an input port and its register
+at their masters (3b2f467), a 25 ps pad at global route holds. The second
+version's trees were then put back on that flow unchanged (revert of
+22510e8, with the ``route_on_layers`` hook, 95d6cfc and 9eeccef), with the
+25 ps input pad in place of its 40 ps and its 50 ps pad on the scan inputs
+into the tiles in shift. Runs: ``make top-backend``, ``make -j3 crosstalk``,
+``make cell-growth``, ``make channel-usage``, ``make ndr-spacing``, ``make
+long-nets``, ``make scan-leaf-share``, ``make pin-places`` and ``signoff run
+--only slack,electrical``, 4 flow threads; the tile is unchanged.
+
+==============================================  ============  ============
+figure                                          pins and      third
+                                                input chains  version
+                                                (3b2f467)     (9eeccef)
+==============================================  ============  ============
+planned-tree buffers                            0             878
+placement-repair classes                        6,423         2,312
+together (aim 3,221)                            6,423         3,190
+hold buffers (scan paths)                       1,935 (156)   1,273 (114)
+placed cells, top                               33,275        29,260
+input chain cells kept by recovery              798           874
+setup at SS, plain, ``make crosstalk`` (ps)     +93.0         +69.1
+setup at SS, router's terms (ps)                +63.4         +27.2
+hold at FF under the classic bound, top / flat  +7.0 / +5.5   +10.6 / +6.9
+clock nets' loss, top / flat (ps)               14.21 /       23.04 /
+                                                16.13         21.57
+==============================================  ============  ============
+
+The planned trees hold 256 buffers each on ``cst_i`` and ``cst_q``, 256 on
+``acc_data``, 82 on ``scan_en``, 8 each on ``acc_take``, ``cst_load_a`` and
+``cst_load_b``, and 4 on ``step``. Of the placement-repair classes 2,110 are
+``load_slew`` and 202 ``max_length`` buffers before the tree; timing-driven
+placement leaves no ``rebuffer`` buffer. Global routing ended with no
+overflow (tightest gcell at 103% of what detailed routing can fill, at
+(95.8, 167.6) um), and detailed routing with no violation.
+
+``make channel-usage`` (tracks that global routing asks for across each
+channel, against the usable ones):
+
+=======================  =====  ========  ======  ======  =======
+channel                  layer  usable    demand  mean    use %
+=======================  =====  ========  ======  ======  =======
+columns 1 and 2          M3     240       183     131.1   76.0
+columns 1 and 2          M5     180       218     152.0   121.1
+columns 1 and 2          M7     143       163     112.1   113.5
+columns 2 and 3          M3     240       151     111.1   62.7
+columns 2 and 3          M5     180       221     143.6   122.2
+columns 2 and 3          M7     143       165     108.6   114.9
+columns 3 and 4          M3     240       112     94.9    46.5
+columns 3 and 4          M5     180       189     144.7   104.5
+columns 3 and 4          M7     143       132     107.6   91.9
+between the rows         M4     180       190     129.9   105.1
+between the rows         M6     144       139     97.4    96.2
+=======================  =====  ========  ======  ======  =======
+
+The worst cut of each vertical channel is at its foot, just above the south
+band (y = 82 to 84 um), where the constants turn up into it; the mean over
+the channel's length stays under the usable tracks on every layer.
+``make ndr-spacing`` finds no wire of another net within the clock rule's
+spacing at either level, so no planned tree runs on a track beside a clock
+wire; ``make long-nets`` finds no top wire over a tile; ``make pin-places``
+passes; ``make scan-leaf-share`` keeps 84.0% of the top's hops within one
+leaf (floor 84.0%) and 97.8% of the tile's.
+
+Setup fell by 24 ps against the flow without trees, on the symbol inputs
+(``sym_data[100]`` into ``u_input.data_q[100]``), and stays above the floor
+with the router's terms. The clock nets' loss rose to 23.04 ps at the top
+(18.03 ps at ee57926, 14.21 ps on 3b2f467's layout): the clock tree and its
+neighbours are another layout, and no run separated the trees' part in it.
+The loss stays open in ``signoff/pending``. The whole sign-off of this
+layout and the release run are in ``runs/release-1.3.rst``.
