@@ -937,23 +937,29 @@ the top, in the settings).
 Planned long nets
 ~~~~~~~~~~~~~~~~~
 
-The top's long nets were built as buffer trees at fixed sites in the
-channels between the tiles, ahead of placement repair, in two versions
-(``runs/planned-trees.rst``). Both reached the aim of 3,221 planned and
-placement-repair buffers, and neither is in the flow. The first failed the
-slew limit at the far end of the constants' trunks. The second, with the
-trunks split and the scan enable and every tile's ``acc_data`` planned as
-well, moved the top's clock tree so that the symbol inputs' registers could
-not keep both hold under the classic crosstalk bound and setup with the
-router's terms at any input hold margin tried. The flow keeps placement
-repair as in release 1.1, and the aim stays open.
+The top's long nets are built as buffer trees at fixed sites in the
+channels between the tiles, ahead of placement repair
+(``flow/planned_trees.tcl``, ``runs/planned-trees.rst``). The constants'
+root in the south band drives two inner feet (BUFx12f), each of which
+drives its column and the outer foot on its side; every tile's ``acc_data``
+takes a buffer in its east corridor; the scan enable gets a BUFx16f for each
+slice of at most 128 placed loads in squares of 40 um. Timing-driven
+placement keeps no buffers of its own. A first version failed the slew limit
+at the far end of unsplit trunks. The second moved the top's clock tree so
+that the symbol inputs' registers kept neither hold under the classic
+crosstalk bound nor setup with the router's terms at any input margin
+tried, because power recovery downsized the hold buffers behind the inputs
+to its 10 ps floor. With recovery keeping the buffers between an input port
+and its register, a 25 ps input margin at global route holds both, and the
+third version meets the aim (3,190 buffers).
 
 Power recovery
 ~~~~~~~~~~~~~~
 
 Only data-path cells change. Clock buffers and inverters, clock gates, the
-delay chain, lockup latches, synchronizer flops, port registers and planned
-repeaters keep their masters, because each sets a balance or a margin that a
+delay chain, lockup latches, synchronizer flops, port registers, planned
+repeaters and, at the top, the buffers between an input port and its
+register keep their masters, because each sets a balance or a margin that a
 setup guard does not see. A cell takes its next smaller drive only while the
 worst path through it keeps the guard and hold through it and its drivers
 stays positive, and nets it drives keep their slew, capacitance and fanout
@@ -986,12 +992,12 @@ Hold at FF stays positive in func and shift, and SLVT at most 25% a level.
 ==============================================  ==============  ============================
 target                                          limit           release 1.3 (``runs/release-1.3.rst``)
 ==============================================  ==============  ============================
-hold buffers on scan paths, top                 at most 400     134
+hold buffers on scan paths, top                 at most 400     114
 hold buffers on scan paths, tile                at most 11      10
-planned-tree and placement-repair buffers, top  at most 3,221   6,043 (missed)
-power less the SRAMs' estimate at TT            at most 107.2   111.88 mW (missed)
+planned-tree and placement-repair buffers, top  at most 3,221   3,190 (878 and 2,312)
+power less the SRAMs' estimate at TT            at most 107.2   112.14 mW (missed)
                                                 mW
-clock nets' loss of a hold check                at most 4 ps    tile 2.81 ps; top 18.03 ps,
-                                                                flat 17.75 ps (missed at top
+clock nets' loss of a hold check                at most 4 ps    tile 2.81 ps; top 23.04 ps,
+                                                                flat 21.57 ps (missed at top
                                                                 and flat)
 ==============================================  ==============  ============================

@@ -163,16 +163,20 @@ inputs' registers without a margin that keeps both their hold under the
 classic crosstalk bound and their setup with the router's terms, so it was
 taken back too (22510e8). ``runs/planned-trees.rst`` has both versions.
 
-What is open
-------------
+What followed
+-------------
 
-- Power: the candidate's 111.88 mW misses the aim of 107.2 mW (5% below
-  112.9 mW) by 4.7 mW. Registers and clock trees hold 69% of it, and
+The candidate's layout went into release 1.3's first release run (ee57926),
+whose top pins had moved. The released layout differs from the candidate in
+three steps, each in its own record: the pins at release 1.2.1's places and
+a 25 ps input margin that recovery keeps (``runs/pins.rst``), and the
+planned trees' third version (``runs/planned-trees.rst``). Its figures
+against the baseline are in ``runs/release-1.3.rst``.
+
+- Power: the release's 112.14 mW misses the aim of 107.2 mW (5% below
+  112.9 mW) by 4.9 mW. Registers and clock trees hold most of it, and
   recovery may not touch them. ``signoff/pending`` lists it.
-- The planned long nets at the top are not in the flow: the three
-  placement-repair classes hold 6,043 buffers against the aim of 3,221 with
-  the planned trees' buffers (``signoff/pending``). Both versions of the
-  trees met the aim and were taken back, the first for one slew miss and
-  the second for the symbol inputs' timing under crosstalk (above).
+- The planned long nets meet the aim in the release (3,190 buffers against
+  3,221).
 - The clock nets' loss of a hold check stays above 4 ps at the top and flat
   (``runs/crosstalk.rst``, ``signoff/pending``).

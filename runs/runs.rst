@@ -507,7 +507,58 @@ noted. A dash is a figure the stage does not give.
      - 0
      - 22,873 synthesized, 29,258 placed
      - 4,885
-   * - `release 1.3 record <release-1.3.rst>`_
+   * - `pins at release 1.2.1's places <pins.rst>`_
+     - 380e174
+     - top
+     - routed, ``--only slack,electrical`` PASS; ``make crosstalk`` FAIL
+       (hold under the classic bound -0.1 ps on ``sym_data[27]``)
+     - +110.1
+     - 0
+     - +10.7 (FF)
+     - \-
+     - 0
+     - 22,873 synthesized, 33,125 placed
+     - \-
+   * - `input pads 25 / 35 ps <pins.rst>`_
+     - on d571965
+     - top
+     - routed, ``make crosstalk`` open (classic-bound hold +1.8 ps top) /
+       FAIL (-0.4 ps flat, setup +64.5 ps); 35 ps taken back
+     - +111.9 / +64.5 (crosstalk, plain)
+     - 0
+     - +11.1 (FF)
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `input chains kept by recovery <pins.rst>`_
+     - 3b2f467
+     - top
+     - routed, ``make crosstalk`` open (clock-net loss only; classic-bound
+       hold +7.0 ps top, +5.5 ps flat); whole sign-off stopped after
+       ``power`` (20 groups passed)
+     - +93.0 (crosstalk, plain)
+     - 0
+     - +11.1 (FF)
+     - \-
+     - 0
+     - 22,873 synthesized, 33,275 placed
+     - \-
+   * - `planned trees, third version <planned-trees.rst>`_
+     - 9eeccef
+     - tile and top
+     - whole sign-off run: tile SIGNOFF PASS 27, top 28 passed with only the
+       record open; ``make compare COMPARE_WITH=baseline`` PASS (top: cell
+       area, setup, wire length named); ``make crosstalk`` open (clock-net
+       loss only); 3,190 planned and placement-repair buffers
+     - +81.2 / +62.6
+     - 0
+     - +12.5 / +12.9 (FF)
+     - 0
+     - 0
+     - 27,977 / 29,260 placed
+     - 4,475 / 4,881
+   * - `release 1.3 first record, pins moved <release-1.3.rst>`_
      - ee57926
      - tile and top
      - ``signoff run --record``: SIGNOFF PASS at both levels; ``make
@@ -519,7 +570,7 @@ noted. A dash is a figure the stage does not give.
      - 0
      - 27,977 / 32,218 placed
      - 4,475 / 4,993
-   * - `release 1.3 <release-1.3.rst>`_
+   * - `release 1.3 first release run, pins moved, not handed off <release-1.3.rst>`_
      - ee57926
      - tile and top
      - ``make release`` from a clean checkout: SIGNOFF PASS with the

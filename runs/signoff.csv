@@ -15,16 +15,16 @@ mlse_tile,timed_endpoints,22284
 mlse_tile,wire_length_um,111689
 mlse_top,bench_cycles,3415
 mlse_top,bench_decisions_per_cycle,8
-mlse_top,cell_area_um2,4992.98
+mlse_top,cell_area_um2,4880.54
 mlse_top,core_area_um2,149820
 mlse_top,die_area_um2,153390
 mlse_top,excepted_endpoints,300
 mlse_top,exceptions,16
-mlse_top,hold_slack_ns,0.010514
+mlse_top,hold_slack_ns,0.012926
 mlse_top,max_delays_ns,6.25
 mlse_top,period_ns,1.25
-mlse_top,power_mw,175.432
-mlse_top,setup_slack_ns,0.110605
+mlse_top,power_mw,175.708
+mlse_top,setup_slack_ns,0.062568
 mlse_top,synth_cells,22873
 mlse_top,timed_endpoints,34878
-mlse_top,wire_length_um,522184
+mlse_top,wire_length_um,541346
