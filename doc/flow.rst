@@ -17,14 +17,14 @@ with the flow held to 4 threads and sign-off runs at 8.
        ``mutants``, the tile through placement, equivalence, early checks
        (the top's stitch builds the tile's back end for its trial tree), scan
        shift simulation
-     - 11 minutes 40 s (``.ci/run`` on a clean clone at 18ecffd, with an
+     - 11 minutes 39 s (``.ci/run`` on a clean clone at 6cd34e6, with an
        empty ``HOME``)
    * - ``make release``
      - both levels signed off with the release bars, the project's own
        checks, the roll-in check, scan shift simulation, the hand-off views
        with their manifest and read-back, and every result that the
        documents quote
-     - 1 hour 18 minutes for release 1.3 (ee57926, from a clean clone with
+     - 1 hour 21 minutes for release 1.3 (6cd34e6, from a clean clone with
        an empty ``build/`` and ``HOME``)
    * - ``make signoff``
      - both levels from RTL to GDS, the sign-off command on each (tile

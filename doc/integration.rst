@@ -12,22 +12,23 @@ edge. The function is in ``doc/plan.rst`` and the ports and registers in
 The block is release 1.3. The target freeze, which release 1.2 added to the
 routed 1.1 top by a functional ECO, is now in the RTL, and both levels were
 built again from it (``doc/plan.rst``, Release 1.3). The scan chains follow
-the clock tree, a recovery stage gives data-path cells a smaller drive where
+the clock tree, the top's long nets are planned buffer trees in the
+channels, a recovery stage gives data-path cells a smaller drive where
 their paths keep 45 ps of setup at SS, and the clock nets carry a spaced
-routing rule. The outline, macro places and channels of release 1.1 stay.
-The pins were placed again and moved, which is open (Outline and pins). A
-tile has 27,977 placed cells and the top 32,218 of its own, 256,034 in all, against 27,974, 34,594
-and 258,386 in release 1.2.1.
+routing rule. The outline, pins, macro places and channels of release 1.1
+stay. A tile has 27,977 placed cells and the top 29,260 of its own, 253,076
+in all, against 27,974, 34,594 and 258,386 in release 1.2.1.
 
-The sign-off figures below come from ``signoff run`` on both levels at
-commit ee57926 (SIGNOFF PASS at both). The release 1.3 run at ee57926
-(``make release`` in a clean checkout) built the same layouts again, since
-the flow is deterministic, and its sign-off with the release bars passed at
-both levels with the same figures. Figures of the project's own checks name
-the make target of that release run which gave them. The hand-off views are
-built by ``make handoff`` and listed in ``runs/handoff-manifest.rst``.
-``runs/recovery.rst`` compares release 1.3 with its baseline, and
-``runs/eco-freeze.rst`` keeps release 1.2.1's figures.
+The sign-off figures below come from ``signoff run --record`` on both
+levels at commit 6cd34e6 (SIGNOFF PASS at both). The release 1.3 run at
+6cd34e6 (``make release`` in a clean checkout) built the same layouts
+again, since the flow is deterministic, and its sign-off with the release
+bars passed at both levels with the same figures. Figures of the project's
+own checks name the make target of that release run which gave them. The
+hand-off views are built by ``make handoff`` and listed in
+``runs/handoff-manifest.rst``. ``runs/release-1.3.rst`` compares release
+1.3 with its baseline, and ``runs/eco-freeze.rst`` keeps release 1.2.1's
+figures.
 
 Outline and pins
 ----------------
@@ -133,97 +134,97 @@ and ``ports_FF.txt``).
      - ``clk``
      - 810 ps in
      - registered: each bit goes straight into a capture flop
-     - +121.7 / +21.8
+     - +77.8 / +27.1
    * - ``sym_ready``
      - ``clk``
      - 810 ps out
      - from a flop
-     - +147.8 / +65.4
+     - +155.0 / +50.0
    * - ``dec_ready``
      - ``clk``
      - 560 ps in
      - unregistered: it enables the output FIFO's pop and the ``dec_valid``
        and ``dec_data`` flops
-     - +178.7 / +40.9
+     - +153.8 / +55.9
    * - ``dec_valid``, ``dec_data``
      - ``clk``
      - 560 ps out
      - from flops
-     - +340.5 / +54.5
+     - +334.0 / +59.6
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2,000 ps in
      - unregistered: decoded into the ``reg_ack``, core request, ``A_INIT``
        and read data flops
-     - +2,093.0 / +13.5
+     - +2,071.6 / +23.7
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 2,000 ps out
      - from flops
-     - +2,734.1 / +57.0
+     - +2,722.0 / +57.2
    * - ``rst_n``, ``scan_en``, ``test_mode``
      - ``clk``
      - 625 ps in, a bound only
      - ``rst_n``: two-flop synchronizer, bypassed in ``test_mode``;
        ``scan_en`` and ``test_mode``: buffered to every scan flop, clock gate
        and reset bypass, never registered
-     - +310.5 / no hold check
+     - +291.0 / no hold check
    * - ``reg_rst_n``
      - ``reg_clk``
      - 2,500 ps in, a bound only
      - two-flop synchronizer, bypassed in ``test_mode``
-     - +2,155.3 / no hold check
+     - +2,158.5 / no hold check
    * - ``scan_in``
      - none in func
      - none
      - the first flop of a tile's chain
-     - +767.9 (bound) / none
+     - +781.5 (bound) / none
    * - ``scan_out``
      - none in func
      - none
      - the last flop of its chain, in the top's segment
-     - +728.1 (bound) / none
+     - +659.1 (bound) / none
 
 ``scan_en`` and ``test_mode`` are static in func (held at 0), and the resets
 are asynchronous, so their bounds keep the block's own wires short and are no
 budget for the chip. In func the block bounds its own wire from a scan pin to
 the first flop, and from the last flop to a scan output, to one period of the
 clock. In shift every port gets half of the 10 ns tester period outside. The
-shift setup slack is +4,104.4 ps at SS and the worst shift hold +10.5 ps at
-FF (the top's ``signoff run`` at ee57926, ``slack`` check).
+shift setup slack is +4,088.3 ps at SS and the worst shift hold +12.9 ps at
+FF (the top's ``signoff run`` at 6cd34e6, ``slack`` check).
 
 The top's Liberty views, read back as a macro in a wrapper, give every timed
 group within 10 ps of these flat slacks at SS, TT and FF, setup and hold
-(6.6 ps at most, the same run's ``ports_*.txt``). A view cannot carry the
+(6.3 ps at most, the same run's ``ports_*.txt``). A view cannot carry the
 flat run's credit for clock reconvergence, so it reads hold up to 51 ps worse
-than flat on the outputs (``reg_ack``, ``reg_rdata`` +28.6 ps through the FF
-view against +57.0 flat), which errs on the safe side.
+than flat on the outputs (``reg_ack``, ``reg_rdata`` +28.7 ps through the FF
+view against +57.2 flat), which errs on the safe side.
 
 Clocks
 ------
 
 ``clk`` runs at 800 MHz and ``reg_clk`` at 200 MHz, asynchronous to each other
 in func. The block was timed with 30 ps of setup and 8 ps of hold uncertainty
-on both clocks. Each clock pin drives a single buffer. The top's tree has 405
+on both clocks. Each clock pin drives a single buffer. The top's tree has 395
 buffers on ``clk`` and 6 on ``reg_clk``, whose root carries 16 delay buffers
 so that its registers line up with the core's in shift (``doc/plan.rst``,
 Register clock in shift; ``make cell-growth`` of the release 1.3 run).
 
 Insertion delay, the mean clock arrival at the port registers of each
 domain, from which the port budgets count (the top's ``signoff run`` at
-ee57926, ``clocks`` check):
+6cd34e6, ``clocks`` check):
 
 ============= ========= ========= =========
 clock         SS (ps)   TT (ps)   FF (ps)
 ============= ========= ========= =========
-``clk``       437.3     331.6     271.8
-``reg_clk``   446.1     330.0     260.7
+``clk``       451.9     343.3     281.9
+``reg_clk``   449.8     332.7     262.8
 ============= ========= ========= =========
 
-The insertion of ``clk`` at SS is 37 ps shorter than release 1.2.1's 474.4
-ps, and that of ``reg_clk`` 53 ps shorter than its 499.5 ps. The port
-registers of ``clk`` lie within 13.8 ps of their mean at SS (limit 62.5 ps),
-and the clock slew is 30.4 ps at TT. The tree keeps to the bands and
+The insertion of ``clk`` at SS is 23 ps shorter than release 1.2.1's 474.4
+ps, and that of ``reg_clk`` 50 ps shorter than its 499.5 ps. The port
+registers of ``clk`` lie within 8.0 ps of their mean at SS (limit 62.5 ps),
+and the clock slew is 33.8 ps at TT. The tree keeps to the bands and
 channels. Every clock net of the top, leaf nets included, carries four times
 the LEF's spacing on M4 to M7, except the nets into a clock gate's clock pin,
 which keep twice the spacing. The tile's nets above the leaf level carry the
@@ -237,12 +238,12 @@ Tile taps
 ~~~~~~~~~
 
 The tree builder counts each tile's own tree (172 ps at SS, the tile's
-``signoff run`` at ee57926) at its clock pin, so the tiles are tapped about
+``signoff run`` at 6cd34e6) at its clock pin, so the tiles are tapped about
 170 ps ahead of the top's registers. Flat at SS the tile pins see the clock
-at 268.9 to 287.7 ps (``make loop-report`` of the release 1.3 run), which
-puts the tiles' registers at about 441 to 460 ps, beside the top's port
-registers. Flat timing across the routed top and tiles holds with +51.3 ps at
-FF into the tiles and +31.5 ps out of them, and setup with +348.8 and +438.7
+at 273.7 to 283.4 ps (``make loop-report`` of the release 1.3 run), which
+puts the tiles' registers at about 446 to 455 ps, beside the top's port
+registers. Flat timing across the routed top and tiles holds with +54.6 ps at
+FF into the tiles and +42.2 ps out of them, and setup with +475.6 and +382.5
 ps at SS (``make flat-timing`` of the same run).
 
 Memory branch
@@ -251,17 +252,17 @@ Memory branch
 The twelve SRAM clock pins are not balanced with the registers. Each has a
 ``BUFx8_ASAP7_75t_L`` beside it, fed from the tree net that reaches it about
 80 ps ahead of the registers' mean, to cover the memories' 50 ps input hold
-at FF. On the routed top the memories see the clock 71.6 to 118.1 ps ahead
-of the registers' mean at SS and 44.9 ps or more at FF (``make
+at FF. On the routed top the memories see the clock 66.7 to 114.3 ps ahead
+of the registers' mean at SS and 36.8 ps or more at FF (``make
 clock-report`` of the release 1.3 run), and hold into them is met at sign-off, where the top's worst
-hold at FF is +10.5 ps.
+hold at FF is +12.9 ps.
 
 Shift
 ~~~~~
 
 Both clock pins carry the tester's clock at 100 MHz, in phase, and the block
 times the paths between them as paths of one clock. The crossing holds by
-+71.0 ps from ``reg_clk`` to ``clk`` and +41.6 ps from ``clk`` to ``reg_clk`` at
++55.1 ps from ``reg_clk`` to ``clk`` and +58.0 ps from ``clk`` to ``reg_clk`` at
 FF (flow extraction, ``make shift-chain`` of the release 1.3 run), so the
 chip must keep the skew
 between the two pins in shift well inside 30 ps.
@@ -358,8 +359,8 @@ been generated.
 Power
 -----
 
-The top draws 175.4 mW at the typical corner on the bench run ``workload`` at
-1.25 ns (``power`` check of both levels' ``signoff run`` at ee57926). The
+The top draws 175.7 mW at the typical corner on the bench run ``workload`` at
+1.25 ns (``power`` check of both levels' ``signoff run`` at 6cd34e6). The
 activity comes from a simulation without cell delays, so glitch power is left
 out.
 
@@ -367,10 +368,10 @@ out.
 part                                      mW         source
 ========================================= ========== ========================================
 eight tiles at 12.02 mW each              96.1       tile sign-off
-top's own cells and clock tree            15.7       top sign-off
+top's own cells and clock tree            16.0       top sign-off
 twelve SRAMs, the kit's timing views      27.6       top sign-off
 twelve SRAMs, assumed figures             36.0       ``signoff/mlse_top.limits.toml``
-total                                     175.4      top sign-off
+total                                     175.7      top sign-off
 ========================================= ========== ========================================
 
 The assumed SRAM figures are 4 mW per 256x128, 2.5 mW per 256x64, 2 mW per
@@ -378,9 +379,9 @@ The assumed SRAM figures are 4 mW per 256x128, 2.5 mW per 256x64, 2 mW per
 carry 63.6 mW, and all of it is an estimate. At 0.70 V the block draws about
 251 mA, and 36 copies draw about 6.3 W.
 
-Without the SRAMs the block draws 111.88 mW, against 112.81 mW for the
+Without the SRAMs the block draws 112.14 mW, against 112.81 mW for the
 rolled-in RTL on release 1.1's flow and against release 1.3's aim of at most
-107.2 mW, which it misses (``runs/recovery.rst``). Registers and clock trees
+107.2 mW, which it misses (``runs/recovery.rst``, ``runs/release-1.3.rst``). Registers and clock trees
 hold 69% of it, and the recovery stage may not change them.
 
 Power grid and static IR drop
@@ -418,7 +419,7 @@ VSS site, a micro-bump pitch that a flip-chip package on an interposer gives. Th
 map must give at least this density. Each VDD site then carries about 5.4 mA.
 
 Static drop, with a rail budget of 3% split 2.5% to the top and 0.5% to the
-tile (``ir`` check of both levels' ``signoff run`` at ee57926):
+tile (``ir`` check of both levels' ``signoff run`` at 6cd34e6):
 
 .. list-table::
    :header-rows: 1
@@ -430,13 +431,13 @@ tile (``ir`` check of both levels' ``signoff run`` at ee57926):
      - limit
    * - top
      - VDD
-     - 1.83% (12.8 mV)
-     - a clock buffer, (493.7, 203.9) um
+     - 2.02% (14.1 mV)
+     - a repair buffer, (97.7, 159.6) um
      - 2.5%
    * - top
      - VSS
-     - 2.01% (14.1 mV)
-     - ``u_tile5``, (241.2, 125.8) um
+     - 2.18% (15.2 mV)
+     - a clock buffer, (10.1, 180.9) um
      - 2.5%
    * - tile
      - VDD
@@ -450,12 +451,12 @@ tile (``ir`` check of both levels' ``signoff run`` at ee57926):
      - 0.5%
    * - sum
      - VDD
-     - 2.12% (14.8 mV)
+     - 2.31% (16.1 mV)
      -
      - 3.0%
    * - sum
      - VSS
-     - 2.30% (16.1 mV)
+     - 2.46% (17.2 mV)
      -
      - 3.0%
 
@@ -526,32 +527,36 @@ Known weaknesses
 
 - Crosstalk is judged by timing (``runs/crosstalk.rst``). With coupling
   counted, every setup and hold check holds at both levels and flat, by
-  +3.8 ps at the least under the classic bound (shift hold at the top; +4.2
-  ps flat, +10.1 ps in the tile, ``make crosstalk`` of the release 1.3 run).
-  The clock nets' couplings alone take up to 18.03 ps from a hold check at
-  the top (``scan_in[11]`` into ``u_tile5``) and 17.75 ps flat, against the
-  project's 4 ps bound, on checks whose slack covers it. The tile keeps the
-  bound (2.81 ps), and the top and flat figures are listed in
-  ``signoff/pending``. No analysis gives glitches on quiet nets, and the
+  +6.9 ps at the least under the classic bound (hold flat; +10.6 ps at the
+  top, +10.1 ps in the tile, ``make crosstalk`` of the release 1.3 run).
+  The clock nets' couplings alone take up to 23.04 ps from a hold check at
+  the top (``sym_data[108]`` into its capture register) and 21.57 ps flat,
+  against the project's 4 ps bound, on checks whose slack covers it. The
+  tile keeps the bound (2.81 ps), and the top and flat figures are listed
+  in ``signoff/pending``. No analysis gives glitches on quiet nets, and the
   couplings between the top's wires and the tiles' own are in neither
   extraction. No top net runs over a tile.
 - ``make top-check``, the floorplan check of the stitched top, fails one of
   its items: three of the twelve memories (``u_symbuf3`` to ``u_symbuf5``)
   face west, towards the facing column of symbol buffers, while the mean of
-  the cells that their nets reach lies east of them. The macro places are
-  release 1.1's and did not move; the check fails the same way on release
+  the cells that their nets reach lies east of them. The same item passes
+  on the routed top (``make layout-limits`` in ``make release``), where the
+  hold buffers and tie cells beside the memories' pins count among those
+  cells, so the routed check does not show it. The macro places are release
+  1.1's and did not move; the stitched check fails the same way on release
   1.2.1's layout, and it runs in neither ``make test`` nor ``make release``.
 - SRAM timing, power and drop are estimates from typical abstract views, and
   the memories have no layout in the GDS.
 - Power leaves out glitches, and it counts the SRAMs both by their kit views
-  and by the assumed figures. Without the SRAMs it is 111.88 mW, over release
+  and by the assumed figures. Without the SRAMs it is 112.14 mW, over release
   1.3's aim of 107.2 mW (``signoff/pending``).
-- The top's long nets are buffered by placement repair, whose three classes
-  hold 6,043 buffers against release 1.3's aim of 3,221. The planned buffer
-  trees that would meet it are not in the flow (``runs/planned-trees.rst``,
-  ``signoff/pending``).
+- The planned trees fill the vertical channels' M5 and M7 at their feet
+  above the south band to 122% and 115% of the usable tracks at global
+  route, against a mean under 85% along the channels; global routing had no
+  overflow and detailed routing no violation (``make channel-usage``,
+  ``runs/planned-trees.rst``).
 - The sign-off command's DRC checks a sample of the 10 um windows, 314 of the
-  top's 1,568 and 36 of the tile's 81 in the sign-off runs at ee57926. Further
+  top's 1,568 and 36 of the tile's 81 in the sign-off runs at 6cd34e6. Further
   draws judged 694 of the top's windows and 66 of the tile's on release 1.1's
   layouts, and none were drawn on release 1.3's. The router's own check
   covers the whole die and found no violation at either level.
@@ -565,13 +570,13 @@ Known weaknesses
   tiles' scan inputs is taken as static on its reason.
 - The equivalence and RTL checks compare func only. In the tile, 80 of
   16,693 compare points of the RTL check rest on 20,000 random cycles instead
-  of a proof (the tile's ``signoff run`` at ee57926).
+  of a proof (the tile's ``signoff run`` at 6cd34e6).
 - One mutant of the top's control logic, the statistics port's capture
   strobe without its reset, survives as equivalent at every port under the
-  block's reset (the top's ``signoff run`` at ee57926, ``mutants`` check).
+  block's reset (the top's ``signoff run`` at 6cd34e6, ``mutants`` check).
 - ``dec_ready`` is unregistered inside the block, so its 560 ps budget is
   the tightest input budget on ``clk``.
-- The register port's input hold at FF is +13.5 ps, the block's smallest port
+- The register port's input hold at FF is +23.7 ps, the block's smallest port
   margin, because ``reg_clk``'s delay chain delays its capture registers.
 - The Liberty views carry func timing only; shift is not in the hand-off
   views, and they read output hold up to 51 ps worse than flat timing.

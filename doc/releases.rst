@@ -35,10 +35,11 @@ Its run records in ``runs/`` and its README give the figures that its run made.
      - Release 1.2's layout signed off again with the release bars at every
        level, the ECO compared with release 1.1 by the project's own check.
    * - 1.3
-     - ee57926
+     - 6cd34e6
      - The target freeze rolled into the RTL, both levels rebuilt with scan
-       stitching along the clock tree, power recovery and a spaced clock
-       rule (``doc/plan.rst``, Release 1.3).
+       stitching along the clock tree, planned trees for the top's long
+       nets, power recovery and a spaced clock rule, on release 1.1's
+       outline and pins (``doc/plan.rst``, Release 1.3).
 
 Release 1.0
 -----------
@@ -129,19 +130,25 @@ compares the sources with it file by file.
   record's tolerance of release 1.2.1's rows or differs with a named cause
   (``runs/baseline.rst``).
 - Scan chains are stitched along the branches of a trial clock tree, which
-  took the hold buffers on scan paths from 1,852 to 134 at the top and from
+  took the hold buffers on scan paths from 1,852 to 114 at the top and from
   46 to 10 in the tile.
+- The top's long nets (the constants, the tiles' ``acc_data`` and the scan
+  enable) are buffer trees at fixed sites in the channels, ahead of
+  placement repair: 878 planned and 2,312 placement-repair buffers against
+  6,279 repair buffers in the baseline.
 - The power recovery stage downsizes data-path cells under a 45 ps setup
-  guard. Power less the SRAMs' estimate fell from 112.81 to 111.88 mW,
-  against an aim of 107.2 mW that stays open.
+  guard, and leaves the buffers behind the top's inputs alone. Power less
+  the SRAMs' estimate is 112.14 mW (112.81 in the baseline), against an aim
+  of 107.2 mW that stays open.
 - A spaced rule on the top's clock nets and the tile's upper tree levels
   brought the tile's clock-net crosstalk loss to 2.81 ps. The top's and the
-  flat loss (18.03 and 17.75 ps) stay open, as do the planned long nets.
-- The rebuilt top's pins moved along their edges (244 of 265), against the
-  release plan. Release 1.3 is not handed off until they are restored
-  (``signoff/pending``).
+  flat loss (23.04 and 21.57 ps) stay open.
+- The top's pins stand at release 1.1's places, placed from release 1.2.1's
+  layout. A first release run at ee57926 had placed them again from the
+  netlist (244 of 265 moved); that layout was not handed off
+  (``runs/pins.rst``).
 - Release run: tile 26,021 synthesized and 27,977 placed cells, setup
   +81.2 ps, hold +12.5 ps, 12.02 mW a tile; top 22,873 synthesized and
-  32,218 placed cells, setup +110.6 ps, hold +10.5 ps, 175.43 mW (tiles
-  96.15, SRAMs 63.55 estimated, the top's own 15.73); 256,034 placed cells
+  29,260 placed cells, setup +62.6 ps, hold +12.9 ps, 175.71 mW (tiles
+  96.15, SRAMs 63.56 estimated, the top's own 16.00); 253,076 placed cells
   in all (``runs/release-1.3.rst``).

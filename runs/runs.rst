@@ -583,3 +583,28 @@ noted. A dash is a figure the stage does not give.
      - 0
      - 256,034 placed in all
      - 4,475 / 4,993
+   * - `release 1.3 record <release-1.3.rst>`_
+     - 6cd34e6 (run at c1e5e53)
+     - tile and top
+     - ``signoff run --record``: SIGNOFF PASS at both levels (27 and 29
+       passed, lock included); ``make compare COMPARE_WITH=baseline`` PASS
+     - +81.2 / +62.6
+     - 0
+     - +12.5 / +12.9 (FF)
+     - \-
+     - 0
+     - 27,977 / 29,260 placed
+     - 4,475 / 4,881
+   * - `release 1.3 <release-1.3.rst>`_
+     - 6cd34e6
+     - tile and top
+     - ``make release`` from a clean checkout: SIGNOFF PASS with the
+       release bars at both levels; flat +80.5,
+       loops +112.6, crosstalk open on the clock nets' loss only
+     - +81.2 / +62.6
+     - 0
+     - +12.5 / +12.9 (FF)
+     - \-
+     - 0
+     - 253,076 placed in all
+     - 4,475 / 4,881
