@@ -13,9 +13,9 @@ VERILATOR ?= verilator
 KLAYOUT  ?= klayout
 
 # ASAP7 slow-corner Liberty for synthesis: RVT first (the first file sets the units), then LVT and SLVT,
-# then the four SRAM macros.
+# or the thresholds that SYNTH_VTS names, then the four SRAM macros.
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ASAP7_VTS     = RVT LVT SLVT
+ASAP7_VTS     = $(or $(SYNTH_VTS),RVT LVT SLVT)
 SYNTH_LIBS    = $(foreach vt,$(ASAP7_VTS), \
                   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
