@@ -9,6 +9,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 # CLOCK
 if {$mode eq "shift"} {
     set period 10000
+} elseif {[info exists grade_period]} {
+    set period $grade_period
 } else {
     set period 1250
 }

@@ -12,6 +12,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode eq "shift"} {
     set core_period 10000
     set port_period 10000
+} elseif {[info exists grade_period]} {
+    set core_period $grade_period
+    set port_period 5000
 } else {
     set core_period 1250
     set port_period 5000
@@ -53,15 +56,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Each row: clock, direction, ports, outside share of the period in func. Shift gives every port
-# half its period.
+# Each row: clock, direction, ports, outside delay in func (ps, or a share of the period). Shift
+# gives every port half its period.
 source /opt/signoff/sdc.tcl
 set budgets {
     clk     input  {sym_valid sym_data*}                    810
     clk     output {sym_ready}                              810
     clk     input  {dec_ready}                              560
     clk     output {dec_valid dec_data*}                    560
-    clk     input  {rst_n scan_en test_mode}               625
+    clk     input  {rst_n scan_en test_mode}               50%
     reg_clk input  {reg_req reg_write reg_addr* reg_wdata*} 2000
     reg_clk output {reg_ack reg_rdata*}                     2000
     reg_clk input  {reg_rst_n}                              2500
@@ -69,6 +72,8 @@ set budgets {
 foreach {clock direction names outside} $budgets {
     if {$mode eq "shift"} {
         set outside [expr {0.5 * $period($clock)}]
+    } elseif {[string match *% $outside]} {
+        set outside [expr {[string trimright $outside %] / 100.0 * $period($clock)}]
     }
     set_${direction}_delay {*}[at_mean_arrival $clock] -max $outside [get_ports $names]
     set_${direction}_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $names]

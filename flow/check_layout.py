@@ -8,9 +8,14 @@ import sys
 from pathlib import Path
 
 
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
     for line in Path(path).read_text().splitlines():
+        # A grade's overlay sources the base settings from the flow folder first.
+        sourced = re.match(r"\s*source\s+\$::env\(FLOW_DIR\)/(\S+)", line)
+        if sourced:
+            read_settings(Path(path).parent / sourced[1], settings)
+            continue
         found = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if found:
             value = found[2].strip("{}").split()
@@ -28,6 +33,23 @@ def read_sizes(lef_paths):
             elif words[:1] == ["SIZE"] and name:
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_directions(lef_paths):
+    directions, name, pin = {}, None, None
+    for path in lef_paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name, pin = words[1], None
+                directions[name] = {}
+            elif words[:1] == ["PIN"] and name:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and pin:
+                directions[name][pin] = words[1]
+            elif words[:1] == ["END"] and words[1:2] == [pin]:
+                pin = None
+    return directions
 
 
 class Def:
@@ -59,7 +81,8 @@ class Def:
                 "use": use[1] if use else "SIGNAL",
             }
         self.blockages = re.findall(r"- PLACEMENT.*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", self.section(text, "BLOCKAGES"), re.S)
-        self.nets = [re.findall(r"\( (\S+) (\S+) \)", body)
+        # Connections come before the first option, so routing points are never read as pins.
+        self.nets = [re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", body, maxsplit=1)[0])
                      for body in re.findall(r"^\s*- \S+(.*?);\s*$", self.section(text, "NETS"), re.M | re.S)]
         self.supply_layers = set(re.findall(r"(?:NEW|ROUTED|FIXED) (M\d+|Pad)", self.section(text, "SPECIALNETS")))
 
@@ -178,7 +201,7 @@ def main():
 
     # MACROS
     if blocks:
-        check_macros(layout, blocks, settings, sizes, check)
+        check_macros(layout, blocks, settings, sizes, read_directions(args.lef), check)
     return 1 if failures else 0
 
 
@@ -187,32 +210,100 @@ def pin_edge(orient):
     return {"N": "west", "FS": "west", "FN": "east", "S": "east"}.get(orient)
 
 
-def check_macros(layout, blocks, settings, sizes, check):
+PASSING = ("BUF", "INV", "CKINVDC", "HB")
+TIES = ("TIEHI", "TIELO")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+
+
+def centre(layout, sizes, name):
+    component = layout.components[name]
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["at"][0] + width / 2, component["at"][1] + height / 2
+
+
+class Tracer:
+    """Follows a net through buffers and inverters to the logic cells that finally drive or load it."""
+
+    def __init__(self, layout, directions, skipped):
+        self.layout, self.directions, self.skipped = layout, directions, skipped
+        self.unknown = set()
+        self.attached = {}
+        for index, net in enumerate(layout.nets):
+            for inst, pin in net:
+                self.attached.setdefault(inst, []).append((pin, index))
+
+    def direction(self, inst, pin):
+        component = self.layout.components.get(inst)
+        found = self.directions.get(component["master"], {}).get(pin) if component else None
+        if found is None:
+            self.unknown.add(f"{inst}/{pin}")
+        return found
+
+    def reach(self, net, forward):
+        wanted, onward = ("INPUT", "OUTPUT") if forward else ("OUTPUT", "INPUT")
+        logic, seen, pending = set(), set(), [net]
+        while pending:
+            index = pending.pop()
+            if index in seen:
+                continue
+            seen.add(index)
+            for inst, pin in self.layout.nets[index]:
+                if inst == "PIN" or inst in self.skipped or self.direction(inst, pin) not in (wanted, "INOUT"):
+                    continue
+                master = self.layout.components[inst]["master"]
+                if master.startswith(TIES + PHYSICAL):
+                    continue
+                if master.startswith(PASSING):
+                    pending += [other for name, other in self.attached[inst] if self.direction(inst, name) == onward]
+                else:
+                    logic.add(inst)
+        return logic
+
+
+def check_macros(layout, blocks, settings, sizes, directions, check):
     memories = {name: c for name, c in blocks.items() if c["master"].startswith("fakeram")}
     tiles = {name: c for name, c in blocks.items() if c["master"] == "mlse_tile"}
 
-    # Each memory's pin edge must face the cells that its nets reach.
-    faced, away = 0, []
+    # Each memory's pin edge must face the logic that its nets reach through buffers and inverters.
+    # Every pin counts once, at the centre of the cells that it reaches, so one wide fanout cannot
+    # outweigh the other pins. Ties and other memories count nothing.
+    tracer = Tracer(layout, directions, set(memories))
+    faced, away, silent, margins = 0, [], 0, []
     for name, memory in memories.items():
-        x, y = memory["at"]
-        width, height = sizes[memory["master"]]
         edge = pin_edge(memory["orient"])
-        partners = []
-        for net in layout.nets:
-            if any(inst == name for inst, _ in net):
-                partners += [layout.components[inst]["at"] for inst, _ in net
-                             if inst != name and inst in layout.components and inst not in memories]
-        if not partners or edge is None:
-            away.append(f"{name} ({memory['orient']}, {len(partners)} partners)")
+        pin_centres, cells = [], set()
+        for pin, net in tracer.attached.get(name, []):
+            direction = tracer.direction(name, pin)
+            if direction not in ("INPUT", "OUTPUT"):
+                continue
+            logic = tracer.reach(net, forward=direction == "OUTPUT")
+            if not logic:
+                silent += 1
+                continue
+            pin_centres.append(sum(centre(layout, sizes, cell)[0] for cell in logic) / len(logic))
+            cells |= logic
+        if not pin_centres or edge is None:
+            away.append(f"{name} ({memory['orient']}, logic reached from {len(pin_centres)} pins)")
             continue
-        mean_x = sum(p[0] for p in partners) / len(partners)
-        centre = x + width / 2
-        if (edge == "west" and mean_x < centre) or (edge == "east" and mean_x > centre):
+        x, _ = memory["at"]
+        width, _ = sizes[memory["master"]]
+        logic_x = sum(pin_centres) / len(pin_centres)
+        ahead = x - logic_x if edge == "west" else logic_x - (x + width)
+        if ahead > -width / 2:
             faced += 1
+            margins.append((ahead + width / 2, name, ahead))
         else:
-            away.append(f"{name} pins face {edge}, its logic lies {'west' if mean_x < centre else 'east'}")
+            away.append(f"{name} ({memory['orient']}) pins face {edge}, its logic lies {'west' if edge == 'east' else 'east'}, "
+                        f"centre {-ahead:.1f} um behind the pin edge ({len(cells)} cells from {len(pin_centres)} pins)")
+    if tracer.unknown:
+        away.append(f"no direction for {len(tracer.unknown)} pins such as {sorted(tracer.unknown)[:3]}")
+    closest = min(margins, default=None)
     check("memory_orientation", not away and len(memories) == int(settings.get("memory_count", len(memories))),
-          f"{faced} of {len(memories)} memories face their logic" + (f"; {'; '.join(away[:4])}" if away else ""))
+          f"{faced} of {len(memories)} memories face their logic, {silent} of their pins reach none" +
+          (f", closest {closest[1]}, logic centre {abs(closest[2]):.1f} um {'ahead of' if closest[2] >= 0 else 'behind'} "
+           f"its pin edge" if closest else "") + (f"; {'; '.join(away[:4])}" if away else ""))
 
     # Keep-outs: a placement blockage around every macro.
     boxes = [tuple(float(v) / layout.dbu for v in box) for box in layout.blockages]

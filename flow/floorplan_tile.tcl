@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
-source $::env(FLOW_DIR)/mlse_tile_settings.tcl
+source $::env(FLOW_DIR)/mlse_tile$::env(GRADE_SUFFIX)_settings.tcl
 source $::env(FLOW_DIR)/procs.tcl
 read_verilog $::env(NETLIST)
 link_design mlse_tile
@@ -26,9 +26,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {$cell_area / $utilization}]
-set rows [expr {2 * int(ceil(sqrt($core_area * $aspect_ratio) / $row_height / 2))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+if {[info exists core_sites]} {
+    set rows $core_rows
+    set sites $core_sites
+} else {
+    set core_area [expr {$cell_area / $utilization}]
+    set rows [expr {2 * int(ceil(sqrt($core_area * $aspect_ratio) / $row_height / 2))}]
+    set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts "core: $sites sites x $rows rows, [format %.2f $core_width] x [format %.2f $core_height] um for [format %.1f $cell_area] um2 of cells"

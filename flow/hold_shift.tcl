@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)$::env(GRADE_SUFFIX)_settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 
 # SHIFT HOLD

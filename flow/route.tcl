@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
-source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)$::env(GRADE_SUFFIX)_settings.tcl
 source $::env(FLOW_DIR)/checks.tcl
 
 # CORNERS
@@ -80,6 +80,8 @@ foreach corner {slow fast} {
     report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set path_groups_file [file rootname $::env(OUT)]_groups.rpt
+source $::env(FLOW_DIR)/path_groups.tcl
 
 # DETAILED ROUTE
 detailed_route -output_drc [file rootname $::env(OUT)]_drc.rpt \

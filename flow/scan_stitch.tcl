@@ -425,7 +425,7 @@ if {[llength $tile_boxes]} {
 # clusters of about the tree's leaf size (scan_cluster_flops). A synchronizer's two stages form one
 # unit, so the first stage feeds its own second stage and nothing else, and no chain ends between
 # them.
-source $::env(FLOW_DIR)/$::env(DESIGN)_settings.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)$::env(GRADE_SUFFIX)_settings.tcl
 set branches [dict create]
 set arrivals [dict create]
 if {[info exists ::env(TREE)] && $::env(TREE) ne ""} {

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/kit.tcl
-source $::env(FLOW_DIR)/mlse_top_settings.tcl
+source $::env(FLOW_DIR)/mlse_top$::env(GRADE_SUFFIX)_settings.tcl
 read_db $::env(IN)
 
 set block [ord::get_db_block]

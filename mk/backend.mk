@@ -24,36 +24,36 @@ $(TILE)/stitch.sum: $(BACKEND_SCRIPTS)
 $(TOP)/stitch.sum: $(TILE_ROUTED_VIEWS) flow/procs.tcl $(BACKEND_SCRIPTS)
 
 # TILE
-$(TILE)/cts.sum: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/cts.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
+$(TILE)/cts.sum: $(TILE)/stitched.odb $(TILE_SDCS) flow/cts.tcl $(TILE_SETTINGS) $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_tile))
 
 $(TILE)/cts.odb: $(TILE)/cts.sum
-	$(call timed,cts,DESIGN=mlse_tile IN=$(TILE)/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	$(call timed,cts,DESIGN=mlse_tile IN=$(TILE)/stitched.odb SDC=$(TILE_SDC) BLOCK_LEFS= LIB_FILES= \
 	    $(TILE_CORNERS) $(STAGE_HOOKS) CTS_ARGS="$(CTS_OPTIONS_mlse_tile)" OUT=$@ $(PNR_RUN) flow/cts.tcl)
 	$(call progress,mlse_tile clock tree: $(TILE)/logs/cts.log)
 
-$(TILE)/route.sum: $(TILE)/cts.odb constraints/mlse_tile.sdc flow/route.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
+$(TILE)/route.sum: $(TILE)/cts.odb $(TILE_SDCS) flow/route.tcl flow/path_groups.tcl $(TILE_SETTINGS) $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
 
 $(TILE)/routed.odb: $(TILE)/route.sum
-	$(call timed,route,DESIGN=mlse_tile IN=$(TILE)/cts.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	$(call timed,route,DESIGN=mlse_tile IN=$(TILE)/cts.odb SDC=$(TILE_SDC) BLOCK_LEFS= LIB_FILES= \
 	    $(TILE_CORNERS) $(STAGE_HOOKS) OUT=$@ $(PNR_RUN) flow/route.tcl)
 	$(call progress,mlse_tile routed: $(TILE)/logs/route.log)
 
 # Power recovery on the routed database: data-path cells only, under the setup guard.
-$(TILE)/recover.sum: $(TILE)/routed.odb constraints/mlse_tile.sdc flow/recover.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
+$(TILE)/recover.sum: $(TILE)/routed.odb $(TILE_SDCS) flow/recover.tcl $(TILE_SETTINGS) $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
 
 $(TILE)/recovered.odb: $(TILE)/recover.sum
-	$(call timed,recover,DESIGN=mlse_tile IN=$(TILE)/routed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	$(call timed,recover,DESIGN=mlse_tile IN=$(TILE)/routed.odb SDC=$(TILE_SDC) BLOCK_LEFS= LIB_FILES= \
 	    $(TILE_CORNERS) $(STAGE_HOOKS) OUT=$@ $(PNR_RUN) flow/recover.tcl)
 	$(call progress,mlse_tile power recovery: $(TILE)/logs/recover.log)
 
-$(TILE)/final.sum: $(TILE)/recovered.odb constraints/mlse_tile.sdc flow/finish.tcl flow/mlse_tile_settings.tcl $(BACKEND_SCRIPTS) FORCE
+$(TILE)/final.sum: $(TILE)/recovered.odb $(TILE_SDCS) flow/finish.tcl $(TILE_SETTINGS) $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),)
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/final.sum
-	$(call timed,finish,DESIGN=mlse_tile IN=$(TILE)/recovered.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	$(call timed,finish,DESIGN=mlse_tile IN=$(TILE)/recovered.odb SDC=$(TILE_SDC) BLOCK_LEFS= LIB_FILES= \
 	    $(TILE_CORNERS) OUT=$(TILE)/final.odb $(PNR_RUN) flow/finish.tcl)
 	$(call progress,mlse_tile filled and extracted: $(TILE)/logs/finish.log)
 
@@ -62,9 +62,9 @@ $(TILE)/final.gds: $(TILE)/final.def flow/stream.py
 	$(call progress,mlse_tile streamed: $@)
 
 # Views of the routed tile for the top, each corner in a session of its own.
-$(TILE_ROUTED)/mlse_tile_%.lib: $(TILE)/final.odb $(TILE)/final.spef constraints/mlse_tile.sdc flow/routed_views.tcl
+$(TILE_ROUTED)/mlse_tile_%.lib: $(TILE)/final.odb $(TILE)/final.spef $(TILE_SDCS) flow/routed_views.tcl
 	@mkdir -p $(@D)
-	$(call timed,routed_view_$*,IN=$(TILE)/final.odb SPEF=$(TILE)/final.spef SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	$(call timed,routed_view_$*,IN=$(TILE)/final.odb SPEF=$(TILE)/final.spef SDC=$(TILE_SDC) BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,$*)" CORNER=$* OUT=$@ $(PNR_RUN) flow/routed_views.tcl)
 
 $(TILE_ROUTED)/mlse_tile.lef: $(TILE)/final.odb flow/abstract.tcl
@@ -76,11 +76,11 @@ $(TILE_ROUTED)/mlse_tile.lef: $(TILE)/final.odb flow/abstract.tcl
 MEMORY_BLACK_BOXES := $(addprefix --black-box ,$(MEMORIES))
 TOP_CORNERS = SLOW_LIBS="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_SS.lib" \
     FAST_LIBS="$(call kit_libs,FF) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_FF.lib"
-TOP_BACKEND_VARS = DESIGN=mlse_top SDC=constraints/mlse_top.sdc BLOCK_LEFS="$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef" \
+TOP_BACKEND_VARS = DESIGN=mlse_top SDC=$(TOP_SDC) BLOCK_LEFS="$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef" \
     LIB_FILES= $(TOP_CORNERS) $(STAGE_HOOKS)
 
-$(TOP)/cts.sum: $(TOP)/stitched.odb $(TILE_ROUTED_VIEWS) constraints/mlse_top.sdc flow/cts_top.tcl flow/procs.tcl \
-    flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+$(TOP)/cts.sum: $(TOP)/stitched.odb $(TILE_ROUTED_VIEWS) $(TOP_SDCS) flow/cts_top.tcl flow/procs.tcl \
+    $(TOP_SETTINGS) $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_top))
 
 $(TOP)/cts_func.odb: $(TOP)/cts.sum
@@ -89,14 +89,14 @@ $(TOP)/cts_func.odb: $(TOP)/cts.sum
 	$(call progress,mlse_top clock tree: $(TOP)/logs/cts.log)
 
 # Hold in shift, where both clock pins carry the tester's clock, is repaired in a session of its own.
-$(TOP)/shift.sum: $(TOP)/cts_func.odb constraints/mlse_top.sdc flow/hold_shift.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+$(TOP)/shift.sum: $(TOP)/cts_func.odb $(TOP_SDCS) flow/hold_shift.tcl $(TOP_SETTINGS) $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
 
 $(TOP)/cts.odb: $(TOP)/shift.sum
 	$(call timed,hold_shift,$(TOP_BACKEND_VARS) IN=$(TOP)/cts_func.odb OUT=$@ $(PNR_RUN) flow/hold_shift.tcl)
 	$(call progress,mlse_top hold in shift: $(TOP)/logs/hold_shift.log)
 
-$(TOP)/route.sum: $(TOP)/cts.odb constraints/mlse_top.sdc flow/route.tcl flow/channel_usage.tcl flow/mlse_top_settings.tcl \
+$(TOP)/route.sum: $(TOP)/cts.odb $(TOP_SDCS) flow/route.tcl flow/path_groups.tcl flow/channel_usage.tcl $(TOP_SETTINGS) \
     $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
 
@@ -104,14 +104,14 @@ $(TOP)/routed.odb: $(TOP)/route.sum
 	$(call timed,route,$(TOP_BACKEND_VARS) IN=$(TOP)/cts.odb OUT=$@ $(PNR_RUN) flow/route.tcl)
 	$(call progress,mlse_top routed: $(TOP)/logs/route.log)
 
-$(TOP)/recover.sum: $(TOP)/routed.odb constraints/mlse_top.sdc flow/recover.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+$(TOP)/recover.sum: $(TOP)/routed.odb $(TOP_SDCS) flow/recover.tcl $(TOP_SETTINGS) $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
 
 $(TOP)/recovered.odb: $(TOP)/recover.sum
 	$(call timed,recover,$(TOP_BACKEND_VARS) IN=$(TOP)/routed.odb OUT=$@ $(PNR_RUN) flow/recover.tcl)
 	$(call progress,mlse_top power recovery: $(TOP)/logs/recover.log)
 
-$(TOP)/final.sum: $(TOP)/recovered.odb constraints/mlse_top.sdc flow/finish.tcl flow/mlse_top_settings.tcl $(BACKEND_SCRIPTS) FORCE
+$(TOP)/final.sum: $(TOP)/recovered.odb $(TOP_SDCS) flow/finish.tcl $(TOP_SETTINGS) $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.sum
@@ -162,10 +162,10 @@ top-backend: top-gds
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 8
 signoff-tile: tile-backend
-	$(SIGNOFF) run signoff/mlse_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(TILE_CONF) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-backend
-	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(TOP_CONF) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 # SCAN HOPS
 # Every scan hop of a routed level is traced from its scan input back to the element before it and
@@ -175,15 +175,15 @@ signoff-top: top-backend
 LEAF_SHARE_LEFS_mlse_tile = $(KIT_CELL_LEFS)
 LEAF_SHARE_LEFS_mlse_top = $(KIT_CELL_LEFS) $(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef
 LEAF_SHARE_SOURCES = flow/scan_leaf_share.py flow/cell_growth.py flow/check_layout.py
-leaf_share = $(FLOW_PYTHON) flow/scan_leaf_share.py --settings flow/$(1)_settings.tcl $(addprefix --lef ,$(LEAF_SHARE_LEFS_$(1)))
+leaf_share = $(FLOW_PYTHON) flow/scan_leaf_share.py --settings flow/$(LEVEL_$(1))_settings.tcl $(addprefix --lef ,$(LEAF_SHARE_LEFS_$(1)))
 
-$(FLOW_BUILD)/%/scan/leaf_share.txt: $(FLOW_BUILD)/%/final.def $(LEAF_SHARE_SOURCES) flow/%_settings.tcl
+$(FLOW_BUILD)/%/scan/leaf_share.txt: $(FLOW_BUILD)/%/final.def $(LEAF_SHARE_SOURCES) flow/%_settings.tcl flow/%$(GRADE_SUFFIX)_settings.tcl
 	@mkdir -p $(@D)
 	$(call leaf_share,$*) $< > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
-$(FLOW_BUILD)/%/scan/spoiled/leaf_share.txt: $(FLOW_BUILD)/%/final.def $(LEAF_SHARE_SOURCES) flow/%_settings.tcl
+$(FLOW_BUILD)/%/scan/spoiled/leaf_share.txt: $(FLOW_BUILD)/%/final.def $(LEAF_SHARE_SOURCES) flow/%_settings.tcl flow/%$(GRADE_SUFFIX)_settings.tcl
 	@mkdir -p $(@D)
 	@if $(call leaf_share,$*) --spoil $< > $@.log 2>&1; then \
 	    cat $@.log; echo "leaf share passed a layout with its leaf nets dealt at random"; exit 1; fi

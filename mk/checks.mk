@@ -4,16 +4,15 @@
 # with propagated clocks. Every check also runs on a spoiled input, where it must fail.
 CHECK_STAGE ?= placed
 CHECKS ?= $(FLOW_BUILD)/checks/$(CHECK_STAGE)
-SIGNOFF_BUILD ?= $(FLOW_BUILD)/signoff
 $(CHECKS)/%: THREADS := $(FLOW_THREADS)
 
 ifeq ($(CHECK_STAGE),final)
-FLAT_NETLIST_mlse_top ?= $(SIGNOFF_BUILD)/mlse_top/layout/final.v
-FLAT_NETLIST_mlse_tile ?= $(SIGNOFF_BUILD)/mlse_tile/layout/final.v
-FLAT_SPEF_mlse_top_SS ?= $(SIGNOFF_BUILD)/mlse_top/parasitics/SS.spef
-FLAT_SPEF_mlse_top_FF ?= $(SIGNOFF_BUILD)/mlse_top/parasitics/FF.spef
-FLAT_SPEF_mlse_tile_SS ?= $(SIGNOFF_BUILD)/mlse_tile/parasitics/SS.spef
-FLAT_SPEF_mlse_tile_FF ?= $(SIGNOFF_BUILD)/mlse_tile/parasitics/FF.spef
+FLAT_NETLIST_mlse_top ?= $(SIGNOFF_BUILD)/$(TOP_LEVEL)/layout/final.v
+FLAT_NETLIST_mlse_tile ?= $(SIGNOFF_BUILD)/$(TILE_LEVEL)/layout/final.v
+FLAT_SPEF_mlse_top_SS ?= $(SIGNOFF_BUILD)/$(TOP_LEVEL)/parasitics/SS.spef
+FLAT_SPEF_mlse_top_FF ?= $(SIGNOFF_BUILD)/$(TOP_LEVEL)/parasitics/FF.spef
+FLAT_SPEF_mlse_tile_SS ?= $(SIGNOFF_BUILD)/$(TILE_LEVEL)/parasitics/SS.spef
+FLAT_SPEF_mlse_tile_FF ?= $(SIGNOFF_BUILD)/$(TILE_LEVEL)/parasitics/FF.spef
 FLAT_CLOCK_TREE ?= 1
 else
 # One estimate serves both corners, because the kit has one set of wire resistances and capacitances.
@@ -30,7 +29,7 @@ CHECK_DEF_mlse_tile ?= $(TILE)/$(CHECK_STAGE).def
 
 FLAT_RUN ?= $(PNR_RUN)
 FLAT_PLACEMENTS := $(foreach n,0 1 2 3 4 5 6 7,u_tile$(n))
-FLAT_SOURCES := flow/flat_design.tcl constraints/mlse_top.sdc
+FLAT_SOURCES := flow/flat_design.tcl $(TOP_SDCS)
 LOOP_REGISTERS := *.u_acs.metric*
 SLVT_MAX := 0.25
 
@@ -47,7 +46,7 @@ $(CHECKS)/mlse_top.spef: $(TOP)/$(CHECK_STAGE).odb flow/parasitics.tcl
 flat_inputs = $(FLAT_NETLIST_mlse_top) $(FLAT_NETLIST_mlse_tile) $(FLAT_SPEF_mlse_top_$(1)) $(FLAT_SPEF_mlse_tile_$(1)) $(FLAT_SOURCES)
 flat_vars = DESIGN=mlse_top BLOCK=mlse_tile PLACEMENTS="$(FLAT_PLACEMENTS)" \
     NETLISTS="$(FLAT_NETLIST_mlse_top) $(FLAT_NETLIST_mlse_tile)" LIB_FILES="$(call kit_libs,$(1)) $(MEMORY_LIBS)" \
-    TOP_SPEF=$(FLAT_SPEF_mlse_top_$(1)) BLOCK_SPEF=$(2) SDC=constraints/mlse_top.sdc CLOCK_TREE=$(FLAT_CLOCK_TREE) CORNER=$(1)
+    TOP_SPEF=$(FLAT_SPEF_mlse_top_$(1)) BLOCK_SPEF=$(2) SDC=$(TOP_SDC) CLOCK_TREE=$(FLAT_CLOCK_TREE) CORNER=$(1)
 
 $(CHECKS)/setup_SS.txt: $(call flat_inputs,SS) flow/flat_timing.tcl
 	$(call timed,flat_setup_SS,$(call flat_vars,SS,$(FLAT_SPEF_mlse_tile_SS)) CHECK=setup OUT=$@.new $(FLAT_RUN) flow/flat_timing.tcl)
@@ -133,7 +132,7 @@ layout_limits = $(call check_layout,$(1)) --slvt-max $(SLVT_MAX)
 
 # $(call limits_rules,LEVEL,SPOILING)
 define limits_rules
-$(CHECKS)/$(1)/layout_limits.txt: $(CHECK_DEF_$(1)) flow/check_layout.py flow/$(1)_settings.tcl
+$(CHECKS)/$(1)/layout_limits.txt: $(CHECK_DEF_$(1)) flow/check_layout.py $(SETTINGS_$(1))
 	@mkdir -p $$(@D)
 	$$(call layout_limits,$(1)) $$< > $$@.new || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
@@ -143,7 +142,7 @@ $(CHECKS)/spoiled/$(1).def: $(CHECK_DEF_$(1)) flow/spoil_layout.py
 	@mkdir -p $$(@D)
 	$(FLOW_PYTHON) flow/spoil_layout.py $(2) $$< $$@
 
-$(CHECKS)/spoiled/$(1)/layout_limits.txt: $(CHECKS)/spoiled/$(1).def flow/check_layout.py flow/$(1)_settings.tcl
+$(CHECKS)/spoiled/$(1)/layout_limits.txt: $(CHECKS)/spoiled/$(1).def flow/check_layout.py $(SETTINGS_$(1))
 	@mkdir -p $$(@D)
 	@if $$(call layout_limits,$(1)) $$< > $$@.new; then \
 	    cat $$@.new; echo "layout check passed a spoiled DEF"; exit 1; fi
@@ -153,16 +152,27 @@ endef
 $(eval $(call limits_rules,mlse_tile,--slvt 0.34 --remove 0.2))
 $(eval $(call limits_rules,mlse_top,--slvt 0.34 --raise-tiles 2))
 
+$(CHECKS)/spoiled/mlse_top_turned.def: $(CHECK_DEF_mlse_top) flow/turn_memory.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/turn_memory.py --instance $(TURNED_MEMORY) $< $@
+
+$(CHECKS)/spoiled/mlse_top_turned/layout_limits.txt: $(CHECKS)/spoiled/mlse_top_turned.def flow/check_layout.py $(TOP_SETTINGS)
+	@mkdir -p $(@D)
+	@if $(call layout_limits,mlse_top) $< > $@.new; then \
+	    cat $@.new; echo "layout check passed a DEF with a turned memory"; exit 1; fi
+	@mv $@.new $@
+	@grep FAIL $@
+
 # DROP BY LAYER
 # The top's static drop, solved again with layers taken as ideal one after another from the bumps
 # down, on the layout and instance powers of the top's sign-off run.
 IR_SPLIT := $(FLOW_BUILD)/checks/ir_split
-IR_TOP_RUN ?= $(SIGNOFF_BUILD)/mlse_top
+IR_TOP_RUN ?= $(SIGNOFF_BUILD)/$(TOP_LEVEL)
 $(IR_SPLIT)/split.txt: $(IR_TOP_RUN)/layout/final.odb $(IR_TOP_RUN)/power/instances.tsv \
-    $(SIGNOFF_BUILD)/mlse_tile/report.json signoff/mlse_top.toml flow/ir_split.py flow/ir_split.tcl
+    $(SIGNOFF_BUILD)/$(TILE_LEVEL)/report.json $(TOP_CONF) flow/ir_split.py flow/ir_split.tcl
 	BLOCK_LEFS="$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef" LIB_FILES= $(FLOW_PYTHON) flow/ir_split.py \
-	    --config signoff/mlse_top.toml --powers $(IR_TOP_RUN)/power/instances.tsv \
-	    --block mlse_tile=$(SIGNOFF_BUILD)/mlse_tile/report.json --odb $< \
+	    --config $(TOP_CONF) --powers $(IR_TOP_RUN)/power/instances.tsv \
+	    --block mlse_tile=$(SIGNOFF_BUILD)/$(TILE_LEVEL)/report.json --odb $< \
 	    --run "$(OPENROAD) -no_init -exit -threads 2" --out $(@D) --jobs 5
 
 # TARGETS
@@ -175,11 +185,13 @@ layout-limits: $(CHECKS)/mlse_tile/layout_limits.txt $(CHECKS)/mlse_top/layout_l
 own-checks: flat-timing loop-report four-state layout-limits crosstalk
 
 own-checks-fail: $(CHECKS)/spoiled/setup_SS.txt $(CHECKS)/spoiled/annotation.txt $(CHECKS)/spoiled/loops.txt $(CHECKS)/spoiled/loops_missing.txt $(FOUR_STATE)/spoiled/four_state.txt \
-    $(CHECKS)/spoiled/mlse_tile/layout_limits.txt $(CHECKS)/spoiled/mlse_top/layout_limits.txt crosstalk-fail
+    $(CHECKS)/spoiled/mlse_tile/layout_limits.txt $(CHECKS)/spoiled/mlse_top/layout_limits.txt \
+    $(CHECKS)/spoiled/mlse_top_turned/layout_limits.txt crosstalk-fail
 	@grep -q 'FAIL  slvt_share' $(CHECKS)/spoiled/mlse_tile/layout_limits.txt
 	@grep -q 'FAIL  utilization' $(CHECKS)/spoiled/mlse_tile/layout_limits.txt
 	@grep -q 'FAIL  slvt_share' $(CHECKS)/spoiled/mlse_top/layout_limits.txt
 	@grep -q 'FAIL  tile_array' $(CHECKS)/spoiled/mlse_top/layout_limits.txt
+	@grep -q 'FAIL  memory_orientation: .*$(TURNED_MEMORY) (.*) pins face' $(CHECKS)/spoiled/mlse_top_turned/layout_limits.txt
 	@echo "every spoiled input failed its check"
 
 # LONG NETS OVER THE TILES
@@ -190,10 +202,10 @@ own-checks-fail: $(CHECKS)/spoiled/setup_SS.txt $(CHECKS)/spoiled/annotation.txt
 LONG_NETS := $(FLOW_BUILD)/checks/long_nets
 $(LONG_NETS)/%: THREADS := $(FLOW_THREADS)
 $(LONG_NETS)/long_nets_SS.txt: $(TOP)/final.odb $(TOP)/final.spef $(TILE_ROUTED)/mlse_tile_SS.lib \
-    $(TILE_ROUTED)/mlse_tile.lef constraints/mlse_top.sdc flow/long_nets.tcl
+    $(TILE_ROUTED)/mlse_tile.lef $(TOP_SDCS) flow/long_nets.tcl
 	@mkdir -p $(@D)
 	$(call timed,long_nets,$(TOP_BACKEND_VARS) IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef \
-	    SDC=constraints/mlse_top.sdc BLOCK=mlse_tile COUNT=30 OUT=$@.new \
+	    SDC=$(TOP_SDC) BLOCK=mlse_tile COUNT=30 OUT=$@.new \
 	    LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_SS.lib" $(PNR_RUN) flow/long_nets.tcl)
 	@mv $@.new $@
 
@@ -203,7 +215,7 @@ $(LONG_NETS)/spoiled/mlse_top_thin.spef: $(TOP)/final.spef flow/spoil_spef.py
 	$(FLOW_PYTHON) flow/spoil_spef.py --keep-every 10 $< $@
 
 $(LONG_NETS)/spoiled/annotation.txt: $(TOP)/final.odb $(LONG_NETS)/spoiled/mlse_top_thin.spef flow/long_nets.tcl
-	@if $(TOP_BACKEND_VARS) IN=$(TOP)/final.odb SPEF=$(LONG_NETS)/spoiled/mlse_top_thin.spef SDC=constraints/mlse_top.sdc \
+	@if $(TOP_BACKEND_VARS) IN=$(TOP)/final.odb SPEF=$(LONG_NETS)/spoiled/mlse_top_thin.spef SDC=$(TOP_SDC) \
 	    BLOCK=mlse_tile COUNT=30 OUT=$(@D)/long_nets.txt \
 	    LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_SS.lib" $(PNR_RUN) flow/long_nets.tcl > $@.log 2>&1; then \
 	    tail -3 $@.log; echo "the long-net listing passed parasitics with nine nets in ten missing"; exit 1; fi
@@ -232,16 +244,16 @@ CROSSTALK_SCRIPTS := flow/crosstalk.tcl flow/spef_coupling.py $(COUPLING_HOOK)
 $(CROSSTALK)/%: THREADS := $(FLOW_THREADS)
 
 # $(call crosstalk_LEVEL,MODE,CORNER,SPEF): the design of one session; flat takes the top's SPEF and the tile's
-crosstalk_tile = LEVEL=tile DESIGN=mlse_tile IN=$(TILE)/final.odb SPEF=$(3) SDC=constraints/mlse_tile.sdc \
+crosstalk_tile = LEVEL=tile DESIGN=mlse_tile IN=$(TILE)/final.odb SPEF=$(3) SDC=$(TILE_SDC) \
     BLOCK_LEFS= LIB_FILES="$(call kit_libs,$(2))"
-crosstalk_top = LEVEL=top DESIGN=mlse_top IN=$(TOP)/final.odb SPEF=$(3) SDC=constraints/mlse_top.sdc \
+crosstalk_top = LEVEL=top DESIGN=mlse_top IN=$(TOP)/final.odb SPEF=$(3) SDC=$(TOP_SDC) \
     BLOCK_LEFS="$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef" \
     LIB_FILES="$(call kit_libs,$(2)) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_$(2).lib"
 crosstalk_flat = LEVEL=flat DESIGN=mlse_top BLOCK=mlse_tile PLACEMENTS="$(FLAT_PLACEMENTS)" \
     NETLISTS="$(TOP)/final.v $(TILE)/final.v" LIB_FILES="$(call kit_libs,$(2)) $(MEMORY_LIBS)" \
-    TOP_SPEF=$(firstword $(3)) BLOCK_SPEF=$(lastword $(3)) SDC=constraints/mlse_top.sdc CLOCK_TREE=1
-crosstalk_design_tile = $(TILE)/final.odb constraints/mlse_tile.sdc
-crosstalk_design_top = $(TOP)/final.odb $(TILE_ROUTED)/mlse_tile.lef $(TILE_ROUTED)/mlse_tile_$(2).lib constraints/mlse_top.sdc
+    TOP_SPEF=$(firstword $(3)) BLOCK_SPEF=$(lastword $(3)) SDC=$(TOP_SDC) CLOCK_TREE=1
+crosstalk_design_tile = $(TILE)/final.odb $(TILE_SDCS)
+crosstalk_design_top = $(TOP)/final.odb $(TILE_ROUTED)/mlse_tile.lef $(TILE_ROUTED)/mlse_tile_$(2).lib $(TOP_SDCS)
 crosstalk_design_flat = $(TOP)/final.v $(TILE)/final.v $(FLAT_SOURCES)
 
 crosstalk_spef_tile = $(CROSSTALK_TILE_SPEF)
@@ -459,7 +471,7 @@ ndr-spacing-fail: $(NDR_SPOILED)
 CLOCK_TREE ?= $(FLOW_BUILD)/checks/clock_tree
 $(CLOCK_TREE)/%: THREADS := $(FLOW_THREADS)
 $(CLOCK_TREE)/clock_tree_%.txt: $(TOP)/final.odb $(TOP)/final.spef $(TILE_ROUTED)/mlse_tile_%.lib \
-    $(TILE_ROUTED)/mlse_tile.lef constraints/mlse_top.sdc flow/clock_tree_report.tcl
+    $(TILE_ROUTED)/mlse_tile.lef $(TOP_SDCS) flow/clock_tree_report.tcl
 	@mkdir -p $(@D)
 	$(call timed,clock_tree_$*,$(TOP_BACKEND_VARS) IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef BLOCK=mlse_tile \
 	    CORNER=$* OUT=$@.new LIB_FILES="$(call kit_libs,$*) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_$*.lib" \

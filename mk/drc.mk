@@ -3,8 +3,8 @@
 # how many distinct windows the given runs have judged in all. DRC_DRAWS_LEVEL holds LABEL=FOLDER
 # of each run's drc folder, the sign-off run's own by default.
 DRC_WINDOWS := $(FLOW_BUILD)/checks/drc_windows
-DRC_DRAWS_mlse_tile ?= release=$(SIGNOFF_BUILD)/mlse_tile/drc
-DRC_DRAWS_mlse_top ?= release=$(SIGNOFF_BUILD)/mlse_top/drc
+DRC_DRAWS_mlse_tile ?= release=$(SIGNOFF_BUILD)/$(TILE_LEVEL)/drc
+DRC_DRAWS_mlse_top ?= release=$(SIGNOFF_BUILD)/$(TOP_LEVEL)/drc
 DRC_GRID_mlse_tile := --columns 9 --rows 9
 DRC_GRID_mlse_top := --columns 56 --rows 28
 

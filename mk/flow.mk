@@ -1,5 +1,43 @@
-# LAYOUT FLOW
+# SPEED GRADES
+# One RTL serves both grades. GRADE=900 builds the 900 MHz levels (mlse_tile_900, mlse_top_900) with
+# their own constraints, settings overlays, sign-off configurations and build folder; the default
+# builds the 800 MHz levels as before.
+GRADE ?= 800
+ifeq ($(GRADE),800)
+GRADE_SUFFIX :=
 FLOW_BUILD ?= build
+CLK_PERIOD_PS := 1250
+else ifeq ($(GRADE),900)
+GRADE_SUFFIX := _900
+FLOW_BUILD ?= build/grade900
+CLK_PERIOD_PS := 1111
+else
+$(error GRADE is 800 or 900)
+endif
+export GRADE_SUFFIX
+TILE_LEVEL := mlse_tile$(GRADE_SUFFIX)
+TOP_LEVEL := mlse_top$(GRADE_SUFFIX)
+TILE_SDC := constraints/$(TILE_LEVEL).sdc
+TOP_SDC := constraints/$(TOP_LEVEL).sdc
+TILE_SDCS := $(sort constraints/mlse_tile.sdc $(TILE_SDC))
+TOP_SDCS := $(sort constraints/mlse_top.sdc $(TOP_SDC))
+TILE_SETTINGS := $(sort flow/mlse_tile_settings.tcl flow/$(TILE_LEVEL)_settings.tcl)
+TOP_SETTINGS := $(sort flow/mlse_top_settings.tcl flow/$(TOP_LEVEL)_settings.tcl)
+TILE_CONF := signoff/$(TILE_LEVEL).toml
+TOP_CONF := signoff/$(TOP_LEVEL).toml
+LEVEL_mlse_tile := $(TILE_LEVEL)
+LEVEL_mlse_top := $(TOP_LEVEL)
+SETTINGS_mlse_tile := $(TILE_SETTINGS)
+SETTINGS_mlse_top := $(TOP_SETTINGS)
+SIGNOFF_BUILD ?= build/signoff
+
+# Threshold plan of the 900 MHz grade: synthesis maps to LVT and RVT, and SLVT comes in only where
+# the layout's repair cannot close a path with LVT.
+ifeq ($(GRADE),900)
+SYNTH_VTS := RVT LVT
+endif
+
+# LAYOUT FLOW
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS := 4
 FLOW_VTS ?= LVT RVT SLVT
@@ -67,17 +105,17 @@ endef
 $(TILE)/rtl.f: FORCE
 	$(call file_list,$(TILE_RTL))
 
-$(TILE)/synth.sum: $(TILE)/rtl.f $(TILE_RTL) constraints/mlse_tile.sdc $(SYNTH_SCRIPT) FORCE
+$(TILE)/synth.sum: $(TILE)/rtl.f $(TILE_RTL) $(TILE_SDCS) $(SYNTH_SCRIPT) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(SYNTH_LIBS))
 
 $(TILE)/synth.v: $(TILE)/synth.sum
-	$(call timed,synth,$(call synthesize,mlse_tile,$(TILE)/rtl.f,constraints/mlse_tile.sdc,$@,$(TILE)/stages))
+	$(call timed,synth,$(call synthesize,mlse_tile,$(TILE)/rtl.f,$(TILE_SDC),$@,$(TILE)/stages))
 
-$(TILE)/floorplan.sum: $(TILE)/synth.v constraints/mlse_tile.sdc flow/floorplan_tile.tcl flow/mlse_tile_settings.tcl $(FLOW_SCRIPTS) FORCE
+$(TILE)/floorplan.sum: $(TILE)/synth.v $(TILE_SDCS) flow/floorplan_tile.tcl $(TILE_SETTINGS) $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(FLOW_VTS))
 
 $(TILE)/floorplan.odb: $(TILE)/floorplan.sum
-	$(call timed,floorplan,NETLIST=$(TILE)/synth.v SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	$(call timed,floorplan,NETLIST=$(TILE)/synth.v SDC=$(TILE_SDC) BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,SS)" OUT=$@ $(PNR_RUN) flow/floorplan_tile.tcl)
 
 $(TILE)/scan.sum: $(TILE)/floorplan.odb flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
@@ -87,11 +125,11 @@ $(TILE)/scan.odb: $(TILE)/scan.sum
 	$(call timed,scan,IN=$(TILE)/floorplan.odb BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" OUT=$@ \
 	    $(PNR_RUN) flow/scan_swap.tcl)
 
-$(TILE)/place.sum: $(TILE)/scan.odb constraints/mlse_tile.sdc flow/place.tcl flow/mlse_tile_settings.tcl $(FLOW_SCRIPTS) FORCE
+$(TILE)/place.sum: $(TILE)/scan.odb $(TILE_SDCS) flow/place.tcl $(TILE_SETTINGS) $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
 
 $(TILE)/placed.odb $(TILE)/placed.def &: $(TILE)/place.sum
-	$(call timed,place,DESIGN=mlse_tile IN=$(TILE)/scan.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	$(call timed,place,DESIGN=mlse_tile IN=$(TILE)/scan.odb SDC=$(TILE_SDC) BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,SS)" OUT=$(TILE)/placed.odb OUT_DEF=$(TILE)/placed.def $(PNR_RUN) flow/place.tcl)
 
 # Scan chains are stitched by location after placement, and every later stage reads the stitched database.
@@ -102,34 +140,34 @@ $(TILE)/placed.odb $(TILE)/placed.def &: $(TILE)/place.sum
 # entries that the second stitch picks from the trial's clock arrivals. The tile therefore builds a
 # second trial on that stitch and is stitched a third time along it, which keeps the second trial's
 # entries and leaves.
-$(TILE)/stitch.sum: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/scan_stitch.tcl flow/clock_branches.tcl flow/cts.tcl \
-    flow/mlse_tile_settings.tcl $(FLOW_SCRIPTS) FORCE
+$(TILE)/stitch.sum: $(TILE)/placed.odb $(TILE_SDCS) flow/scan_stitch.tcl flow/clock_branches.tcl flow/cts.tcl \
+    $(TILE_SETTINGS) $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_tile))
 
 $(TILE)/stitched.odb $(TILE)/stitched.def $(TILE)/stitched.v $(TILE)/stitched.chains &: $(TILE)/stitch.sum
 	@mkdir -p $(TILE)/trial
-	$(call timed,stitch_first,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	$(call timed,stitch_first,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=$(TILE_SDC) BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,SS)" OUT=$(TILE)/trial/stitched.odb OUT_DEF=$(TILE)/trial/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
-	$(call timed,tree_trial,DESIGN=mlse_tile IN=$(TILE)/trial/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	$(call timed,tree_trial,DESIGN=mlse_tile IN=$(TILE)/trial/stitched.odb SDC=$(TILE_SDC) BLOCK_LEFS= LIB_FILES= \
 	    $(TILE_CORNERS) $(STAGE_HOOKS) CTS_ARGS="$(CTS_OPTIONS_mlse_tile)" BRANCHES=$(TILE)/trial/branches.txt \
 	    $(PNR_RUN) flow/cts.tcl)
-	$(call timed,stitch_second,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	$(call timed,stitch_second,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=$(TILE_SDC) BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,SS)" TREE=$(TILE)/trial/branches.txt OUT=$(TILE)/trial/second.odb \
 	    OUT_DEF=$(TILE)/trial/second.def $(PNR_RUN) flow/scan_stitch.tcl)
-	$(call timed,tree_second,DESIGN=mlse_tile IN=$(TILE)/trial/second.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES= \
+	$(call timed,tree_second,DESIGN=mlse_tile IN=$(TILE)/trial/second.odb SDC=$(TILE_SDC) BLOCK_LEFS= LIB_FILES= \
 	    $(TILE_CORNERS) $(STAGE_HOOKS) CTS_ARGS="$(CTS_OPTIONS_mlse_tile)" BRANCHES=$(TILE)/trial/branches_second.txt \
 	    $(PNR_RUN) flow/cts.tcl)
-	$(call timed,stitch,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" \
+	$(call timed,stitch,DESIGN=mlse_tile IN=$(TILE)/placed.odb SDC=$(TILE_SDC) BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" \
 	    TREE=$(TILE)/trial/branches_second.txt OUT=$(TILE)/stitched.odb OUT_DEF=$(TILE)/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
 
-$(TILE)/timing.rpt: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/timing.tcl
-	$(call timed,timing,DESIGN=mlse_tile IN=$(TILE)/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+$(TILE)/timing.rpt: $(TILE)/stitched.odb $(TILE_SDCS) flow/timing.tcl flow/path_groups.tcl
+	$(call timed,timing,GROUPS=$(TILE)/timing_groups.rpt DESIGN=mlse_tile IN=$(TILE)/stitched.odb SDC=$(TILE_SDC) BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,SS)" $(PNR_RUN) flow/timing.tcl)
 	@cp $(@D)/logs/timing.log $@
 
 # Each corner's view is written in a session of its own, so no corner's delays leak into another's.
-$(TILE)/mlse_tile_%.lib: $(TILE)/stitched.odb constraints/mlse_tile.sdc flow/views.tcl
-	$(call timed,view_$*,IN=$(TILE)/stitched.odb SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+$(TILE)/mlse_tile_%.lib: $(TILE)/stitched.odb $(TILE_SDCS) flow/views.tcl
+	$(call timed,view_$*,IN=$(TILE)/stitched.odb SDC=$(TILE_SDC) BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,$*)" CORNER=$* OUT=$@ $(PNR_RUN) flow/views.tcl)
 
 $(TILE)/mlse_tile.lef: $(TILE)/stitched.odb flow/abstract.tcl
@@ -142,12 +180,12 @@ $(TILE)/mlse_tile.lef: $(TILE)/stitched.odb flow/abstract.tcl
 $(TOP)/rtl.f: FORCE
 	$(call file_list,$(TOP_RTL))
 
-$(TOP)/synth.sum: $(TOP)/rtl.f $(TOP_RTL) constraints/mlse_top.sdc $(SYNTH_SCRIPT) $(TILE)/mlse_tile_SS.lib FORCE
+$(TOP)/synth.sum: $(TOP)/rtl.f $(TOP_RTL) $(TOP_SDCS) $(SYNTH_SCRIPT) $(TILE)/mlse_tile_SS.lib FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(SYNTH_LIBS))
 
 $(TOP)/synth.v: private SYNTH_LIBS += $(TILE)/mlse_tile_SS.lib
 $(TOP)/synth.v: $(TOP)/synth.sum
-	$(call timed,synth,$(call synthesize,mlse_top,$(TOP)/rtl.f,constraints/mlse_top.sdc,$@,))
+	$(call timed,synth,$(call synthesize,mlse_top,$(TOP)/rtl.f,$(TOP_SDC),$@,))
 
 # The top once more with each unit under mlse_top and mlse_south kept, to count cells by unit.
 TOP_UNITS := mlse_reset_sync mlse_top_step mlse_top_input mlse_top_boot mlse_top_symbuf mlse_sram_256x128 \
@@ -156,8 +194,8 @@ TOP_UNITS := mlse_reset_sync mlse_top_step mlse_top_input mlse_top_boot mlse_top
     mlse_const_gen mlse_south_access mlse_table_ctrl mlse_sram_64x256 mlse_cst_bus mlse_stats_capture \
     mlse_stats_ctrl mlse_sram_128x64
 $(TOP)/units/synth.v: private SYNTH_LIBS += $(TILE)/mlse_tile_SS.lib
-$(TOP)/units/synth.v: $(TOP)/rtl.f $(TOP_RTL) constraints/mlse_top.sdc $(SYNTH_SCRIPT) $(TILE)/mlse_tile_SS.lib
-	export KEEP="$(TOP_UNITS)"; $(call synthesize,mlse_top,$(TOP)/rtl.f,constraints/mlse_top.sdc,$@,)
+$(TOP)/units/synth.v: $(TOP)/rtl.f $(TOP_RTL) $(TOP_SDCS) $(SYNTH_SCRIPT) $(TILE)/mlse_tile_SS.lib
+	export KEEP="$(TOP_UNITS)"; $(call synthesize,mlse_top,$(TOP)/rtl.f,$(TOP_SDC),$@,)
 
 $(TOP)/units/cells.txt: $(TOP)/units/synth.v $(TOP)/synth.v flow/cell_breakdown.py
 	$(FLOW_PYTHON) flow/cell_breakdown.py $< $(TOP)/synth.v > $@.new && mv $@.new $@
@@ -207,12 +245,12 @@ empty-area: $(TOP)/units/empty_area.txt
 TOP_LAYOUT_VARS = BLOCK_LEFS="$(MEMORY_LEFS) $(TILE)/mlse_tile.lef" \
     LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE)/mlse_tile_SS.lib"
 
-$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE_VIEWS) constraints/mlse_top.sdc flow/floorplan_top.tcl flow/mlse_top_settings.tcl \
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(TILE_VIEWS) $(TOP_SDCS) flow/floorplan_top.tcl $(TOP_SETTINGS) \
     flow/mlse_top_pins.tcl $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(FLOW_VTS))
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
-	$(call timed,floorplan,NETLIST=$(TOP)/synth.v SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) OUT=$@ \
+	$(call timed,floorplan,NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) $(TOP_LAYOUT_VARS) OUT=$@ \
 	    $(PNR_RUN) flow/floorplan_top.tcl)
 
 $(TOP)/scan.sum: $(TOP)/floorplan.odb flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
@@ -221,51 +259,65 @@ $(TOP)/scan.sum: $(TOP)/floorplan.odb flow/scan_swap.tcl $(FLOW_SCRIPTS) FORCE
 $(TOP)/scan.odb: $(TOP)/scan.sum
 	$(call timed,scan,IN=$(TOP)/floorplan.odb $(TOP_LAYOUT_VARS) OUT=$@ $(PNR_RUN) flow/scan_swap.tcl)
 
-$(TOP)/place.sum: $(TOP)/scan.odb $(TILE_VIEWS) constraints/mlse_top.sdc flow/place.tcl flow/planned_trees.tcl \
-    flow/scan_enable_tree.tcl $(NET_LAYERS_HOOK) flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
+$(TOP)/place.sum: $(TOP)/scan.odb $(TILE_VIEWS) $(TOP_SDCS) flow/place.tcl flow/planned_trees.tcl \
+    flow/scan_enable_tree.tcl $(NET_LAYERS_HOOK) $(TOP_SETTINGS) $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE))
 
 $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.sum
-	$(call timed,place,DESIGN=mlse_top IN=$(TOP)/scan.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
+	$(call timed,place,DESIGN=mlse_top IN=$(TOP)/scan.odb SDC=$(TOP_SDC) $(TOP_LAYOUT_VARS) \
 	    NET_LAYERS_HOOK=$(NET_LAYERS_HOOK) OUT=$(TOP)/placed.odb OUT_DEF=$(TOP)/placed.def $(PNR_RUN) flow/place.tcl)
 
 # The top's chains run on through the tiles' chains, and a lockup latch sits at each change of clock.
 # The top is stitched twice too, around a trial tree that sees the routed tile, as the tree stage does.
-$(TOP)/stitch.sum: $(TOP)/placed.odb constraints/mlse_top.sdc flow/scan_stitch.tcl flow/clock_branches.tcl flow/cts_top.tcl \
-    flow/mlse_top_settings.tcl $(FLOW_SCRIPTS) FORCE
+$(TOP)/stitch.sum: $(TOP)/placed.odb $(TOP_SDCS) flow/scan_stitch.tcl flow/clock_branches.tcl flow/cts_top.tcl \
+    $(TOP_SETTINGS) $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_top))
 
 $(TOP)/stitched.odb $(TOP)/stitched.def $(TOP)/stitched.v $(TOP)/stitched.chains &: $(TOP)/stitch.sum
 	@mkdir -p $(TOP)/trial
-	$(call timed,stitch_first,DESIGN=mlse_top IN=$(TOP)/placed.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
+	$(call timed,stitch_first,DESIGN=mlse_top IN=$(TOP)/placed.odb SDC=$(TOP_SDC) $(TOP_LAYOUT_VARS) \
 	    OUT=$(TOP)/trial/stitched.odb OUT_DEF=$(TOP)/trial/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
 	$(call timed,tree_trial,$(TOP_BACKEND_VARS) IN=$(TOP)/trial/stitched.odb CTS_ARGS="$(CTS_OPTIONS_mlse_top)" \
 	    BRANCHES=$(TOP)/trial/branches.txt $(PNR_RUN) flow/cts_top.tcl)
-	$(call timed,stitch,DESIGN=mlse_top IN=$(TOP)/placed.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
+	$(call timed,stitch,DESIGN=mlse_top IN=$(TOP)/placed.odb SDC=$(TOP_SDC) $(TOP_LAYOUT_VARS) \
 	    TREE=$(TOP)/trial/branches.txt OUT=$(TOP)/stitched.odb OUT_DEF=$(TOP)/stitched.def $(PNR_RUN) flow/scan_stitch.tcl)
 
-$(TOP)/timing.rpt: $(TOP)/stitched.odb constraints/mlse_top.sdc flow/timing.tcl
-	$(call timed,timing,DESIGN=mlse_top IN=$(TOP)/stitched.odb SDC=constraints/mlse_top.sdc $(TOP_LAYOUT_VARS) \
+$(TOP)/timing.rpt: $(TOP)/stitched.odb $(TOP_SDCS) flow/timing.tcl flow/path_groups.tcl
+	$(call timed,timing,GROUPS=$(TOP)/timing_groups.rpt DESIGN=mlse_top IN=$(TOP)/stitched.odb SDC=$(TOP_SDC) $(TOP_LAYOUT_VARS) \
 	    $(PNR_RUN) flow/timing.tcl)
 	@cp $(@D)/logs/timing.log $@
 
 # LAYOUT CHECKS
 CHECK_LEFS_mlse_tile = $(KIT_CELL_LEFS)
 CHECK_LEFS_mlse_top = $(KIT_CELL_LEFS) $(MEMORY_LEFS) $(TILE)/mlse_tile.lef
-check_layout = $(FLOW_PYTHON) flow/check_layout.py --settings flow/$(1)_settings.tcl $(addprefix --lef ,$(CHECK_LEFS_$(1)))
+check_layout = $(FLOW_PYTHON) flow/check_layout.py --settings flow/$(LEVEL_$(1))_settings.tcl $(addprefix --lef ,$(CHECK_LEFS_$(1)))
 
 # The check must also be seen to fail: a copy of the stitched DEF with one pin moved to a wrong
 # edge is checked too, and that run must fail.
-$(FLOW_BUILD)/%/layout_check.txt: $(FLOW_BUILD)/%/stitched.def flow/check_layout.py flow/%_settings.tcl
+$(FLOW_BUILD)/%/layout_check.txt: $(FLOW_BUILD)/%/stitched.def flow/check_layout.py flow/%_settings.tcl flow/%$(GRADE_SUFFIX)_settings.tcl
 	$(call check_layout,$*) $< > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
-$(FLOW_BUILD)/%/broken/layout_check.txt: $(FLOW_BUILD)/%/stitched.def flow/check_layout.py flow/misplace_pin.py flow/%_settings.tcl
+$(FLOW_BUILD)/%/broken/layout_check.txt: $(FLOW_BUILD)/%/stitched.def flow/check_layout.py flow/misplace_pin.py flow/%_settings.tcl flow/%$(GRADE_SUFFIX)_settings.tcl
 	@mkdir -p $(@D)
 	$(FLOW_PYTHON) flow/misplace_pin.py $< $(@D)/stitched.def
 	@if $(call check_layout,$*) $(@D)/stitched.def > $@.new; then \
 	    cat $@.new; echo "layout check passed a DEF with a misplaced pin"; exit 1; fi
+	@mv $@.new $@
+	@grep FAIL $@
+
+# A copy of the stitched top with one symbol buffer mirrored, so that its pins face away from its
+# logic, must fail the memory orientation item and name that memory.
+TURNED_MEMORY := u_symbuf3.u_macro
+
+$(TOP)/turned/layout_check.txt: $(TOP)/stitched.def flow/check_layout.py flow/turn_memory.py $(TOP_SETTINGS)
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/turn_memory.py --instance $(TURNED_MEMORY) $< $(@D)/stitched.def
+	@if $(call check_layout,mlse_top) $(@D)/stitched.def > $@.new; then \
+	    cat $@.new; echo "layout check passed a DEF with a turned memory"; exit 1; fi
+	@grep -q '^FAIL  memory_orientation: .*$(TURNED_MEMORY) (.*) pins face' $@.new || \
+	    { cat $@.new; echo "memory orientation did not name $(TURNED_MEMORY)"; exit 1; }
 	@mv $@.new $@
 	@grep FAIL $@
 
@@ -308,14 +360,14 @@ top-floorplan: $(TOP)/floorplan.odb
 top-scan: $(TOP)/scan.odb
 top-place: $(TOP)/placed.def
 top-timing: $(TOP)/timing.rpt
-top-check: $(TOP)/layout_check.txt $(TOP)/broken/layout_check.txt
+top-check: $(TOP)/layout_check.txt $(TOP)/broken/layout_check.txt $(TOP)/turned/layout_check.txt
 flow-top: top-timing top-check
 
 # FLOW CHECKS ON A BAD INPUT
 # The placement stage's checks must stop on a constraint that names a missing pin.
-$(TILE)/broken/checks.txt: $(TILE)/placed.odb constraints/mlse_tile.sdc flow/checks.tcl flow/check_placed.tcl
+$(TILE)/broken/checks.txt: $(TILE)/placed.odb $(TILE_SDCS) flow/checks.tcl flow/check_placed.tcl
 	@mkdir -p $(@D)
-	@{ cat constraints/mlse_tile.sdc; echo 'set_false_path -to [get_pins no_such_register/D]'; } > $(@D)/bad.sdc
+	@{ cat $(TILE_SDCS); echo 'set_false_path -to [get_pins no_such_register/D]'; } > $(@D)/bad.sdc
 	@if IN=$(TILE)/placed.odb SDC=$(@D)/bad.sdc BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" \
 	    $(PNR_RUN) flow/check_placed.tcl > $@.log 2>&1; then \
 	    tail -5 $@.log; echo "flow checks passed a constraint that matches nothing"; exit 1; fi

@@ -62,8 +62,8 @@ $(HANDOFF)/mlse_tile/mlse_tile_%.spef: $(HANDOFF)/layouts.sum
 	@mkdir -p $(@D)
 	cp $(SNAP_TILE)/final.spef $@
 
-$(HANDOFF)/mlse_tile/mlse_tile_%.sdc: $(HANDOFF)/layouts.sum constraints/mlse_tile.sdc flow/handoff_sdc.tcl
-	$(call handoff_timed,mlse_tile_$*_sdc,IN=$(SNAP_TILE)/final.odb SPEF=$(SNAP_TILE)/final.spef SDC=constraints/mlse_tile.sdc \
+$(HANDOFF)/mlse_tile/mlse_tile_%.sdc: $(HANDOFF)/layouts.sum $(TILE_SDCS) flow/handoff_sdc.tcl
+	$(call handoff_timed,mlse_tile_$*_sdc,IN=$(SNAP_TILE)/final.odb SPEF=$(SNAP_TILE)/final.spef SDC=$(TILE_SDC) \
 	    BLOCK_LEFS= LIB_FILES="$(call kit_libs,SS)" MODE=$* OUT=$@ $(PNR_RUN) flow/handoff_sdc.tcl)
 
 $(HANDOFF)/mlse_tile/mlse_tile_scan_chains.csv $(HANDOFF)/mlse_tile/mlse_tile_scan_order.csv &: \
@@ -89,8 +89,8 @@ $(HANDOFF)/mlse_top/mlse_top.lef: $(HANDOFF)/layouts.sum $(HANDOFF)/mlse_tile/ml
 	$(call handoff_timed,mlse_top_abstract,IN=$(SNAP_TOP)/final.odb BLOCK_LEFS="$(TOP_VIEW_LEFS)" LIB_FILES= OUT=$@ \
 	    $(PNR_RUN) flow/abstract.tcl)
 
-$(HANDOFF)/mlse_top/mlse_top_%.sdc: $(HANDOFF)/layouts.sum $(HANDOFF)/mlse_tile/mlse_tile_SS.lib constraints/mlse_top.sdc flow/handoff_sdc.tcl
-	$(call handoff_timed,mlse_top_$*_sdc,IN=$(SNAP_TOP)/final.odb SPEF=$(SNAP_TOP)/final.spef SDC=constraints/mlse_top.sdc \
+$(HANDOFF)/mlse_top/mlse_top_%.sdc: $(HANDOFF)/layouts.sum $(HANDOFF)/mlse_tile/mlse_tile_SS.lib $(TOP_SDCS) flow/handoff_sdc.tcl
+	$(call handoff_timed,mlse_top_$*_sdc,IN=$(SNAP_TOP)/final.odb SPEF=$(SNAP_TOP)/final.spef SDC=$(TOP_SDC) \
 	    BLOCK_LEFS="$(TOP_VIEW_LEFS)" LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(HANDOFF)/mlse_tile/mlse_tile_SS.lib" \
 	    MODE=$* OUT=$@ $(PNR_RUN) flow/handoff_sdc.tcl)
 
@@ -112,7 +112,7 @@ handoff_flat = DESIGN=mlse_top BLOCK=mlse_tile PLACEMENTS="$(FLAT_PLACEMENTS)" N
 handoff_flat_inputs = $(HANDOFF_NETLISTS) $(HANDOFF)/mlse_top/mlse_top_$(1).spef $(HANDOFF)/mlse_tile/mlse_tile_$(1).spef \
     flow/flat_design.tcl
 
-$(HANDOFF_CHECK)/mlse_top_view.sdc: constraints/mlse_top.sdc
+$(HANDOFF_CHECK)/mlse_top_view.sdc: $(TOP_SDCS)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@.new
 	@if [ $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -ne 1 ]; then \
@@ -133,15 +133,15 @@ $(HANDOFF_CHECK)/mlse_top_wrapper.v: $(HANDOFF)/mlse_top/mlse_top.v flow/handoff
 
 # $(call model_ports,CORNER,LIBERTY,OUT)
 model_ports = DESIGN=mlse_top LEF=$(HANDOFF)/mlse_top/mlse_top.lef LIB_FILES="$(call kit_libs,$(1)) $(2)" \
-    WRAPPER=$(HANDOFF_CHECK)/mlse_top_wrapper.v SDC=constraints/mlse_top.sdc FLAT=$(HANDOFF_CHECK)/flat_ports_$(1).txt \
+    WRAPPER=$(HANDOFF_CHECK)/mlse_top_wrapper.v SDC=$(TOP_SDC) FLAT=$(HANDOFF_CHECK)/flat_ports_$(1).txt \
     CORNER=$(1) TOLERANCE=$(HANDOFF_TOLERANCE) OUT=$(3) $(FLAT_RUN) flow/handoff_model_ports.tcl
 MODEL_PORTS_INPUTS := $(HANDOFF_CHECK)/mlse_top_wrapper.v $(HANDOFF)/mlse_top/mlse_top.lef \
-    constraints/mlse_top.sdc flow/handoff_model_ports.tcl flow/handoff_procs.tcl
+    $(TOP_SDCS) flow/handoff_model_ports.tcl flow/handoff_procs.tcl
 
 define port_check_rule
-$(HANDOFF_CHECK)/flat_ports_$(1).txt: $(call handoff_flat_inputs,$(1)) constraints/mlse_top.sdc flow/handoff_flat_ports.tcl \
+$(HANDOFF_CHECK)/flat_ports_$(1).txt: $(call handoff_flat_inputs,$(1)) $(TOP_SDCS) flow/handoff_flat_ports.tcl \
     flow/handoff_procs.tcl
-	$$(call handoff_timed,flat_ports_$(1),$$(call handoff_flat,$(1)) SDC=constraints/mlse_top.sdc OUT=$$@ \
+	$$(call handoff_timed,flat_ports_$(1),$$(call handoff_flat,$(1)) SDC=$(TOP_SDC) OUT=$$@ \
 	    $$(FLAT_RUN) flow/handoff_flat_ports.tcl)
 
 $(HANDOFF_CHECK)/ports_$(1).txt: $(HANDOFF)/mlse_top/mlse_top_$(1).lib $(HANDOFF_CHECK)/flat_ports_$(1).txt $(MODEL_PORTS_INPUTS)

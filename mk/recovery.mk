@@ -16,23 +16,23 @@ $(RECOVERY)/%.endpoints: $(SIGNOFF_BUILD)/%/timing/func/SS/sta.tsv
 	awk -F'\t' '$$1 == "slack" && $$2 == "max" && $$3 == "setup" {print $$6}' $< | sort -u > $@
 	@test -s $@ || { echo "no setup endpoints in $<"; exit 1; }
 
-$(RECOVERY)/mlse_tile_slacks.tsv: $(TILE)/final.odb $(TILE)/final.spef constraints/mlse_tile.sdc flow/endpoint_slacks.tcl \
+$(RECOVERY)/mlse_tile_slacks.tsv: $(TILE)/final.odb $(TILE)/final.spef $(TILE_SDCS) flow/endpoint_slacks.tcl \
     $(RECOVERY)/mlse_tile.endpoints
-	DESIGN=mlse_tile ENDPOINTS=$(RECOVERY)/mlse_tile.endpoints IN=$(TILE)/final.odb SPEF=$(TILE)/final.spef SDC=constraints/mlse_tile.sdc BLOCK_LEFS= \
+	DESIGN=mlse_tile ENDPOINTS=$(RECOVERY)/mlse_tile.endpoints IN=$(TILE)/final.odb SPEF=$(TILE)/final.spef SDC=$(TILE_SDC) BLOCK_LEFS= \
 	    LIB_FILES="$(call kit_libs,SS)" OUT=$@ $(PNR_RUN) flow/endpoint_slacks.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
-$(RECOVERY)/mlse_top_slacks.tsv: $(TOP)/final.odb $(TOP)/final.spef constraints/mlse_top.sdc flow/endpoint_slacks.tcl \
+$(RECOVERY)/mlse_top_slacks.tsv: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDCS) flow/endpoint_slacks.tcl \
     $(RECOVERY)/mlse_top.endpoints
-	DESIGN=mlse_top ENDPOINTS=$(RECOVERY)/mlse_top.endpoints IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef SDC=constraints/mlse_top.sdc \
+	DESIGN=mlse_top ENDPOINTS=$(RECOVERY)/mlse_top.endpoints IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef SDC=$(TOP_SDC) \
 	    BLOCK_LEFS="$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef" \
 	    LIB_FILES="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_tile_SS.lib" \
 	    OUT=$@ $(PNR_RUN) flow/endpoint_slacks.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 # GUARD
 recovery_guard = $(FLOW_PYTHON) flow/recovery_guard.py --floor $(RECOVERY_FLOOR) --window $(RECOVERY_WINDOW) \
-    --level mlse_tile=$(SIGNOFF_BUILD)/mlse_tile/timing/func/SS/sta.tsv,$(1) \
-    --level mlse_top=$(SIGNOFF_BUILD)/mlse_top/timing/func/SS/sta.tsv,$(2) \
-    --top $(SIGNOFF_BUILD)/mlse_top/timing/func/SS/sta.tsv --flat $(FLOW_BUILD)/checks/final/setup_SS.txt
+    --level mlse_tile=$(SIGNOFF_BUILD)/$(TILE_LEVEL)/timing/func/SS/sta.tsv,$(1) \
+    --level mlse_top=$(SIGNOFF_BUILD)/$(TOP_LEVEL)/timing/func/SS/sta.tsv,$(2) \
+    --top $(SIGNOFF_BUILD)/$(TOP_LEVEL)/timing/func/SS/sta.tsv --flat $(FLOW_BUILD)/checks/final/setup_SS.txt
 
 $(RECOVERY)/guard.txt: $(RECOVERY)/mlse_tile_slacks.tsv $(RECOVERY)/mlse_top_slacks.tsv flow/recovery_guard.py FORCE
 	$(call recovery_guard,$(RECOVERY)/mlse_tile_slacks.tsv,$(RECOVERY)/mlse_top_slacks.tsv) > $@.new || { cat $@.new; exit 1; }

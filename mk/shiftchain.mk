@@ -2,8 +2,7 @@
 # The routed top timed with the chain at reg_clk's root and with it bypassed, in func and shift at
 # SS and FF, with the power of the top's sign-off run. One extraction serves both corners.
 SHIFT_CHAIN := $(FLOW_BUILD)/checks/shift_chain
-SIGNOFF_BUILD ?= $(FLOW_BUILD)/signoff
-SHIFT_CHAIN_POWER ?= $(SIGNOFF_BUILD)/mlse_top/power/instances.tsv
+SHIFT_CHAIN_POWER ?= $(SIGNOFF_BUILD)/$(TOP_LEVEL)/power/instances.tsv
 SHIFT_CHAIN_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(SHIFT_CHAIN)/$(mode)_$(corner).tsv))
 $(SHIFT_CHAIN)/%: THREADS := $(FLOW_THREADS)
 
@@ -15,7 +14,7 @@ shift_chain_vars = $(TOP_BACKEND_VARS) IN=$(1) SPEF=$(2) \
 # $(call shift_chain_rule,MODE,CORNER)
 define shift_chain_rule
 $(SHIFT_CHAIN)/$(1)_$(2).tsv $(SHIFT_CHAIN)/$(1)_$(2).cells.tsv &: $(TOP)/final.odb $(TOP)/final.spef \
-    $(TILE_ROUTED)/mlse_tile_$(2).lib $(TILE_ROUTED)/mlse_tile.lef constraints/mlse_top.sdc flow/shift_chain.tcl
+    $(TILE_ROUTED)/mlse_tile_$(2).lib $(TILE_ROUTED)/mlse_tile.lef $(TOP_SDCS) flow/shift_chain.tcl
 	@mkdir -p $(SHIFT_CHAIN)/new
 	$$(call timed,$(1)_$(2),$$(call shift_chain_vars,$(TOP)/final.odb,$(TOP)/final.spef,$(2),$(1),$(SHIFT_CHAIN)/new/$(1)_$(2).tsv) \
 	    $$(PNR_RUN) flow/shift_chain.tcl)
