@@ -16,7 +16,7 @@ KLAYOUT  ?= klayout
 # or the thresholds that SYNTH_VTS names, then the four SRAM macros.
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_VTS     = $(or $(SYNTH_VTS),RVT LVT SLVT)
-SYNTH_LIBS    = $(foreach vt,$(ASAP7_VTS), \
+asap7_libs    = $(foreach vt,$(1), \
                   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -24,6 +24,10 @@ SYNTH_LIBS    = $(foreach vt,$(ASAP7_VTS), \
                   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
                 $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_128x64, \
                   $(ASAP7_LIB_DIR)/$(macro).lib)
+SYNTH_LIBS    = $(call asap7_libs,$(ASAP7_VTS))
+
+# The layout's repairs may take every threshold, so the equivalence check reads all three.
+EQUIV_LIBS    = $(call asap7_libs,RVT LVT SLVT)
 
 # Synthesis. The script reads everything from the environment; tools/synth.tcl lists the variables.
 # $(call synthesize,TOP,FILE_LIST,SDC,NETLIST,STAGES_DIR) writes NETLIST, its reports beside it and, if
@@ -37,7 +41,7 @@ synthesize = mkdir -p $(dir $(4)) && \
 # Equivalence of a netlist with its RTL. WORK_DIR is emptied; its real path is used.
 # $(call equivalence,WORK_DIR,TOP,FILE_LIST,NETLIST,STAGES_DIR,CLOCKS,CONSTANTS,REMOVE_PORTS)
 EQUIV_SCRIPT = tools/equiv.sh
-equivalence = LIBS="$(strip $(SYNTH_LIBS))" CLOCKS="$(or $(6),clk)" CONSTANTS="$(7)" REMOVE_PORTS="$(8)" \
+equivalence = LIBS="$(strip $(EQUIV_LIBS))" CLOCKS="$(or $(6),clk)" CONSTANTS="$(7)" REMOVE_PORTS="$(8)" \
 	THREADS=$(THREADS) $(EQUIV_SCRIPT) $(1) $(2) $(3) $(4) $(5)
 
 # Four-state simulation: compiles and runs at once; exits 1 on $error, $fatal or a failed assertion.
