@@ -19,6 +19,7 @@ include mk/rollin.mk
 include mk/compare.mk
 include mk/recovery.mk
 include mk/trial.mk
+include mk/power.mk
 
 .DEFAULT_GOAL := test
 

@@ -1,6 +1,7 @@
 // Branch metrics and their pairwise differences for one engine.
 module mlse_branch_metric (
   input  logic                  clk,
+  input  logic                  test_mode,
   input  logic                  load,         // window start enters the distance register
   input  logic [15:0][11:0]     expected_shadow,
   input  logic signed [11:0]    distance,     // post-filter output less the cross term
@@ -17,9 +18,18 @@ module mlse_branch_metric (
   logic [15:0]       saturated;
   logic [15:0][7:0]  metric_next;
   logic [3:0][5:0][8:0] diff_next;
+  logic                 expected_clk;
 
-  always_ff @(posedge clk) begin
-    if (load) expected <= expected_shadow;
+  // The expected values change only at a window start, so they are clocked only then.
+  mlse_clock_gate u_expected_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_mode),
+    .gated_clk   (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk) begin
+    expected <= expected_shadow;
   end
 
   // DISTANCE TO EACH EXPECTED VALUE

@@ -1,6 +1,7 @@
 // One dimension of a pair: branch metrics, add-compare-select and survivors.
 module mlse_engine (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               load,      // window start enters the distance register
   input  logic               clear,     // window start enters the branch register
   input  logic [15:0][11:0]  expected_shadow,
@@ -15,6 +16,7 @@ module mlse_engine (
 
   mlse_branch_metric u_branch_metric (
     .clk             (clk),
+    .test_mode       (test_mode),
     .load            (load),
     .expected_shadow (expected_shadow),
     .distance        (distance),

@@ -2,6 +2,7 @@
 module mlse_pair (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic [13:0] symbol,
   input  logic        start,
   input  logic        constants_load,
@@ -30,17 +31,19 @@ module mlse_pair (
   logic [6:0]         index;
 
   mlse_constants u_constants (
-    .clk      (clk),
-    .rst      (rst),
-    .load     (constants_load),
-    .beat_i   (constants_i),
-    .beat_q   (constants_q),
-    .shadow_i (shadow_i),
-    .shadow_q (shadow_q)
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .load      (constants_load),
+    .beat_i    (constants_i),
+    .beat_q    (constants_q),
+    .shadow_i  (shadow_i),
+    .shadow_q  (shadow_q)
   );
 
   mlse_postfilter u_postfilter (
     .clk                (clk),
+    .test_mode          (test_mode),
     .symbol             (symbol),
     .start              (start),
     .target_real_shadow (shadow_i[251:240]),
@@ -69,6 +72,7 @@ module mlse_pair (
   // ENGINES
   mlse_engine u_engine_i (
     .clk             (clk),
+    .test_mode       (test_mode),
     .load            (held_start),
     .clear           (steps_start),
     .expected_shadow (shadow_i[191:0]),
@@ -78,6 +82,7 @@ module mlse_pair (
 
   mlse_engine u_engine_q (
     .clk             (clk),
+    .test_mode       (test_mode),
     .load            (held_start),
     .clear           (steps_start),
     .expected_shadow (shadow_q[191:0]),

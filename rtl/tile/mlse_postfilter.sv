@@ -1,6 +1,7 @@
 // Pair post-filter y = r + a rp with the cross term taken off each dimension.
 module mlse_postfilter (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic [13:0]        symbol,       // I in 6..0, Q in 13..7
   input  logic               start,
   input  logic [11:0]        target_real_shadow,
@@ -32,20 +33,61 @@ module mlse_postfilter (
   logic signed [11:0] term_q;
   logic signed [11:0] scaled_i;
   logic signed [11:0] scaled_q;
+  logic               target_real_clk;
+  logic               target_imag_clk;
+  logic               cross_i_clk;
+  logic               cross_q_clk;
 
   always_ff @(posedge clk) begin
     held_symbol <= symbol;
     held_start <= start;
   end
 
-  // The multipliers see the window's first symbol one step after its marker arrives.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      target_real <= target_real_shadow;
-      target_imag <= target_imag_shadow;
-      cross_i <= cross_i_shadow;
-      cross_q <= cross_q_shadow;
-    end
+  // WINDOW CONSTANTS
+  // The multipliers see the window's first symbol one step after its marker arrives. Each group
+  // is clocked only at the marker.
+  mlse_clock_gate u_target_real_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (target_real_clk)
+  );
+
+  mlse_clock_gate u_target_imag_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (target_imag_clk)
+  );
+
+  mlse_clock_gate u_cross_i_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (cross_i_clk)
+  );
+
+  mlse_clock_gate u_cross_q_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (cross_q_clk)
+  );
+
+  always_ff @(posedge target_real_clk) begin
+    target_real <= target_real_shadow;
+  end
+
+  always_ff @(posedge target_imag_clk) begin
+    target_imag <= target_imag_shadow;
+  end
+
+  always_ff @(posedge cross_i_clk) begin
+    cross_i <= cross_i_shadow;
+  end
+
+  always_ff @(posedge cross_q_clk) begin
+    cross_q <= cross_q_shadow;
   end
 
   // TERMS OF THE HELD SYMBOL FOR ITS SUCCESSOR

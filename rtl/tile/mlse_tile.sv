@@ -29,6 +29,7 @@ module mlse_tile #(
 
   logic                     reset;
   logic                     gated_clk;
+  logic                     record_clk;
   logic [1:0][13:0]         symbol;
   logic [1:0]               start;
   logic [1:0]               constants_load;
@@ -86,6 +87,7 @@ module mlse_tile #(
     mlse_pair u_pair (
       .clk            (gated_clk),
       .rst            (reset),
+      .test_mode      (test_mode),
       .symbol         (symbol[pair % 2]),
       .start          (start[pair % 2]),
       .constants_load (constants_load[pair % 2]),
@@ -138,7 +140,16 @@ module mlse_tile #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // The record register takes zero outside a record's beats, so it is clocked only at a beat or
+  // while it holds something other than zero.
+  mlse_clock_gate u_record_gate (
+    .clk         (gated_clk),
+    .enable      (take | (|beat) | (|acc_data)),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     acc_data <= record_next;
   end
 

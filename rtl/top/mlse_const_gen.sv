@@ -1,6 +1,8 @@
 // Constant generator: the 20 constants of each dimension for a target, in two register stages.
 module mlse_const_gen (
   input  logic         clk,
+  input  logic         rst,
+  input  logic         test_mode,
   input  logic         load,
   input  logic [11:0]  load_a_r,
   input  logic [11:0]  load_a_i,
@@ -55,12 +57,33 @@ module mlse_const_gen (
   logic signed [11:0] expected [16];
   logic signed [11:0] cross_i [4];
   logic signed [11:0] cross_q [4];
+  logic [1:0]         loaded;         // load one and two cycles ago
+  logic               expected_clk;
 
   always_ff @(posedge clk) begin
+    loaded <= {loaded[0], load};
+  end
+
+  // The expected values follow a load two cycles later, when the scaled target has settled, so
+  // they are clocked only then. Reset clocks them too, so that they match the target from then on
+  // as they did on a free-running clock.
+  mlse_clock_gate u_expected_gate (
+    .clk         (clk),
+    .enable      (loaded[1] || rst),
+    .test_enable (test_mode),
+    .gated_clk   (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk) begin
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < 4; c++) begin
         expected[4*p+c] <= LEVEL4[c] + 12'(r_scaled[p]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
       cross_q[p] <= 12'(i_scaled[p]);
       cross_i[p] <= 12'(i_scaled[3-p]);
     end

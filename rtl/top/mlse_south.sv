@@ -206,14 +206,16 @@ module mlse_south (
   logic [251:0] new_q;
 
   mlse_const_gen u_const_gen (
-    .clk      (clk),
-    .load     (copy_take || (target_load && !freeze)),
-    .load_a_r (copy_take ? copy_value[11:0] : solve_r),
-    .load_a_i (copy_take ? copy_value[23:12] : solve_i),
-    .a_r      (target_r),
-    .a_i      (target_i),
-    .word_i   (new_i),
-    .word_q   (new_q)
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .load      (copy_take || (target_load && !freeze)),
+    .load_a_r  (copy_take ? copy_value[11:0] : solve_r),
+    .load_a_i  (copy_take ? copy_value[23:12] : solve_i),
+    .a_r       (target_r),
+    .a_i       (target_i),
+    .word_i    (new_i),
+    .word_q    (new_q)
   );
 
   // PORT ACCESS
@@ -270,6 +272,7 @@ module mlse_south (
   mlse_table_ctrl u_table_ctrl (
     .clk          (clk),
     .rst          (rst),
+    .test_mode    (test_mode),
     .init_done    (init_done),
     .load_req     (step && load_due),
     .load_addr    (load_addr),
@@ -364,6 +367,7 @@ module mlse_south (
   mlse_stats_ctrl u_stats_ctrl (
     .clk         (clk),
     .rst         (rst),
+    .test_mode   (test_mode),
     .record_req  (step && record_due),
     .record_addr (record_addr),
     .solve_req   (stats_solve_req),

@@ -2,6 +2,7 @@
 module mlse_stats_ctrl (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   // requesters, highest priority first
   input  logic         record_req,
   input  logic [6:0]   record_addr,
@@ -72,10 +73,17 @@ module mlse_stats_ctrl (
   end
 
   // CAPTURE
-  always_ff @(posedge clk) begin
-    if (solve_capture || port_capture) begin
-      record <= {rdata_lag1, rdata_lag0};
-    end
+  logic record_clk;
+
+  mlse_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (solve_capture || port_capture),
+    .test_enable (test_mode),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= {rdata_lag1, rdata_lag0};
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module mlse_table_ctrl (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   input  logic         init_done,
   // requesters, highest priority first
   input  logic         load_req,
@@ -88,13 +89,31 @@ module mlse_table_ctrl (
   end
 
   // CAPTURE
-  // Enabled by the read strobe rather than the step, since the macro output is gone after a cycle
+  // Clocked by the read strobe rather than the step, since the macro output is gone after a cycle
   // without an access.
-  always_ff @(posedge clk) begin
-    if (load_capture) begin
-      word_i <= rdata_i;
-      word_q <= rdata_q;
-    end
+  logic word_i_clk;
+  logic word_q_clk;
+
+  mlse_clock_gate u_word_i_gate (
+    .clk         (clk),
+    .enable      (load_capture),
+    .test_enable (test_mode),
+    .gated_clk   (word_i_clk)
+  );
+
+  mlse_clock_gate u_word_q_gate (
+    .clk         (clk),
+    .enable      (load_capture),
+    .test_enable (test_mode),
+    .gated_clk   (word_q_clk)
+  );
+
+  always_ff @(posedge word_i_clk) begin
+    word_i <= rdata_i;
+  end
+
+  always_ff @(posedge word_q_clk) begin
+    word_q <= rdata_q;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module mlse_top_input #(
   input  logic             clk,
   input  logic             rst,
   input  logic             rst_link,   // synchronized reset, drops sym_ready first
+  input  logic             test_mode,
   input  logic             init_done,
   input  logic             sym_valid,
   input  logic [WIDTH-1:0] sym_data,
@@ -35,10 +36,23 @@ module mlse_top_input #(
   assign push = valid_q & ready_q;
 
   // WORD STORE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      words[write_ptr] <= data_q;
+  // Each entry is clocked only when it is written.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_word
+    logic             word_clk;
+    logic [WIDTH-1:0] entry;
+
+    mlse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_ptr == AW'(k)),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      entry <= data_q;
     end
+
+    assign words[k] = entry;
   end
 
   always_ff @(posedge clk) begin

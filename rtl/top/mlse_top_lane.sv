@@ -27,6 +27,7 @@ module mlse_top_lane #(
   localparam logic [7:0] BASE = {QUARTER, 6'd0};
 
   logic         gated_clk;
+  logic         hold_clk;
   logic         live_q;
   logic         live;
   logic         prev_q;
@@ -107,10 +108,16 @@ module mlse_top_lane #(
   end
 
   // HOLD
-  always_ff @(posedge clk) begin
-    if (read_load) begin
-      hold <= read_word;
-    end
+  // A word reaches the lane once in eight steps, and the hold register is clocked only then.
+  mlse_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= read_word;
   end
 
   // SERIALIZERS

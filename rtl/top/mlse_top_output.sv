@@ -5,6 +5,7 @@ module mlse_top_output #(
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_link,   // synchronized reset, drops dec_valid first
+  input  logic        test_mode,
   input  logic        push,       // two words, lower half first
   input  logic [63:0] push_word,
   output logic        dec_valid,
@@ -25,11 +26,25 @@ module mlse_top_output #(
   logic          pop;
 
   // STORE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      words[write_ptr] <= push_word[31:0];
-      words[write_ptr + AW'(1)] <= push_word[63:32];
+  // A push writes an even entry and the odd one above it, so each such pair is clocked only when
+  // it is written.
+  for (genvar k = 0; k < DEPTH; k += 2) begin : g_pair
+    logic        pair_clk;
+    logic [63:0] pair;
+
+    mlse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_ptr == AW'(k)),
+      .test_enable (test_mode),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair <= push_word;
     end
+
+    assign words[k] = pair[31:0];
+    assign words[k + 1] = pair[63:32];
   end
 
   // LINK

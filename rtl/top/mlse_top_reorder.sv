@@ -101,12 +101,22 @@ module mlse_top_reorder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (strobe[b]) begin
-        capture[b] <= rdata[b];
-      end
+  for (genvar b = 0; b < 2; b++) begin : g_capture
+    logic        capture_clk;
+    logic [63:0] entry;
+
+    mlse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (strobe[b]),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      entry <= rdata[b];
     end
+
+    assign capture[b] = entry;
   end
 
   assign push = |pushing;

@@ -10,6 +10,7 @@ module mlse_top_second (
   output logic [13:0]  symbol
 );
   logic         gated_clk;
+  logic         hold_clk;
   logic [111:0] hold;
   logic [97:0]  shifter;
 
@@ -20,10 +21,15 @@ module mlse_top_second (
     .gated_clk   (gated_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
-      hold <= word;
-    end
+  mlse_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= word;
   end
 
   assign symbol = take ? hold[13:0] : shifter[13:0];

@@ -117,12 +117,23 @@ module mlse_top_symbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 6; m++) begin
-      if (strobe[m]) begin
-        capture[m] <= rdata[m];
-      end
+  // Each macro's capture is clocked only after a read of that macro.
+  for (genvar m = 0; m < 6; m++) begin : g_capture
+    logic         capture_clk;
+    logic [111:0] entry;
+
+    mlse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (strobe[m]),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      entry <= rdata[m];
     end
+
+    assign capture[m] = entry;
   end
 
   // READ TAGS
