@@ -127,13 +127,29 @@ Generations 0 to 2 always take the ``A_INIT`` copy, and a frozen period 0
 makes generation 3 keep it too. The tables are written once a period, so
 every engine of every tile has the same target in each generation.
 
-With no stall the hand-over falls in the cycle of step 512P + 1552; stalls
-bring it to an earlier step, never before the cycle after step 512P + 1443
-(``doc/plan.rst``, Target freeze). A write of ``CONTROL`` whose ``reg_ack``
-has risen by step 512P + 1443 always counts for period P. A write whose
-``reg_ack`` rises after step 512P + 1568 never does, and counts from period
-P+1 on. Between the two either outcome is allowed. Steps are numbered from the
-first step after the core reset (``doc/plan.rst``, Step).
+With no stall the hand-over falls in the cycle of step 512P + 1552, which is
+period P's point of decision; stalls bring it to an earlier step, never before
+the cycle after step 512P + 1443 (``doc/plan.rst``, Target freeze). A write of
+``CONTROL`` whose ``reg_ack`` has risen by step 512P + 1443 always counts for
+period P. Steps are numbered from the first step after the core reset
+(``doc/plan.rst``, Step).
+
+The core writes ``FREEZE`` in the cycle that raises its acknowledge, and
+``reg_ack`` follows within four ``reg_clk`` cycles: two synchronizer stages,
+one edge lost to metastability and the ``reg_ack`` flop. At most one step runs
+in each ``clk`` cycle, so a write can still count for period P if its
+``reg_ack`` rises by the decision step plus the number of whole ``clk`` cycles
+in four ``reg_clk`` cycles. A write whose ``reg_ack`` rises later never counts
+for period P, and counts from period P+1 on. Between the two bounds either
+outcome is allowed.
+
+========= ============ ============ ================= ==========================
+grade     ``clk``      ``reg_clk``  ``clk`` cycles in latest ``reg_ack`` that
+                                    4 ``reg_clk``     can count for period P
+========= ============ ============ ================= ==========================
+800 MHz   1.25 ns      5.0 ns       16                512P + 1568
+900 MHz   1.111 ns     5.0 ns       18                512P + 1570
+========= ============ ============ ================= ==========================
 
 Colliding requests
 ~~~~~~~~~~~~~~~~~~

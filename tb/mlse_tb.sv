@@ -33,7 +33,6 @@ module mlse_tb;
   localparam int PERIOD_STEPS = 512;
   localparam int SOLVER_START = 1443;    // period P's last record is written at step 512P + 1443
   localparam int HANDOVER_STEPS = 109;   // N, from that step to the hand-over with no stall, as simulated
-  localparam int ACK_CYCLES = 16;        // most clk cycles from the core's write to reg_ack rising
   localparam int TABLE_WRITE_OPEN = 1784;
   localparam int TABLE_WRITE_CLOSE = 1856;
   localparam int MAX_ALTERNATIVES = 32768;
@@ -96,6 +95,7 @@ module mlse_tb;
   int unsigned seed = 0;
   real period_ns = 1.25;
   real reg_period_ns = 5.0;
+  int ack_cycles;                        // most clk cycles from the core's write of FREEZE to reg_ack rising
   longint cycle = 0;
   longint cycle_limit = 100000;
   string activity = "start";
@@ -104,10 +104,16 @@ module mlse_tb;
   logic [31:0] random_state [4];
 
   // CLOCKS
-  // The register clock starts 0.4 of a core period late, so that its edges never meet a core edge.
+  // The register clock starts 0.4 of a core period late, so that at a whole clock ratio its edges never
+  // meet a core edge.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
-    reg_period_ns = 4.0 * period_ns;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns)) reg_period_ns = 4.0 * period_ns;
+
+    // Four reg_clk periods (two synchronizer stages, an edge lost to metastability, the acknowledge flop)
+    // hold this many clk edges after the write, and each edge runs at most one step.
+    ack_cycles = int'($floor(4.0 * reg_period_ns / period_ns + 1.0e-3));
+
     fork
       forever begin
         #(period_ns / 2.0);
@@ -1084,7 +1090,7 @@ module mlse_tb;
     for (int index = 0; index < write_count; index++) begin
       if (write_high[index] <= PERIOD_STEPS * period + SOLVER_START) begin
         choices = write_value[index] ? 2 : 1;
-      end else if (write_low[index] > PERIOD_STEPS * period + SOLVER_START + HANDOVER_STEPS + ACK_CYCLES) begin
+      end else if (write_low[index] > PERIOD_STEPS * period + SOLVER_START + HANDOVER_STEPS + ack_cycles) begin
         break;
       end else begin
         choices |= write_value[index] ? 2 : 1;
@@ -1257,7 +1263,7 @@ module mlse_tb;
     for (int period = 1; period < case_freeze.len() && period < case_targets; period++) begin
       if (case_freeze.getc(period) != case_freeze.getc(period - 1)) begin
         add_event(changes % 2 == 0 ? PERIOD_STEPS * period + SOLVER_START
-                                   : PERIOD_STEPS * (period - 1) + SOLVER_START + HANDOVER_STEPS + ACK_CYCLES + 1,
+                                   : PERIOD_STEPS * (period - 1) + SOLVER_START + HANDOVER_STEPS + ack_cycles + 1,
                   EVENT_WRITE, period, case_freeze.getc(period) == "1");
         changes++;
       end
@@ -1354,7 +1360,7 @@ module mlse_tb;
     add_period_checks();
     for (int period = 0; period + 1 < case_targets; period++) begin
       if (period % 2 == 0) begin
-        add_event(PERIOD_STEPS * period + SOLVER_START + random_range(3, -24, HANDOVER_STEPS + ACK_CYCLES), EVENT_TOGGLE, period, 1'b0);
+        add_event(PERIOD_STEPS * period + SOLVER_START + random_range(3, -24, HANDOVER_STEPS + ack_cycles), EVENT_TOGGLE, period, 1'b0);
       end else begin
         add_event(PERIOD_STEPS * period + SOLVER_START + random_range(3, -240, 440), EVENT_WRITE, period, random_next(3) % 2 == 1);
       end
@@ -1508,8 +1514,8 @@ module mlse_tb;
     length = reg_cycles_last;
 
     // The reset, its four flops to the south band and the access guard hold a read back by at most
-    // 28 clk cycles, 7 reg_clk cycles; one more covers where the crossings fall.
-    allowed = length + (RESET_CYCLES + 4 + 16) / 4 + 1;
+    // 28 clk cycles, rounded up to reg_clk cycles; one more covers where the crossings fall.
+    allowed = length + int'($ceil((RESET_CYCLES + 4 + 16) * period_ns / reg_period_ns - 1.0e-3)) + 1;
     delayed = 0;
     slowest_cut = 0;
     slowest_next = 0;
@@ -1854,7 +1860,8 @@ module mlse_tb;
     endcase
     void'($value$plusargs("seed=%d", seed));
     for (int stream = 0; stream < 4; stream++) random_state[stream] = 32'h9E37_79B9 * (seed + 1) + 32'(stream * 7919) + 1;
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clk period %0.3f ns, reg_clk period %0.3f ns, FREEZE acknowledged within %0d clk cycles",
+             test_name, seed, period_ns, reg_period_ns, ack_cycles);
 
     // Both resets from time zero, longer than their minimum
     activity = "power-on reset";
