@@ -1,5 +1,9 @@
 # FLOORPLAN
 set utilization 0.58      ;# of the cells after scan swap, taps aside
+# Release 1.3's core, fixed since release 1.4, so that both grades keep the top's outline and pins
+# whatever the netlist's area: the utilization above is then a target that the layout check reads.
+set core_sites 1591
+set core_rows 320
 set aspect_ratio 1.0
 set core_space 1.08
 set site asap7sc7p5t
