@@ -1001,3 +1001,97 @@ clock nets' loss of a hold check                at most 4 ps    tile 2.81 ps; to
                                                                 flat 21.57 ps (missed at top
                                                                 and flat)
 ==============================================  ==============  ============================
+
+Symbol-input window at 1.111 ns
+-------------------------------
+
+The 113 symbol inputs (``sym_valid``, ``sym_data[*]``) run from the west pins
+through a port buffer and a chain of hold buffers into the capture registers
+of ``u_input``. Their outside delay of 810 ps is launched at the registers'
+mean clock arrival, so at 900 MHz the inside window is 1,111 - 810 - 30 =
+271 ps at SS, against 410 ps at 800 MHz. Hold at FF sets the least delay of
+the same chain, and every picosecond of pad that FF hold asks for costs about
+2.5 ps at SS in an RVT buffer and about 2.1 ps in an SLVT one, while the
+kit's single RC set makes a wire cost the same at both corners.
+
+Two terms weigh more than the cells. The launch is a port with a reference
+pin, so no common clock path is credited, and the derates (0.95 and 1.05)
+act on the whole shared trunk: about 10% of the insertion, some 45 ps at SS
+and 25 ps at FF. Under the classic bound the clock nets' couplings move both
+clock edges at once, and that loss also lands in the window at both corners.
+
+We measure the parts with ``make input-window`` (``flow/input_window.tcl``),
+which splits each endpoint's worst path from the symbol inputs into its
+launch and capture clocks, port buffer, hold buffers, input hold pad, wires
+and library time, timed plain, with the router's terms and under the classic
+bound. The table gives the worst path at SS and the FF hold figures from the
+same runs.
+
+=================================================  ==============  ==============  ===========  ===========
+part (ps, SS setup unless noted)                   release 1.3     900 MHz, first  900 MHz,     900 MHz
+                                                   (800 MHz)       run             final run    plan
+=================================================  ==============  ==============  ===========  ===========
+capture clock less launch, derates included        51.4            26.9            101.1        100
+capture registers to the mean, late arrival        +3.0            +23.6           -28.7        -30
+port and port buffer                               42.9            21.2            37.6         22
+wires                                              1.0             1.9             1.6          2
+hold buffers and input hold pad                    229.2 (6)       234.1 (9)       104.7 (3)    100
+library setup time                                 16.4            14.9            17.3         17
+router's crosstalk terms on the input path         41.8            44.0            34.8         20
+clock nets' loss under the classic bound, SS       36.1            34.0            37.1         4
+sum of parts, plain                                340.9           299.0           262.3        241
+sum with the router's terms and clock-net loss     418.8           377.0           334.2        265
+window                                             410             271             271          271
+FF hold plain / classic bound                      +33.5 / +10.6   +49.5 / +24.5   0.0 / -21.5  > 0 / > 0
+clock nets' loss under the classic bound, FF       22.9            25.0            21.5         4
+=================================================  ==============  ==============  ===========  ===========
+
+The release 1.3 column is the routed top of the release run
+(a clean clone at 6cd34e6), the first run is ``make GRADE=900
+top-backend`` before these changes, and the final run is the same command on
+this flow. Counts of buffers on the worst path are in parentheses.
+
+The plan follows from the hold side. With the capture registers 30 ps ahead
+of the mean at SS (about 17 ps at FF), FF hold needs about 39 ps of chain
+beyond the port buffer in plain timing, which is 100 ps at SS. The shared
+trunk's derates and the lead give 100 ps, library time and port 39 ps, wires
+2 ps, which leaves 30 ps of the window for crosstalk. We give the router's
+terms 20 ps, and the clock nets the project's own bound of 4 ps at each
+corner. Moving the capture registers later by 1 ps gains 0.9 ps of setup and
+costs about 1.4 ps of pad at SS, so the lead is taken as large as sign-off's
+clock check allows with room for routing: registers on port paths must lie
+within 5% of the period (55.6 ps) of the mean at every corner.
+
+The flow of the 900 MHz grade builds this path, and the 800 MHz grade keeps
+its own flow, since every step below is switched on only by the grade's
+settings (``flow/mlse_top_900_settings.tcl``).
+
+- The 113 capture registers leave the tree builder's tree and take a branch
+  of two levels (``flow/capture_branch.tcl``): one ``BUFx12f`` driver and six
+  ``BUFx8`` leaves of 18 or 19 registers, placed at the registers, hung on the
+  tree net that brings them ``symbol_capture_lead`` (35 ps) ahead of the
+  registers' mean at SS.
+- The branch's seven nets carry a rule of three times the LEF's spacing on M2
+  to M7 (``symbol_clock_spaced``), and the input nets, port to D pin, carry
+  twice the spacing on M2 to M7 (``symbol_input_spaced``).
+- The input hold pad is 18 ps at global route, with SLVT ``BUFx2`` cells.
+  Extraction took 16 to 18 ps of FF hold from these paths against the
+  global route estimate.
+
+The final run meets the window in plain timing, by 8.7 ps of setup with
+hold at 0.0 ps at FF in a session of one corner. It does not meet the plan
+under crosstalk: the router's terms still take 34.8 ps, because the spaced
+input nets did not lower the wire term (16 to 19 ps on every path), and the
+clock nets lose 37.1 ps at SS and 21.5 ps at FF, against 4 ps. Half of that
+loss comes from the reference register's own path, which this branch does not
+touch, and the rest from the trunk above the branch's tap, which keeps
+``clock_spaced`` on M4 to M7 only. Both must be met before the window closes
+under the project's crosstalk limit.
+
+The columns of symbol buffers keep release 1.3's orientation at 900 MHz. The
+write paths into the six macros have 413 to 545 ps of setup slack at SS and
+their reads 628 to 843 ps on the final layout, and at global route the
+groups ``sram_writes`` and ``sram_reads`` had +239.7 and +413.4 ps. The
+paths that fail are the symbol inputs, which reach ``u_input`` and not the
+macros, so no read or write path asks for a turn, and the memory orientation
+item passes with every memory facing its logic.

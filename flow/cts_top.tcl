@@ -52,10 +52,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+if {[info exists symbol_capture_lead]} {
+    set capture_step detach
+    source $::env(FLOW_DIR)/capture_branch.tcl
+}
+
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
 report_cts
 set_propagated_clock [all_clocks]
+
+if {[info exists symbol_capture_lead]} {
+    set capture_step build
+    source $::env(FLOW_DIR)/capture_branch.tcl
+}
 
 # A trial tree for the stitch stage ends here, with each scan flop's branch written out.
 if {[info exists ::env(BRANCHES)]} {
@@ -192,6 +202,19 @@ foreach net [$block getNets] {
     }
 }
 puts "clock nets with the spaced rule: $ruled"
+
+# The symbol capture branch takes a wider rule on every layer, its leaf nets on M2 and M3 included.
+if {[info exists symbol_clock_spacing]} {
+    create_ndr -name symbol_clock_spaced -spacing $symbol_clock_spacing
+    set ruled 0
+    foreach net [$block getNets] {
+        if {[string match symbol_clock* [$net getName]]} {
+            assign_ndr -ndr symbol_clock_spaced -net [$net getName]
+            incr ruled
+        }
+    }
+    puts "symbol capture clock nets with the wider rule: $ruled"
+}
 
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.

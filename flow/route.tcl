@@ -22,6 +22,42 @@ foreach hook $::env(PNR_HOOKS) {
     source $hook
 }
 
+# SYMBOL INPUT RULE
+# The nets from the symbol input pins through their buffer chains to the capture registers are
+# routed at wider spacing, so that their neighbours take less of the input window.
+if {[info exists symbol_input_spacing]} {
+    create_ndr -name symbol_input_spaced -spacing $symbol_input_spacing
+    proc rule_symbol_inputs {ports} {
+        set ruled 0
+        set block [ord::get_db_block]
+        foreach bterm [$block getBTerms] {
+            set matched 0
+            foreach pattern $ports {
+                if {[string match $pattern [$bterm getName]]} {
+                    set matched 1
+                }
+            }
+            if {!$matched} {
+                continue
+            }
+            set net [$bterm getNet]
+            while {$net ne "NULL"} {
+                assign_ndr -ndr symbol_input_spaced -net [$net getName]
+                incr ruled
+                set next NULL
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                        set next [[[$iterm getInst] findITerm Y] getNet]
+                    }
+                }
+                set net $next
+            }
+        }
+        return $ruled
+    }
+    puts "symbol input nets with the wider rule: [rule_symbol_inputs $symbol_input_ports]"
+}
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -63,6 +99,9 @@ if {[info exists input_hold_margin]} {
     if {$round == 10} {
         error "input hold: D pins still under $input_hold_margin ps after 10 rounds"
     }
+}
+if {[info exists symbol_input_spacing]} {
+    puts "symbol input nets with the wider rule, after repair: [rule_symbol_inputs $symbol_input_ports]"
 }
 global_route -start_incremental
 detailed_placement

@@ -79,7 +79,7 @@ TOP_CORNERS = SLOW_LIBS="$(call kit_libs,SS) $(MEMORY_LIBS) $(TILE_ROUTED)/mlse_
 TOP_BACKEND_VARS = DESIGN=mlse_top SDC=$(TOP_SDC) BLOCK_LEFS="$(MEMORY_LEFS) $(TILE_ROUTED)/mlse_tile.lef" \
     LIB_FILES= $(TOP_CORNERS) $(STAGE_HOOKS)
 
-$(TOP)/cts.sum: $(TOP)/stitched.odb $(TILE_ROUTED_VIEWS) $(TOP_SDCS) flow/cts_top.tcl flow/procs.tcl \
+$(TOP)/cts.sum: $(TOP)/stitched.odb $(TILE_ROUTED_VIEWS) $(TOP_SDCS) flow/cts_top.tcl flow/capture_branch.tcl flow/procs.tcl \
     $(TOP_SETTINGS) $(BACKEND_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_top))
 

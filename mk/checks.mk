@@ -481,3 +481,43 @@ $(CLOCK_TREE)/clock_tree_%.txt: $(TOP)/final.odb $(TOP)/final.spef $(TILE_ROUTED
 
 .PHONY: clock-report
 clock-report: $(CLOCK_TREE)/clock_tree_SS.txt $(CLOCK_TREE)/clock_tree_FF.txt
+
+# SYMBOL INPUT WINDOW
+# The parts of each symbol input path (launch and capture clocks, port buffer, hold buffers, the
+# input hold pad, wires), setup at SS and hold at FF, on the flow's extraction: plain, with the
+# router's crosstalk terms, and under the classic bound. INPUT_WINDOW can point elsewhere, and
+# INPUT_WINDOW_TOP and INPUT_WINDOW_TILE at another build's layouts, which are only read.
+INPUT_WINDOW ?= $(FLOW_BUILD)/checks/input_window
+INPUT_WINDOW_TOP ?= $(TOP)
+INPUT_WINDOW_TILE ?= $(TILE_ROUTED)
+INPUT_WINDOW_SDC ?= $(TOP_SDC)
+INPUT_WINDOW_CASES := $(foreach corner,SS FF,$(foreach bound,plain router classic,$(corner)_$(bound)))
+$(INPUT_WINDOW)/%: THREADS := $(FLOW_THREADS)
+
+# $(call input_window,CORNER,BOUND,SDC,OUT)
+input_window = DESIGN=mlse_top IN=$(INPUT_WINDOW_TOP)/final.odb SPEF=$(INPUT_WINDOW_TOP)/final.spef SDC=$(3) \
+    BLOCK_LEFS="$(MEMORY_LEFS) $(INPUT_WINDOW_TILE)/mlse_tile.lef" \
+    LIB_FILES="$(call kit_libs,$(1)) $(MEMORY_LIBS) $(INPUT_WINDOW_TILE)/mlse_tile_$(1).lib" \
+    CORNER=$(1) BOUND=$(2) COUPLING_HOOK=$(COUPLING_HOOK) OUT=$(4) $(PNR_RUN) flow/input_window.tcl
+
+$(INPUT_WINDOW)/window_%.txt: $(INPUT_WINDOW_TOP)/final.odb $(INPUT_WINDOW_TOP)/final.spef $(TOP_SDCS) \
+    flow/input_window.tcl $(COUPLING_HOOK)
+	@mkdir -p $(@D)
+	$(call timed,window_$*,$(call input_window,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(INPUT_WINDOW_SDC),$@.new))
+	@mv $@.new $@
+	@cat $@
+
+# Constraints without the symbol inputs' budgets leave those paths unconstrained, and the report
+# must stop on them.
+$(INPUT_WINDOW)/spoiled/window.txt: $(INPUT_WINDOW_TOP)/final.odb $(INPUT_WINDOW_TOP)/final.spef $(TOP_SDCS) flow/input_window.tcl
+	@mkdir -p $(@D)
+	@{ grep '^set grade_period' $(INPUT_WINDOW_SDC) || true; sed '/input  *{sym_valid sym_data\*}/d' constraints/mlse_top.sdc; } \
+	    > $(@D)/constraints.sdc
+	@if grep -q 'sym_valid' $(@D)/constraints.sdc; then echo "the symbol inputs' budgets are still in the constraints"; exit 1; fi
+	@if $(call input_window,SS,plain,$(@D)/constraints.sdc,$(@D)/window.out) > $@.log 2>&1; then \
+	    tail -5 $@.log; echo "the input window report passed constraints without the symbol inputs' budgets"; exit 1; fi
+	@grep -m1 'paths from' $@.log | tee $@
+
+.PHONY: input-window input-window-fail
+input-window: $(foreach case,$(INPUT_WINDOW_CASES),$(INPUT_WINDOW)/window_$(case).txt)
+input-window-fail: $(INPUT_WINDOW)/spoiled/window.txt

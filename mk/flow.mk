@@ -269,7 +269,7 @@ $(TOP)/placed.odb $(TOP)/placed.def &: $(TOP)/place.sum
 
 # The top's chains run on through the tiles' chains, and a lockup latch sits at each change of clock.
 # The top is stitched twice too, around a trial tree that sees the routed tile, as the tree stage does.
-$(TOP)/stitch.sum: $(TOP)/placed.odb $(TOP_SDCS) flow/scan_stitch.tcl flow/clock_branches.tcl flow/cts_top.tcl \
+$(TOP)/stitch.sum: $(TOP)/placed.odb $(TOP_SDCS) flow/scan_stitch.tcl flow/clock_branches.tcl flow/cts_top.tcl flow/capture_branch.tcl \
     $(TOP_SETTINGS) $(FLOW_SCRIPTS) FORCE
 	$(call input_sum,$(filter-out FORCE,$^),$(KIT_DONT_USE) $(CTS_OPTIONS_mlse_top))
 
