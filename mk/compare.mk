@@ -20,6 +20,12 @@ COMPARE_RECORD_baseline := $(BASELINE_ROWS)
 COMPARE_NAME_baseline_mlse_tile := mlse_tile
 COMPARE_NAME_baseline_mlse_top := mlse_top
 COMPARE_DIFFERENCES_baseline := runs/recovery/differences
+# Release 1.4: the 800 MHz grade, rebuilt after an RTL change, against release 1.3's recorded rows.
+RELEASE_1_3 := 6cd34e6
+COMPARE_RECORD_release-1.3 := $(COMPARE)/record-1.3.csv
+COMPARE_NAME_release-1.3_mlse_tile := mlse_tile
+COMPARE_NAME_release-1.3_mlse_top := mlse_top
+COMPARE_DIFFERENCES_release-1.3 := runs/grade800/differences
 COMPARE_OUT := $(COMPARE)/$(COMPARE_WITH)
 figure_compare = $(FLOW_PYTHON) flow/figure_compare.py --report $(2) --design $(1) \
     --record $(COMPARE_RECORD_$(COMPARE_WITH)) --reference $(COMPARE_NAME_$(COMPARE_WITH)_$(1)) \
@@ -30,6 +36,11 @@ COMPARE_LABEL ?= this-run
 $(COMPARE)/record-1.2.1.csv: FORCE
 	@mkdir -p $(@D)
 	git show $(BASELINE_RELEASE):runs/signoff.csv > $@.new
+	@mv $@.new $@
+
+$(COMPARE)/record-1.3.csv: FORCE
+	@mkdir -p $(@D)
+	git show $(RELEASE_1_3):runs/signoff.csv > $@.new
 	@mv $@.new $@
 
 $(COMPARE_OUT)/%.txt: $(SIGNOFF_BUILD)/%/report.json $(COMPARE_RECORD_$(COMPARE_WITH)) flow/figure_compare.py FORCE
