@@ -13,6 +13,20 @@ mlse_tile,setup_slack_ns,0.081164
 mlse_tile,synth_cells,26021
 mlse_tile,timed_endpoints,22284
 mlse_tile,wire_length_um,111689
+mlse_tile_900,bench_cycles,3420
+mlse_tile_900,bench_decisions_per_cycle,8
+mlse_tile_900,cell_area_um2,4416.72
+mlse_tile_900,core_area_um2,7422.97
+mlse_tile_900,die_area_um2,7799.83
+mlse_tile_900,excepted_endpoints,0
+mlse_tile_900,exceptions,4
+mlse_tile_900,hold_slack_ns,0.010576
+mlse_tile_900,period_ns,1.111
+mlse_tile_900,power_mw,11.1495
+mlse_tile_900,setup_slack_ns,0.07298
+mlse_tile_900,synth_cells,25381
+mlse_tile_900,timed_endpoints,22318
+mlse_tile_900,wire_length_um,109593
 mlse_top,bench_cycles,3415
 mlse_top,bench_decisions_per_cycle,8
 mlse_top,cell_area_um2,4880.54
