@@ -616,10 +616,12 @@ module mlse_tb;
 
   // TILE RECORD PROTOCOL
   // No port of the top shows a tile's acc_valid and the bench stays outside dut, so a tile of the bench's own
-  // gets the sequence that the top gives each tile and is held to the record protocol at its ports.
+  // gets the sequence that the top gives each tile and is held to the record protocol and contents at its ports.
   logic tile_rst = 1'b1;
   logic tile_step = 1'b0;
   logic tile_take = 1'b0;
+  logic [13:0] tile_symbol = '0;         // I in 6..0, Q in 13..7
+  logic [31:0] tile_record [4] = '{default: '0};
   wire [3:0] tile_dec;
   wire tile_acc_valid;
   wire [31:0] tile_acc_data;
@@ -629,9 +631,9 @@ module mlse_tb;
     .clk        (clk),
     .rst        (tile_rst),
     .step       (tile_step),
-    .sym_a      (14'd0),
+    .sym_a      (tile_symbol),
     .start_a    (1'b0),
-    .sym_b      (14'd0),
+    .sym_b      (tile_symbol),
     .start_b    (1'b0),
     .cst_i      (64'd0),
     .cst_q      (64'd0),
@@ -654,6 +656,7 @@ module mlse_tb;
   bit tile_taken = 1'b0;
   bit tile_sequence_done = 1'b0;
   int tile_records = 0;
+  bit tile_last_beat = 1'b0;
 
   always @(posedge clk) begin
     tile_reset_seen <= tile_rst;
@@ -674,7 +677,14 @@ module mlse_tb;
       end else if (tile_acc_valid != |tile_beats[4:1]) begin
         fail($sformatf("tile acc_valid %b, expected %b (beats %05b)", tile_acc_valid, |tile_beats[4:1], tile_beats));
       end
-      if (tile_acc_valid && tile_beats[4]) tile_records++;
+      // A stall can hold the last beat over two cycles, and the record counts once.
+      if (tile_acc_valid && tile_beats[4] && !tile_last_beat) tile_records++;
+      tile_last_beat = tile_beats[4];
+      for (int word = 0; word < 4; word++) begin
+        if (tile_acc_valid && tile_beats[word + 1] && tile_acc_data != tile_record[word]) begin
+          fail($sformatf("tile record word %0d: expected %08h, acc_data %08h", word, tile_record[word], tile_acc_data));
+        end
+      end
     end
   end
 
@@ -693,6 +703,20 @@ module mlse_tb;
     tile_take = 1'b0;
   endtask
 
+  // With no window marker both pairs count their windows from the reset and see the same symbol, so
+  // the owner bits of both are set and the record is the one window's statistics.
+  task automatic tile_hold_symbol(input int sample_i, input int sample_q);
+    int error_i;
+    int error_q;
+    error_i = sample_i - level(slicer_index(sample_i));
+    error_q = sample_q - level(slicer_index(sample_q));
+    tile_symbol = {7'(sample_q), 7'(sample_i)};
+    tile_record[0] = 32'(64 * error_i * error_i);
+    tile_record[1] = 32'(64 * error_q * error_q);
+    tile_record[2] = 32'(64 * (error_i * error_i + error_q * error_q));
+    tile_record[3] = '0;
+  endtask
+
   task automatic tile_reset(input int cycles);
     @(negedge clk);
     tile_step = 1'b0;
@@ -703,6 +727,7 @@ module mlse_tb;
   endtask
 
   // Reset with no step, idle, steps, two records, a reset two beats into a record, then steps and a record again.
+  // No window has closed by then, so every record word is zero.
   initial begin
     tile_reset(4);
     repeat (8) @(negedge clk);
@@ -715,7 +740,19 @@ module mlse_tb;
     tile_run(16, 1'b0);
     tile_run(10, 1'b1);
     repeat (4) @(negedge clk);
-    if (tile_records != 3) fail($sformatf("the bench's tile returned %0d records of acc_valid, 3 expected", tile_records));
+
+    // Records of whole windows
+    // A word of zero is followed by a word that is not, first with I on its level and then with Q on it.
+    // The record gate must still open at each beat, because a zero register alone does not enable it.
+    tile_hold_symbol(16, 21);
+    tile_reset(4);
+    tile_run(112, 1'b0);
+    tile_run(10, 1'b1);
+    tile_hold_symbol(-23, -16);
+    tile_run(118, 1'b0);
+    tile_run(10, 1'b1);
+    repeat (4) @(negedge clk);
+    if (tile_records != 5) fail($sformatf("the bench's tile returned %0d records of acc_valid, 5 expected", tile_records));
     tile_sequence_done = 1'b1;
   end
 
