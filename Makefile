@@ -110,7 +110,7 @@ release-grade:
 # Every step runs even after a failure, and the last line counts them.
 TEST_STEPS = model-test schedule schedule-clash vectors-check rollin-check rollin-check-fail unit function tile-place tile-equiv \
 	early-tile early-top tile-check tile-checks-fail scan-sim-tile scan-sim-top scan-sim-fail \
-	function-grade-900 tile-place-900 tile-equiv-900 early-tile-900
+	top-check function-grade-900 tile-place-900 tile-equiv-900 early-tile-900 top-check-900
 
 .PHONY: test
 test:
