@@ -42,3 +42,18 @@ mlse_top,setup_slack_ns,0.062568
 mlse_top,synth_cells,22873
 mlse_top,timed_endpoints,34878
 mlse_top,wire_length_um,541346
+mlse_top_900,bench_cycles,3420
+mlse_top_900,bench_decisions_per_cycle,8
+mlse_top_900,cell_area_um2,4409.81
+mlse_top_900,core_area_um2,149820
+mlse_top_900,die_area_um2,153390
+mlse_top_900,excepted_endpoints,300
+mlse_top_900,exceptions,16
+mlse_top_900,hold_slack_ns,0.012089
+mlse_top_900,max_delays_ns,6.111
+mlse_top_900,period_ns,1.111
+mlse_top_900,power_mw,174.052
+mlse_top_900,setup_slack_ns,0.006728
+mlse_top_900,synth_cells,17701
+mlse_top_900,timed_endpoints,34950
+mlse_top_900,wire_length_um,514346
