@@ -258,12 +258,24 @@ foreach iterm [$step_net getITerms] {
     }
 }
 set branch_inputs {}
+set branch_buffers {}
 foreach branch $step_branches loads $step_loads {
     lassign $branch corridor y direction
     set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    lappend branch_inputs [pin_of [planned_buffer step $planned_step_buffer $corridor $y $direction $pins] A]
+    set buffer [planned_buffer step $planned_step_buffer $corridor $y $direction $pins]
+    lappend branch_buffers $buffer
+    lappend branch_inputs [pin_of $buffer A]
 }
-root_buffer step $planned_step_buffer $branch_inputs
+
+# The root stands where the south branch's corridor meets the channel between the tile rows. Left
+# to placement, it followed the step logic into the west band, and its 300 um trunk broke the slew
+# limit at the far branch (406 ps against 320 ps).
+set root [root_buffer step $planned_step_buffer $branch_inputs]
+lassign [[lindex $branch_buffers 2] getLocation] root_x
+lassign [[lindex $branch_buffers 0] getLocation] - root_y
+$root setOrient [[lindex $branch_buffers 0] getOrient]
+$root setLocation $root_x $root_y
+$root setPlacementStatus FIRM
 
 # RESET INPUT
 # The reset input's loads, the synchronizer's first stage and its test-mode bypass, stand beside its
