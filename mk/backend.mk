@@ -205,5 +205,5 @@ $(TOP)/final.png: $(TOP)/final.def flow/picture.tcl
 .PHONY: pictures-routed
 pictures-routed: $(TILE)/final.png $(TOP)/final.png
 	mkdir -p doc/pictures
-	cp $(TILE)/final.png doc/pictures/mlse_tile_routed.png
-	cp $(TOP)/final.png doc/pictures/mlse_top_routed.png
+	cp $(TILE)/final.png doc/pictures/$(TILE_LEVEL)_routed.png
+	cp $(TOP)/final.png doc/pictures/$(TOP_LEVEL)_routed.png
