@@ -1,5 +1,11 @@
 source $::env(FLOW_DIR)/mlse_top_settings.tcl
 
+# PLANNED TREES
+# The step tree's root stays with placement, as in the grade's first full pass, whose branches kept
+# the slew limit there. Fixed at the corridor crossing, it moved the tree and cost the sym_ready
+# output 26 ps of setup; the grade's closure takes the root up again.
+unset planned_step_root_fixed
+
 # SYMBOL INPUT WINDOW
 set symbol_capture_registers {u_input.data_q* u_input.valid_q*}
 set symbol_capture_count 113

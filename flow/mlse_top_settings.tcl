@@ -57,6 +57,7 @@ set planned_column_buffer BUFx6f_ASAP7_75t_R
 set planned_inner_buffer BUFx12f_ASAP7_75t_R ;# inner feet, which drive the outer feet too
 set planned_single_buffer BUFx4_ASAP7_75t_R
 set planned_step_buffer BUFx6f_ASAP7_75t_R
+set planned_step_root_fixed 1     ;# at the south corridor's crossing of the channel between the tile rows
 set scan_enable_ports {scan_en test_mode}
 set scan_enable_square 40      ;# um, squares of placed scan enable loads
 set scan_enable_fanout 128     ;# loads for each buffer

@@ -271,11 +271,13 @@ foreach branch $step_branches loads $step_loads {
 # to placement, it followed the step logic into the west band, and its 300 um trunk broke the slew
 # limit at the far branch (406 ps against 320 ps).
 set root [root_buffer step $planned_step_buffer $branch_inputs]
-lassign [[lindex $branch_buffers 2] getLocation] root_x
-lassign [[lindex $branch_buffers 0] getLocation] - root_y
-$root setOrient [[lindex $branch_buffers 0] getOrient]
-$root setLocation $root_x $root_y
-$root setPlacementStatus FIRM
+if {[info exists planned_step_root_fixed]} {
+    lassign [[lindex $branch_buffers 2] getLocation] root_x
+    lassign [[lindex $branch_buffers 0] getLocation] - root_y
+    $root setOrient [[lindex $branch_buffers 0] getOrient]
+    $root setLocation $root_x $root_y
+    $root setPlacementStatus FIRM
+}
 
 # RESET INPUT
 # The reset input's loads, the synchronizer's first stage and its test-mode bypass, stand beside its
