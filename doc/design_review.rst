@@ -299,6 +299,23 @@ done, and the run that shows it.
        in every run. A tile whose ``acc_valid`` resets to 1 fails all 12
        runs, and the tile's mutants are now 30 of 30.
      - ``tb/mlse_tb.sv``, ``runs/signoff-tile.rst``
+   * - I
+     - ``make top-check`` failed its memory orientation item on
+       ``u_symbuf3`` to ``u_symbuf5``, and the routed check passed only
+       because hold buffers and tie cells beside the pins counted as the
+       memories' logic.
+     - minor
+     - **Fixed in the check.** Each memory net is traced through buffers and
+       inverters to the logic it reaches, leaving ties, fill and ports out.
+       The stitched failure came from the unbuffered clock net's 4,626
+       loads: all 12 memories now pass on the stitched and routed top of
+       both grades, ``u_symbuf1`` closest (logic centre 3.2 um behind its
+       pin edge, within half the memory's width). A copy with ``u_symbuf3``
+       mirrored must fail and name it. The 900 MHz grade keeps the
+       columns' orientation, since its write paths keep over 400 ps and its
+       reads over 600 ps of setup (``runs/grade900-top.rst``).
+     - ``make top-check`` in CI at both grades, ``make layout-limits`` and
+       ``own-checks-fail`` in the release run
 
 Review of the release 1.2 plan
 ------------------------------
@@ -485,3 +502,79 @@ not yet met, ``signoff/pending`` lists it.
        after the tree, the share of hops within one leaf is checked.
      - CI's floorplan and scan checks; ``make scan-leaf-share`` and
        ``scan-leaf-share-fail``
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan's 900 MHz grade was read with the requirements, release 1.3's
+records, its sign-off configurations and the locked limits, working cases
+through it in ordinary operation, at limits and mode changes, and against the
+budgets. Four serious and two minor faults were found and fixed in the plan.
+The coverage column names the run of the grade's first full pass
+(``runs/grade900-pass.rst``) or trial (``runs/grade900-trial.rst``); where a
+figure is not yet met, ``signoff/pending`` lists it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The power target (197.7 mW, release 1.3's power times 1.125) has no
+       room, while every means of speed costs power.
+     - serious
+     - Threshold and sizing choices are priced in power, and register groups
+       that hold during ``workload`` move behind clock gates in the RTL,
+       each from the registers' power report.
+     - ``make register-power`` (``runs/register-power.rst``); the trial's
+       power; sign-off ``power`` at ``mlse_top_900``
+   * - T2
+     - Moving the capture clock or the pad cannot close the symbol-input
+       window, and release 1.3's capture registers sit 60 ps ahead of the
+       mean, over the 55.6 ps that sign-off allows at 1.111 ns.
+     - serious
+     - The window is derived from its parts within 271 ps, and the flow
+       builds a shallow capture branch 35 ps ahead of the mean with spaced
+       input and branch nets.
+     - ``doc/plan.rst`` (Symbol-input window at 1.111 ns), ``make
+       input-window``, sign-off ``slack`` and ``clocks`` at
+       ``mlse_top_900``, ``make crosstalk`` at 900 MHz
+   * - T3
+     - The budget table took 139 ps from plain slack only, while the
+       crosstalk limits must hold too.
+     - serious
+     - The budget table carries the crosstalk rows at tile, top, flat and
+       the ports.
+     - ``doc/plan.rst`` (Budgets at 1.111 ns), ``make crosstalk`` at both
+       grades
+   * - T4
+     - With ``+period_ns=1.111`` the bench ran ``reg_clk`` at 4.444 ns, which
+       fails the bench check, and its freeze allowance was fixed at 16
+       cycles.
+     - serious
+     - ``+reg_period_ns`` (four core periods by default) and an allowance
+       from both periods (16 and 18 cycles); the interface gives each
+       grade's point of decision.
+     - sign-off ``bench`` at all four levels; the freeze cases at 1.111 ns
+       and 5.0 ns
+   * - T5
+     - A core sized from the netlist grows a site column and passes 7,800
+       um2 with under 1 um2 of growth.
+     - minor
+     - The tile's core is fixed at release 1.3's (both grades), which leaves
+       127 um2 of cell area over release 1.3's 4,475.4 um2.
+     - sign-off ``goals`` at ``mlse_tile_900``; ``make threshold-cells``
+       (4,416.7 um2 against 4,602.4 um2)
+   * - T6
+     - After an RTL change the 800 MHz grade's released rows would stand,
+       and a cell count 2% off fails its record check.
+     - minor
+     - The 800 MHz grade is signed off again and compared with release
+       1.3's rows read at 6cd34e6; its rows are recorded again in the
+       release run.
+     - ``make compare COMPARE_WITH=release-1.3`` (``runs/grade800.rst``)
+

@@ -5,6 +5,11 @@ Every result is rebuilt from committed files. ``build/`` may be a link to a
 folder outside the checkout. Run times are from this machine's 15 cores,
 with the flow held to 4 threads and sign-off runs at 8.
 
+Each target builds the 800 MHz grade (``mlse_tile``, ``mlse_top``) unless
+``GRADE=900`` is given, or the target is named with ``-900`` (``make
+top-backend-900``), which builds ``mlse_tile_900`` and ``mlse_top_900`` in
+``build/grade900``. ``make signoff`` and ``make release`` build both grades.
+
 .. list-table::
    :header-rows: 1
 
@@ -57,6 +62,22 @@ with the flow held to 4 threads and sign-off runs at 8.
      - flat timing, loop report, four-state reset run, layout limits,
        crosstalk (``make own-checks-fail`` spoils each)
      - 12 minutes (crosstalk serial, 6.5 of them)
+   * - ``make loop-thresholds``
+     - the add-compare-select unit synthesized at RVT, LVT and SLVT alone and
+       its loop timed on the netlist against the grade's clock
+     - under a minute
+   * - ``make threshold-cells``, ``make threshold-cells-fail``
+     - cells and area by threshold and kind on each routed level, and the
+       900 MHz tile's area against its budget
+     - seconds
+   * - ``make register-power``, ``make register-power-fail``
+     - the registers' power by unit and group, with their clock gating, from
+       a sign-off run's power table and activity (``POWER_RUN``)
+     - under a minute
+   * - ``make input-window``, ``make input-window-fail``
+     - every symbol-input path split into its parts, plain, with the
+       router's terms and under the classic bound
+     - 2 minutes
    * - ``make crosstalk``, ``make crosstalk-fail``
      - setup and hold with coupling at the tile, the top and flat, the nets
        by coupled share and delay change, and the spoiled cases
@@ -127,4 +148,7 @@ sign-off command's early checks of both levels, the floorplan and scan check
 with its deliberate failure, and the scan shift simulation of every chain at
 both levels with its deliberate failure. It also compares the sources with
 release 1.2.1's patched copy (``make rollin-check``) and sees that compare
-fail on a changed file.
+fail on a changed file. For the 900 MHz grade it runs ``lock``, ``design``
+and ``bench`` at both levels, the tile through placement, its equivalence
+and early checks, and the top's floorplan check with its turned memory, as
+at 800 MHz.

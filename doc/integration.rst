@@ -536,15 +536,13 @@ Known weaknesses
   in ``signoff/pending``. No analysis gives glitches on quiet nets, and the
   couplings between the top's wires and the tiles' own are in neither
   extraction. No top net runs over a tile.
-- ``make top-check``, the floorplan check of the stitched top, fails one of
-  its items: three of the twelve memories (``u_symbuf3`` to ``u_symbuf5``)
-  face west, towards the facing column of symbol buffers, while the mean of
-  the cells that their nets reach lies east of them. The same item passes
-  on the routed top (``make layout-limits`` in ``make release``), where the
-  hold buffers and tie cells beside the memories' pins count among those
-  cells, so the routed check does not show it. The macro places are release
-  1.1's and did not move; the stitched check fails the same way on release
-  1.2.1's layout, and it runs in neither ``make test`` nor ``make release``.
+- The memory orientation item traces each memory's nets through buffers and
+  inverters to the logic they reach. All twelve memories pass on the
+  stitched and routed top at both grades, but the west column of symbol
+  buffers (``u_symbuf0`` to 2) is marginal: their write data comes from the
+  input registers behind them, and the logic centre of ``u_symbuf1`` lies
+  3.2 um behind its pin edge (the item allows half the memory's width, 8.4
+  um). Their write paths keep over 400 ps of setup at 900 MHz.
 - SRAM timing, power and drop are estimates from typical abstract views, and
   the memories have no layout in the GDS.
 - Power leaves out glitches, and it counts the SRAMs both by their kit views

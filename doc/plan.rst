@@ -1002,6 +1002,68 @@ clock nets' loss of a hold check                at most 4 ps    tile 2.81 ps; to
                                                                 and flat)
 ==============================================  ==============  ============================
 
+Release 1.4: the 900 MHz grade
+------------------------------
+
+The 900 MHz grade carries the 230.4 GBd line with 32 instances instead of 36,
+from the same RTL, in the 800 MHz grade's outline, pins, tile array and
+channels. Its levels are ``mlse_tile_900`` and ``mlse_top_900``, built by
+``make GRADE=900`` in ``build/grade900`` from ``constraints/*_900.sdc`` (clk
+at 1.111 ns, reg_clk at 5.0 ns, every other constraint the 800 MHz grade's)
+and the settings overlays ``flow/*_900_settings.tcl``. Both grades' tiles
+keep release 1.3's core (1591 sites by 320 rows), which leaves the tile 127
+um2 of cell area over release 1.3's 4,475.4 um2.
+
+The grade's power target is the 800 MHz grade's power scaled by frequency:
+at most 197.7 mW for ``mlse_top_900`` at TT on ``workload``. Synthesis maps
+to RVT and LVT, and SLVT comes only from the layout's repairs, at most 15% of
+a level's cells by plan. Register groups that hold during ``workload`` sit
+behind clock gates of their own (``runs/register-power.rst``), which pays for
+the speed in both grades.
+
+Budgets at 1.111 ns
+~~~~~~~~~~~~~~~~~~~
+
+Every slack that release 1.3 keeps falls by 139 ps at 1.111 ns, the
+project's crosstalk limits included, so the table carries the crosstalk rows
+beside plain sign-off. Release 1.3's column is its release run (``make
+crosstalk`` and sign-off at 6cd34e6). The trial column is the first 900 MHz
+layout, before the clock gates and the symbol-input flow
+(``runs/grade900-trial.rst``). Slacks are at SS for setup and FF for hold, in
+ps.
+
+==============================================  ==============  ==============  ==============
+path                                            release 1.3     less 139 ps     900 MHz trial
+==============================================  ==============  ==============  ==============
+symbol inputs, window                           410             271             271
+tile setup, plain / router's terms / classic    +76.0 / +41.7   -63 / -97       +74.2 / +31.2
+                                                / +69.3         / -70           / +73.1
+top setup, plain / router's terms / classic     +69.1 / +27.2   -70 / -112      -27.9 / -71.9
+                                                / +32.0         / -107          / -62.2
+flat setup, plain / router's terms / classic    +76.0 / +36.0   -63 / -103      -30.2 / -74.1
+                                                / +46.9         / -92           / -64.0
+tile hold, plain / router's terms / classic     +12.7 / +11.6   (no change)     +11.0 / +9.2
+                                                / +10.1                         / +9.7
+top hold, plain / router's terms / classic      +14.1 / +12.0   (no change)     +12.9 / +11.1
+                                                / +10.6                         / +3.1
+flat hold, plain / router's terms / classic     +12.7 / +12.0   (no change)     +12.5 / +11.1
+                                                / +6.9                          / -3.1 (shift)
+clock nets' loss, tile / top / flat (bound 4)   2.81 / 23.04    (no change)     1.58 / 24.92
+                                                / 21.57                         / 21.86
+symbol-input port, worst setup, plain           +62.6           -76             -27.9
+decision link, ``dec_ready``, plain             +133.3          -6              +13.1 (global
+                                                                                route)
+decision link, router's terms                   +3.9            -135            not measured
+add-compare-select loop, eight placements       +112.6          -26             +30.5 (tile,
+                                                                                global route)
+==============================================  ==============  ==============  ==============
+
+The worst rows are the top's and flat setup with the router's terms and the
+clock nets' loss, both on the symbol inputs, and they size the work at the
+top. The tile and the loop keep their margin at 1.111 ns. The symbol inputs'
+window is derived below, and the first full pass gives each row on the final
+flow (``runs/grade900-pass.rst``).
+
 Symbol-input window at 1.111 ns
 -------------------------------
 
