@@ -543,6 +543,12 @@ Known weaknesses
   input registers behind them, and the logic centre of ``u_symbuf1`` lies
   3.2 um behind its pin edge (the item allows half the memory's width, 8.4
   um). Their write paths keep over 400 ps of setup at 900 MHz.
+- The bench's freeze allowance (16 core cycles at 800 MHz, 18 at 900 MHz)
+  is derived from both clock periods, but no run fails when it is forced
+  back to 16 at 900 MHz: the simulation has no metastability, so the
+  acknowledge comes a reg_clk period early, and stalls pull the hand-over
+  well before the decision step. An allowance of 0 fails 3 of 30 seeds of
+  the random freeze run without stalls.
 - SRAM timing, power and drop are estimates from typical abstract views, and
   the memories have no layout in the GDS.
 - Power leaves out glitches, and it counts the SRAMs both by their kit views

@@ -152,3 +152,20 @@ compares the sources with it file by file.
   29,260 placed cells, setup +62.6 ps, hold +12.9 ps, 175.71 mW (tiles
   96.15, SRAMs 63.56 estimated, the top's own 16.00); 253,076 placed cells
   in all (``runs/release-1.3.rst``).
+
+Release 1.4 (in progress)
+-------------------------
+
+Release 1.4 adds a 900 MHz speed grade (``mlse_tile_900``, ``mlse_top_900``)
+from the same RTL in the 800 MHz grade's footprint. Its first step has
+landed; the grade's closure and the release run follow.
+
+- The bench takes a register clock period of its own, and every 900 MHz run
+  sets 5.0 ns with the core at 1.111 ns (a2fe40b).
+- Nineteen register groups that hold during ``workload`` sit behind clock
+  gates of their own (ac10d37): the 800 MHz top falls from 175.71 to 156.71 mW, and
+  the 900 MHz top takes 174.05 mW against its 197.7 mW target.
+- The tile's core is fixed at release 1.3's for both grades (2b4e645).
+- First full pass at 900 MHz: tile SIGNOFF PASS, top open on one VDD drop
+  spot (2.57%) and on setup under the project's crosstalk limits
+  (``runs/grade900-pass.rst``).

@@ -104,7 +104,7 @@ def spoil(path, kind, out):
         figures = {figure: check["figures"] for check in report["checks"].values()
                    for figure in check.get("figures", {})}
         if kind == "unnamed":
-            figures["power_mw"]["power_mw"]["value"] *= 1.05
+            figures["die_area_um2"]["die_area_um2"]["value"] *= 1.05
         elif kind == "missing":
             del figures["timed_endpoints"]["timed_endpoints"]
         else:

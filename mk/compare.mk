@@ -49,7 +49,7 @@ $(COMPARE_OUT)/%.txt: $(SIGNOFF_BUILD)/%/report.json $(COMPARE_RECORD_$(COMPARE_
 	@mv $@.new $@
 	@cat $@
 
-# Each spoiled report must fail with its own reason: a difference that is not named (power 5% up),
+# Each spoiled report must fail with its own reason: a difference that is not named (die area 5% up),
 # a missing figure (no timed endpoints) and a report cut in half.
 COMPARE_SPOILS := unnamed:'not named' missing:'missing from the report' broken:'unreadable report'
 $(COMPARE_OUT)/spoiled/%.txt: $(SIGNOFF_BUILD)/%/report.json $(COMPARE_RECORD_$(COMPARE_WITH)) flow/figure_compare.py FORCE

@@ -608,3 +608,65 @@ noted. A dash is a figure the stage does not give.
      - 0
      - 253,076 placed in all
      - 4,475 / 4,881
+   * - `900 MHz trial <grade900-trial.rst>`_
+     - 89603ac
+     - tile and top, 900 MHz
+     - trial through routing on the release 1.3 RTL: loop in RVT alone
+       +81.9 (netlist); only the symbol inputs miss
+     - +74.2 / -27.9
+     - 0 / -994
+     - +11.0 / +12.9 (FF)
+     - \-
+     - 0
+     - 28,226 / 29,952 placed
+     - 4,509 / 4,922
+   * - `register power <register-power.rst>`_
+     - ac10d37
+     - tile and top, 800 MHz
+     - registers' power by group on release 1.3's runs; 19 groups behind
+       clock gates, 16.1 mW estimated at 800 MHz
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24,770 / 18,212 synthesized
+     - \-
+   * - `900 MHz symbol inputs <grade900-top.rst>`_
+     - 21a2b91
+     - top, 900 MHz
+     - capture branch, spaced input nets and pad, on the RTL before the
+       gates (run B): sign-off slack +31.5 / +7.8
+     - +8.7
+     - 0
+     - 0.0 (FF)
+     - \-
+     - 0
+     - \-
+     - \-
+   * - `900 MHz first pass <grade900-pass.rst>`_
+     - deea25c, a7d532b
+     - tile and top, 900 MHz
+     - tile SIGNOFF PASS (recorded); top run 1 failed electrical
+       (test_mode slew), run 2 (recorded) failed ir only (VDD 2.57%);
+       174.05 mW against 197.7 mW
+     - +73.0 / +6.7
+     - 0
+     - +10.6 / +12.1 (FF)
+     - \-
+     - 0
+     - 242,921 placed in all
+     - 4,417 / 4,410
+   * - `800 MHz after the gates <grade800.rst>`_
+     - 0e3d6a8
+     - tile and top, 800 MHz
+     - SIGNOFF OPEN at both levels (record, and levels at the top);
+       ``make compare COMPARE_WITH=release-1.3`` PASS with four named
+       differences a level; power 156.71 mW
+     - +94.4 / +82.0
+     - 0
+     - +10.6 / +11.9 (FF)
+     - \-
+     - 0
+     - 238,730 placed in all
+     - 4,371 / 4,423
