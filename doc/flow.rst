@@ -22,8 +22,8 @@ top-backend-900``), which builds ``mlse_tile_900`` and ``mlse_top_900`` in
        ``mutants``, the tile through placement, equivalence, early checks
        (the top's stitch builds the tile's back end for its trial tree), scan
        shift simulation
-     - 11 minutes 39 s (``.ci/run`` on a clean clone at 6cd34e6, with an
-       empty ``HOME``)
+     - 16 minutes 17 s (``.ci/run`` on a clean clone at 95e3758, with an
+       empty ``HOME``: 23 steps)
    * - ``make release``
      - both levels signed off with the release bars, the project's own
        checks, the roll-in check, scan shift simulation, the hand-off views
