@@ -311,10 +311,10 @@ whose ``reg_ack`` has risen by step 512P + 1443 always counts for period P, and
 one whose ``reg_ack`` rises after step 512P + 1568 never does; the controller
 reads ``HELD`` to know which outcome a write in between had. ``FREEZE`` is
 cleared by a core reset, so the controller writes it again after one.
-The transfer is four-phase on ``reg_clk``. An access to ``ID`` or ``A_INIT``
-takes a few cycles, and any other about 10 ``reg_clk`` cycles with the core
-clock running, whether or not traffic flows. A write of ``A_INIT`` applies at
-the next core reset.
+The transfer is four-phase on ``reg_clk``. The access times of each kind of
+access at both grades are in ``doc/interface.rst`` (Register port); a record
+read can wait behind the solver's 64 record reads. A write of ``A_INIT``
+applies at the next core reset.
 
 Latency and throughput
 ----------------------
@@ -339,9 +339,9 @@ release 1.2.1's. The hand-off holds each chain's order
 ================================ =============================================
 item                             value
 ================================ =============================================
-top chains                       16, of 3,227 or 3,228 flops
-tile chains                      four of 1,388 flops a tile
-top segment                      451 or 452 flops
+top chains                       16; their lengths are in ``doc/interface.rst``
+                                 (Scan chains) and ``mlse_top_scan_chains.csv``
+tile chains                      four a tile
 lockup latches                   one (``scan_lockup_15_0``), on chain 15 where
                                  ``clk`` flops pass to ``reg_clk`` flops
 shift clock                      100 MHz on both clock pins, in phase
@@ -502,7 +502,8 @@ What the chip provides
 - ``clk`` at 800 MHz and ``reg_clk`` at 200 MHz, jitter within the 30 ps
   setup uncertainty. ``clk`` is tapped ahead by the block's insertion delay
   (437.3 ps mean at SS).
-- ``reg_clk`` running whenever the core leaves reset.
+- ``reg_clk`` running whenever the core leaves reset. ``reg_clk`` may stop
+  between register accesses once ``sym_ready`` has risen.
 - In shift, one tester clock at 100 MHz on both clock pins, skewed by well
   under 30 ps.
 - ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 4

@@ -52,32 +52,61 @@ A transfer is four-phase: the requester raises ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata``; the port raises ``reg_ack`` (with
 ``reg_rdata`` for a read) when the access is done; the requester drops
 ``reg_req``; the port drops ``reg_ack``. The requester raises ``reg_req``
-again only after ``reg_ack`` has fallen. An access to ``A_INIT`` or ``ID``
-takes a few ``reg_clk`` cycles; any other access crosses into the core and
-takes about 10 ``reg_clk`` cycles with the core clock running, stall cycles
-included. An access completes with no traffic and with ``dec_ready`` held
-low.
+again only after ``reg_ack`` has fallen. A request that is up when the
+register-port reset ends is served then as a new access. An access completes
+with no traffic and with ``dec_ready`` held low.
+
+Access times count ``reg_clk`` cycles from the edge that first samples
+``reg_req`` high to the first edge that samples ``reg_ack`` high, with the core
+clock running, outside a core reset and the table initialization after it.
+An access to ``ID`` or ``A_INIT`` is answered at the edge that samples the
+request. Any other crosses into the core, which answers at most t ``clk``
+cycles after that edge: up to the first ``clk`` edge, which the first
+synchronizer stage takes, one cycle for the second stage, the access (one
+cycle for a register, four for a table word, five for a record), and the cycles in which a user of higher priority holds the macro (Colliding
+requests). A constants load or a record write holds it for one cycle, the
+solver's 16 table writes with the two loads between them for 18, and the
+solver's 64 record reads of period P, which start after step 512P + 1443 and
+have nine record writes between them, for 73; the priority stays, so a record
+read can wait behind all of the solver's reads. One ``clk`` edge lost to
+metastability adds a cycle, so ``reg_ack`` is seen at most
+ceil((t + 1) ``clk`` periods / 5 ns) + 4 cycles after the request: the first
+``reg_clk`` edge at or after the answer, one edge lost to metastability, the
+second synchronizer stage, the ``reg_ack`` flop and the edge that sees it. It
+is seen at least floor((t - 1) ``clk`` periods / 5 ns) + 4 cycles after it.
+
+============================================ ======= ======== ========
+access                                       t       800 MHz  900 MHz
+============================================ ======= ======== ========
+``ID``, ``A_INIT``                           \-      1        1
+other registers and unlisted addresses,      3       4 to 5   4 to 5
+every write
+table word                                   6 to 7  5 to 6   5 to 6
+table word behind the solver's table writes  24      up to 11 up to 10
+record                                       7 to 8  5 to 7   5 to 6
+record behind the solver's record reads      80      up to 25 up to 22
+============================================ ======= ======== ========
 
 Scan chains
 ~~~~~~~~~~~
 
 In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) top chain k runs from
 ``scan_in[k]`` through chain 2 (k mod 2) and chain 2 (k mod 2) + 1 of tile
-k div 2, then through a segment of about 449 top flops, to ``scan_out[k]``:
-3,224 or 3,225 flops. The RTL joins the tile chains to ``scan_in``, and the
-top segments are stitched in after placement. Chain 15 ends on the ``reg_clk``
-flops behind a lockup latch. In release 1.2 the ECO's 50 core flops lie on
-chain 1 (3,274 flops) and its ``reg_clk`` flop in chain 15's ``reg_clk`` tail
-(3,226 flops); the ECO's chain list gives the counts. A tile's four chains hold 1,388 flops each. Every scan
-flop has an inverting output, so a chain passes its data inverted once per
-flop. In ``func`` the scan inputs are ignored and the scan outputs carry no
-defined value.
+k div 2, then through a segment of top flops, to ``scan_out[k]``. A tile's four
+chains hold 1,388 flops each. The top segment holds 451 flops on chains 0, 3,
+6, 9 and 12 and 452 on the others, so a top chain holds 3,227 or 3,228 flops,
+at both grades. The RTL joins the tile chains to ``scan_in``, and the top
+segments are stitched in after placement. Chain 15 ends on the ``reg_clk``
+flops behind a lockup latch. Every scan flop has an inverting output, so a
+chain passes its data inverted once per flop. In ``func`` the scan inputs are
+ignored and the scan outputs carry no defined value.
 
 Registers
 ---------
 
 Word addresses on ``reg_addr``. Reads of unlisted addresses return zero;
 writes to read-only or unlisted addresses are acknowledged and ignored.
+Bits outside the listed fields read 0.
 
 ================= ==== ======================================================
 address           type content
@@ -91,13 +120,14 @@ address           type content
                        last period solved was held (release 1.2); bits 31..16
                        number of targets computed since the core reset (wraps)
 0x004 ``R0``      RO   R0 of the last period solved (0 after a core reset)
-0x005 ``R1R``     RO   R1R of the last period solved
-0x006 ``R1I``     RO   R1I of the last period solved
+0x005 ``R1R``     RO   R1R of the last period solved (0 after a core reset)
+0x006 ``R1I``     RO   R1I of the last period solved (0 after a core reset)
 0x007 ``CONTROL`` RW   bit 0 ``FREEZE``; other bits read 0; reset 0 by
                        ``rst_n`` (release 1.2)
 0x008 ``WRITTEN`` RO   bits 11..0 A_r, bits 27..16 A_i of the target of the
                        last generation written into the tables, by the
-                       initialization or the solver; 0 until the
+                       initialization or the solver; it changes with the
+                       first table write of a generation; 0 until the
                        initialization is done (release 1.2)
 0x400 to 0x5FF    RO   table I: word w (0 to 63), bits 32k+31..32k at
                        0x400 + 8w + k
@@ -177,11 +207,19 @@ copies it after a reset                     up: it gets either the old or the ne
 core reset during a core-side access        if the core had answered before the reset, the
                                             read may complete with that answer; otherwise it
                                             is served again after the reset and returns the
-                                            post-reset value (tables after initialization)
-register-port reset during an access        ``reg_ack`` falls within 3 ``reg_clk`` cycles;
-                                            an access already inside the core completes
-                                            there, and a write to ``A_INIT`` in progress
-                                            is lost (``A_INIT`` is cleared)
+                                            post-reset value (tables after initialization,
+                                            records as the reset left them); a write of
+                                            ``CONTROL`` either takes effect before the reset,
+                                            which then clears ``FREEZE``, or is served again
+                                            after it; read ``CONTROL`` back
+register-port reset during an access        ``reg_ack`` falls within 3 ``reg_clk`` cycles and
+                                            the access ends: a write of ``A_INIT`` is lost
+                                            (``A_INIT`` is cleared); a write of ``CONTROL``
+                                            takes effect if the core has taken it and is
+                                            lost otherwise, ``FREEZE`` then keeping its
+                                            value, and from the ports either outcome can be
+                                            seen, so read ``CONTROL`` back; a read has no
+                                            effect
 core and register resets together           both sides restart; ``A_INIT`` is 0 and the
                                             tables are initialized with it
 write of ``CONTROL`` inside the window of a ``FREEZE`` decides period P with the old or
@@ -196,13 +234,11 @@ table writes                                the hand-over; the new value decides
 core reset with ``FREEZE`` set              ``FREEZE`` and ``HELD`` read 0; generations 0 to
                                             2 take the ``A_INIT`` copy and generation 3 the
                                             target computed from period 0
-register-port reset in the middle of a      ``reg_ack`` falls within 3 ``reg_clk`` cycles; a
-write of ``CONTROL``                        write that the core has already served has set
-                                            ``FREEZE``, otherwise it is lost and ``FREEZE``
-                                            keeps its value
 ``FREEZE`` in ``shift`` and capture         its flop is a scan flop and shifts with the
-                                            chain; after test mode its value is undefined
-                                            until a core reset clears it
+                                            chain; after test mode ``A_INIT`` is undefined
+                                            until a register-port reset, and ``FREEZE`` and
+                                            every other core register until a core reset,
+                                            so both resets are applied before func use
 =========================================== =================================================
 
 Tile ports

@@ -206,8 +206,12 @@ clock gates hold those registers. Every clock gate's enable is the step OR the
 local synchronous reset, so a reset acts while no step runs.
 
 We number steps n = 0, 1, 2, ... from the first step after a core reset. Step n
-takes input word n. All schedule figures below are in steps, so stalls on
-either link never disturb the schedule. With no input there is no step and no
+takes input word n. When the output FIFO has room and no earlier word waits,
+the cycle after the ``clk`` edge that transfers word n allows step n, the core
+registers the decision at the next edge and each band again at the one after,
+so the datapath registers take step n at the third edge after the transfer;
+a step never runs earlier. All schedule figures below are in steps, so stalls
+on either link never disturb the schedule. With no input there is no step and no
 output: the decisions of the last words stay inside until more words arrive.
 
 The input FIFO holds 4 words and the output FIFO 12, the least that gives
@@ -459,13 +463,17 @@ scan flops have no asynchronous reset). The synchronized reset first clears
 the handshake outputs (``sym_ready``, ``dec_valid``, ``reg_ack``), which come
 from flops, and reaches the rest of the domain one cycle later. So a transfer
 can complete only in the cycles before the outputs drop, into logic that is not
-in reset yet; its data is then discarded by the reset. In ``test_mode`` the
-synchronizers are bypassed.
+in reset yet. An input word taken then is discarded by the reset. Output words
+taken before ``dec_valid`` falls are valid words of the old stream, in order.
+In ``test_mode`` the synchronizers are bypassed.
 
 A core reset alone:
 
 - clears the step control, both FIFOs, every schedule counter, the pipelines'
-  control state, the statistics store's state and the solver;
+  control state, the statistics store's control state and the solver. A core
+  reset leaves the autocorrelation memories as they are: until the new stream
+  writes a record, its address reads the old content (undefined after
+  power-up);
 - returns ``sym_ready`` and ``dec_valid`` low within 3 cycles of ``rst_n``
   falling (two synchronizer stages and the output flop);
 - after release, copies ``A_INIT``, initializes the tables and then raises
@@ -478,9 +486,9 @@ A register-port reset alone:
 
 - clears ``A_INIT`` to zero and the port's state, and drops ``reg_ack``
   within 3 ``reg_clk`` cycles;
-- leaves the core running. A core-side access in progress completes inside
-  the core, and the port starts no new request until the core's acknowledge
-  has fallen.
+- leaves the core running. A core-side access in progress ends inside the
+  core as ``doc/interface.rst`` (Colliding requests) gives, and the port starts
+  no new request until the core's acknowledge has fallen.
 
 Minimum lengths:
 
