@@ -550,6 +550,12 @@ Known weaknesses
   acknowledge comes a reg_clk period early, and stalls pull the hand-over
   well before the decision step. An allowance of 0 fails 3 of 30 seeds of
   the random freeze run without stalls.
+- The bench's case reader compares characters with ``"\r"``, which the
+  language's table of string escapes does not list. The project's simulator
+  (``tools/README.rst``) reads it as the letter r, so a bench run in that
+  simulator splits case names at an r and does not find ``workload``,
+  ``zero_error``, ``short`` or ``target``; the bench runs only as the
+  sign-off command builds it, which reads a carriage return.
 - SRAM timing, power and drop are estimates from typical abstract views, and
   the memories have no layout in the GDS.
 - Power leaves out glitches, and it counts the SRAMs both by their kit views
